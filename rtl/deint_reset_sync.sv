@@ -1,0 +1,25 @@
+// Reset synchronizer: asynchronous assertion, release on the second clock edge.
+module deint_reset_sync (
+  input  logic clock,
+  input  logic reset_in_n,
+  input  logic scan_mode,
+  output logic reset_out_n
+);
+
+  logic first_stage;
+  logic second_stage;
+
+  always_ff @(posedge clock or negedge reset_in_n) begin
+    if (!reset_in_n) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Scan shift holds every reset inactive
+  assign reset_out_n = second_stage | scan_mode;
+
+endmodule
