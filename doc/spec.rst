@@ -1,0 +1,775 @@
+Brocken-DEINT specification
+===========================
+
+**RTL freeze: not declared.**
+
+Brocken-DEINT is the layer demultiplexer and deinterleaver of our ISDB-T one- and three-segment receiver, built
+in IHP SG13G2. Equalized carriers arrive from the equalizer in eq_clk. The block quantizes every data carrier to a
+12-bit cell, decodes TMCC to learn which segments belong to layers A and B, undoes the frequency interleaving and
+writes each symbol into one of two ping-pong buffers. In core_clk (87.5 MHz) a scheduler hands the symbol to four
+identical partitions. Each partition owns a quarter of the carriers and holds their time-deinterleaver delay lines
+in four single-port banks, followed by a reorder buffer and a CSI-weighted soft demapper. Two merges put the
+partitions' output back in position order and send it to the Viterbi neighbor as one valid/ready stream per layer,
+24 soft bits per carrier, with a 32-bit TMCC parameter sideband.
+
+The top level (``deint_top``) holds the eq_clk path, the two ping-pong SRAMs, the scheduler, distributor, merges
+and register file. The partition (``deint_part``, instances ``u_part0`` to ``u_part3``) is hardened once and placed
+four times. The block has 18 SRAMs and about 76,000 placed cells (partition about 15,000, top about 16,000 of its
+own).
+
+The ports, registers and the behaviour seen at them are given in the interface specification. The ISDB-T
+transmission standard (ARIB STD-B31, Transmission system for digital terrestrial television broadcasting) is the
+background for the function. Where its tables were not at hand we use stand-ins, listed under Open items.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - unit
+     - clock
+     - function
+   * - ``deint_carrier_in``
+     - eq_clk
+     - input skid buffer, order check, carrier classification, quantization
+   * - ``deint_tmcc_decoder``
+     - eq_clk
+     - differential demodulation, sync search, majority-logic decoding, applied set
+   * - ``deint_freq_deinterleave``
+     - eq_clk
+     - layer position of each data cell, masked write into the ping-pong buffer
+   * - ``deint_link_eq``, ``deint_link_core``
+     - eq_clk, core_clk
+     - link levels, buffer ownership, symbol-done record, TMCC report and configuration crossings
+   * - ``deint_scheduler``
+     - core_clk (ungated)
+     - symbol order, tag check, parameter changes and clears, regional gate enables, ``tmcc_param``
+   * - ``deint_distributor``
+     - core_clk (top gate)
+     - reads two cells a cycle from the ping-pong buffer, sends each to partition P mod 4 with credits
+   * - ``deint_part``
+     - core_clk (partition gate)
+     - cell input, delay-line address, bank arbiter, four banks, reorder buffer, soft demapper, two soft outputs
+   * - ``deint_merge`` (two)
+     - core_clk (top gate)
+     - one layer's soft bits from the four partitions in position order, output skid buffer
+   * - ``deint_registers``, ``deint_register_port``
+     - core_clk, reg_clk
+     - register file and the four-phase register port
+
+The eq_clk half is one module, ``deint_eq_path``, with a local clock gate on its datapath registers. Its enable is
+any valid pipeline stage, a pending symbol-done or a TMCC decode in progress, so the end of a symbol is never left
+in the pipeline when carriers stop. The synchronizers, link state, ``carrier_ready`` and the decoder's control stay
+on the ungated clock.
+
+The path from a ping-pong read to the bank write in the farthest partition is planned at seven core_clk cycles
+without contention:
+
+* cycle 0: the distributor issues the read on port B
+* cycle 1: the SRAM output is registered beside the macro
+* cycle 2: strip register
+* cycle 3: partition input register (``cell_in``)
+* cycle 4: delay-line address and cell slot
+* cycle 5: bank read
+* cycle 6: masked bank write of the new cell
+
+The read data of cycle 5 is registered beside the bank, passes through the reorder buffer and the soft demapper,
+and leaves through the layer's ``soft_out`` stage. Further register slices on the strip may be added where
+timing needs them. They change latency only.
+
+Carrier input
+-------------
+
+A mode m in {1, 2, 3} has Ns = 108·2^(m-1) carriers and Nd = 96·2^(m-1) data carriers per segment. The
+three-segment receiver sees segment 1 (lower), 0 (center) and 2 (upper), and one-segment reception sees segment 0.
+A cell is 12 bits: I5 at [11:7] and Q5 at [6:2] (both signed) and the CSI class at [1:0]. The zero cell is all
+zeros.
+
+A symbol is every carrier of every received segment, all with one tag (``carrier_symbol``, +1 mod 256 per OFDM
+symbol). In three-segment reception the carriers come as segment 1 (k = 0 to Ns-1), then segment 0, then segment 2.
+In one-segment reception only segment 0 is sent. After the last carrier of a symbol, the expected carrier is the
+first carrier of a new symbol (k = 0 of the first segment) with any tag. Mode and reception are those of the
+configuration that eq applied at the symbol's start.
+
+A carrier other than the expected one is an order error. The symbol in progress is abandoned and never reaches
+core, and its TMCC bit is not used. Carriers are then consumed and discarded until one arrives that is the first
+carrier of a symbol, which starts a new symbol. An order error also drops TMCC frame lock.
+
+Carrier k of a segment, in a symbol with tag t, is classified as follows:
+
+* scattered pilot if k mod 12 = 3·(t mod 4)
+* TMCC if k = 49 + 108·j for some j in 0 to 2^(m-1)-1
+* AC if k = 10 + 54·j for some j in 0 to 2^m-1
+* data otherwise
+
+TMCC and AC positions are 1 mod 3 and pilots 0 mod 3, so they never meet, and every segment has exactly Nd data
+carriers in every symbol. The data index r of a data carrier is the number of data carriers before it in the same
+segment and symbol.
+
+A data carrier is quantized to I5 = sat(-16..15, (I + 16) >>> 5), an arithmetic shift of the 10-bit I computed
+in 11 bits so that the sum cannot overflow. Q5 is formed the same way from Q, and the CSI class is
+``carrier_csi[3:2]``.
+
+Frequency deinterleaving
+------------------------
+
+A data cell of segment s with data index r gets a layer and a layer position P:
+
+* q = (13·r + 7) mod Nd (derandomization)
+* u = (q + s) mod Nd (intra-segment rotation)
+* center segment (s = 0): P = u
+* outer segments (s = 1, 2): g = s - 1 and c = 2·u + g (inter-segment interleave)
+
+The arrangement follows from the applied set and from three_segment of the configuration that eq applied at the
+symbol's start.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - arrangement
+     - condition
+     - layer A
+     - layer B
+   * - one-segment
+     - three_segment = 0, A segments >= 1
+     - center, P = u, length Nd
+     - length 0
+   * - split
+     - three_segment = 1, partial = 1, A segments = 1, B segments = 2
+     - center, P = u, length Nd
+     - outer, P = c, length 2·Nd
+   * - one layer
+     - three_segment = 1, A segments = 3, B segments = 0 or 15
+     - center P = u, outer P = Nd + c, length 3·Nd
+     - length 0
+   * - unsupported
+     - any other set
+     - symbols are consumed and not passed on
+     -
+
+TMCC is decoded in every arrangement. The partitions see a layer position as a time-interleaving slot and carrier
+number. Layer A uses slot = P div Nd (0, 1 or 2) and layer B slot = 1 + (P div Nd). In both, i = P mod Nd.
+
+The ping-pong buffer holds two cells per 32-bit word. Layer A position P goes to word P >> 1 and layer B to word
+576 + (P >> 1). Even P is written to bits [11:0] (mask 0x0000_0FFF) and odd P to bits [27:16] (mask 0x0FFF_0000).
+Bits 15:12 and 31:28 are written as zero.
+
+TMCC decoding
+-------------
+
+Each TMCC carrier votes sign(I) XOR sign(I of the same carrier in the previous symbol), with sign =
+``carrier_i[9]``. The symbol's TMCC bit is 1 when more than half of the received TMCC carriers vote 1 (1, 2 or 4 per
+segment, in one or three segments). A tie gives 0. The first symbol after an eq reset or an order error has no
+previous symbol. Its bit is taken as 0, and lock is not possible until 17 bits have been collected since then.
+
+A frame has 204 symbols with bit B_n at position n: B0 reference, B1 to B16 sync word, B17 to B19 segment type,
+B20 to B121 information (102 bits) and B122 to B203 parity (82 bits). The sync words are w0 = 0011010111101110 and
+w1 = 1100101000010001, B1 first.
+
+Lock follows these rules:
+
+* Out of lock, when the last 16 bits (B1 first, newest last) equal w0 or w1, the symbol just received is at frame
+  position 16 and lock is taken.
+* In lock, the last 16 bits must equal w0 or w1 at position 16. A mismatch marks the frame failed.
+* Two successive mismatches drop lock. A tag gap or an order error drops lock at once.
+
+At position 203 of a frame with a good sync word, the 184 bits B20 to B203 are decoded. ``carrier_ready`` is low
+while the decoder runs (a few hundred eq_clk cycles), and the next symbol after position 203 already uses the
+resulting applied set.
+
+The code is a stand-in for the standard's shortened (273,191) difference-set cyclic code. Its 273 parity checks
+are the cyclic shifts of the perfect difference set
+D = {39, 59, 78, 83, 89, 91, 118, 125, 156, 166, 178, 181, 182, 199, 227, 236, 250}, which is the Singer set
+{i mod 273 : Tr(alpha^i) = 0} with the trace from GF(4096) to GF(16) and alpha a root of
+x^12 + x^6 + x^4 + x + 1. The code has dimension 191 and 82 parity bits. It is shortened to 184 bits by taking
+positions 184 to 272 as zero. Bit B(20+u) sits at code position 183-u, so information occupies positions 183 to 82
+and parity 81 to 0. Check line s is the XOR over d in D of bit (d + s) mod 273.
+
+Decoding is one-step majority logic, with every position decided from the received word. For a position j of 82 to
+183 the 17 lines through it are s = (j - e) mod 273 for e in D, and bit j is flipped when 9 or more of their check
+sums are 1. Parity positions 0 to 81 are decided the same way. The frame is clean when the corrected 184 bits
+satisfy all 273 checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - field (multi-bit fields MSB first)
+   * - B20-B21
+     - system identification
+   * - B22-B25
+     - countdown, B22 is the MSB
+   * - B26
+     - alarm
+   * - B27
+     - current set: partial reception
+   * - B28-B40
+     - current set, layer A: modulation (3), code rate (3), interleave (3), segments (4)
+   * - B41-B53
+     - current set, layer B, same order
+   * - B54-B66
+     - current set, layer C (ignored)
+   * - B67-B106
+     - next set, same layout as B27-B66
+   * - B107-B121
+     - not used
+
+Inside the block a set is 27 bits, {partial, A[12:0], B[12:0]}, each layer as {modulation[2:0], code_rate[2:0],
+interleave[2:0], segments[3:0]}. Modulation codes are 0 DQPSK, 1 QPSK, 2 16QAM and 3 64QAM. Codes 4 to 7 are unused.
+The interleave code gives the length I = 0 for code 0 and I = 2^(code-1)·2^(3-m) otherwise, that is 0, 4, 8, 16 in
+mode 1, 0, 2, 4, 8 in mode 2 and 0, 1, 2, 4 in mode 3. Codes 4 to 7 are unused and make the layer unsupported.
+
+The applied set S is invalid after an eq reset. On a clean frame with current set C and countdown cd:
+
+1. if cd = 0, S takes the next set of this frame
+2. else if C differs from S and the frame immediately before was clean with the same current set C, S takes C
+3. else S is unchanged
+
+A failed frame between two clean ones breaks the agreement. A changed S applies from the next symbol that eq
+starts after this frame's position 203. The held flag is set by a failed frame (bad sync word or not clean) or a
+loss of lock, and cleared by a clean frame.
+
+With ``CONTROL.override`` = 1 every new symbol uses the override set from the registers instead of S. The decoder
+keeps running and reporting.
+
+Symbol hand-over
+----------------
+
+Two 2P 1024x32 buffers carry symbols from eq_clk (port A, write) to core_clk (port B, read). The link between the
+halves is a pair of levels, ``eq_up`` and ``core_up``, each synchronized by two flops that reset to 1, so each side
+assumes the other is up until it sees otherwise.
+
+The eq side has three states:
+
+* DOWN (after eq reset, ``eq_up`` = 0): waits until ``core_up`` is seen 0, then goes to DOWN_SEEN.
+* DOWN_SEEN (``eq_up`` = 0): waits until ``core_up`` is seen 1, then frees both buffers, selects buffer 0 as the
+  next one, sets the done toggle and release references to 0 and enters RUN.
+* RUN (``eq_up`` = 1): when ``core_up`` is seen 0, abandons any symbol in progress and returns to DOWN_SEEN.
+
+The core side has three states:
+
+* DOWN (after core reset, ``core_up`` = 0): clears all banks, and waits until ``eq_up`` is seen 0 and the clear is
+  done.
+* UP_WAIT (``core_up`` = 1): the receiver is initialized (done reference 0, release toggles 0, no pending symbol).
+  When ``eq_up`` is seen 1 it enters RUN and sends the configuration.
+* RUN: when ``eq_up`` is seen 0, stops reading, drops pending symbols, lets partitions and merges drain, returns
+  to DOWN and clears all banks again.
+
+In RUN, eq writes a symbol into the next buffer only when that buffer is free. If it is not free when a symbol's
+first carrier arrives, ``carrier_ready`` stays low until it is released. When a symbol is complete and is passed on,
+eq writes the symbol-done record (buffer, tag, mode, three_segment, applied set, arrangement) into a holding
+register and toggles ``done_toggle`` at least one eq_clk cycle later. Core owns that buffer from then on, and the
+next symbol goes to the other buffer. Core takes each toggle edge as a new symbol, captures the record and queues
+it (at most two pending). After it has read every word of the symbol it toggles ``release_toggle[buffer]``, and eq
+marks the buffer free when it sees the change.
+
+``carrier_ready`` is low while eq is in reset, while eq is not in RUN, while the next buffer is not free at a
+symbol start, and during the TMCC decode. Carriers are still accepted, for TMCC, when symbols are not passed on
+(no valid applied set, or an unsupported arrangement).
+
+Two more records cross with a toggle and a holding register:
+
+* TMCC report, eq to core: {applied set (27), set valid, locked, held, countdown (4) of the last clean frame}, sent
+  after every frame decode or change of lock and on entering RUN.
+* Configuration, core to eq: {mode (2), three_segment, override, override set (27)}, sent on every write to
+  CONTROL or OVERRIDE_* and on entering RUN. eq applies it at the next symbol start.
+
+Symbol processing
+-----------------
+
+The scheduler processes pending symbols in order. Every parameter comes from the symbol's own record, never from
+the registers. For each symbol it does the following.
+
+1. Tag check. If the tag is not the previous processed symbol's tag + 1 mod 256, all banks are cleared and ERRORS
+   counts a tag gap. The first symbol after a full clear is not checked.
+2. Parameter changes, against the last processed symbol:
+
+   * mode, three_segment or arrangement changed: clear all banks and reset both modulation queues
+   * otherwise, a layer's interleave code changed: clear that layer's slots and reset its modulation queue
+   * otherwise, a layer's modulation or code rate changed: push {modulation, code rate, apply_at = n + 95·I} into
+     that layer's queue
+
+3. Unsupported check. A layer is unsupported when its interleave code is above 3, or when it uses slot 1 or 2 and
+   its interleave code is above 2. An unsupported layer is blocked: its cells make no bank access and its soft bits
+   are zero. A layer that goes from unsupported to supported counts as an interleave change, so its slots are
+   cleared. A modulation code above 3 gives zero soft bits but does not make the layer unsupported.
+4. Run. The scheduler opens the five regional gates, runs any clear, presents ``cfg_*`` to the partitions, updates
+   ``tmcc_param`` with a ``tmcc_valid`` pulse, starts the distributor and waits until the partitions and merges
+   have drained every cell of the symbol. It toggles the release after the last word is read and closes the gates
+   when all has drained.
+
+Layer A uses slot 0 in the split and one-segment arrangements and slots 0, 1 and 2 in the one-layer arrangement.
+Layer B uses slots 1 and 2 in the split arrangement.
+
+Each layer has a modulation queue of depth 2. When it is full, a new entry overwrites the newer entry. n counts
+processed symbols. The effective modulation and code rate of a layer for symbol n are those of the newest entry
+with apply_at <= n. Entries at or before n are retired into the current value. With I = 0 a change applies at
+once. Resetting a queue empties it and makes the symbol's own modulation and code rate current at once. A tag-gap
+clear does not touch the queues.
+
+The delay of 95·I symbols matches the deinterleaver. Every carrier leaves the deinterleaver 95·I symbols after it
+was mapped at the transmitter, whatever its own delay line, so a modulation change reaches the output exactly that
+many symbols after it is signalled.
+
+Time deinterleaving
+-------------------
+
+Carrier i (0 to Nd-1) of slot s in a layer of length I has m = (5·i) mod 96 and a delay of d = I·(95 - m) symbols.
+The symbol-to-symbol rule seen at the partition output is:
+
+* carrier (s, i) of symbol n outputs the cell that the same carrier received d symbols earlier, counted in symbols
+  processed since the slot's last clear
+* when fewer than d symbols have passed since that clear, it outputs the zero cell
+* with d = 0 the cell bypasses the banks and leaves unchanged
+
+A zero cell has CSI class 0, so it demaps to zero soft bits until the line has refilled.
+
+Each delay line is a circular buffer packed five cells to a bank word along time, W(i) = ceil(d/5) words. Line
+base(i) is the sum of W(i') over this partition's carriers i' < i with i' = i (mod 4). Carriers with the same m
+share one pointer, pointer group (s, m >> 2), whose pointer p counts 0 to d-1. A cell reads word
+regionbase(s) + base(i) + (p div 5), outputs the cell at slot p mod 5 of that word and writes the new cell into the
+same slot with the bit mask. A group's pointer advances (p + 1, wrapping to 0 after d-1) after the group's last
+carrier in the symbol, which is the one with i >= Nd - 96. A blocked layer makes no bank access and no pointer
+change.
+
+A clear writes zero to every word of the selected slots' regions and resets their pointers to 0. All four banks
+clear at once, so the whole space takes 2,048 cycles (slot 0 alone 1,024, slot 1 or 2 alone 512).
+``cell_ready`` is low while a partition clears.
+
+Soft demapping
+--------------
+
+For a cell (I5, Q5, CSI class w) of a QPSK, 16QAM or 64QAM layer:
+
+* s0 = 2·I5 and s1 = 2·Q5
+* 16QAM and 64QAM: s2 = 2·\|I5\| - 10 and s3 = 2·\|Q5\| - 10
+* 64QAM: s4 = \|2·\|I5\| - 10\| - 5 and s5 = \|2·\|Q5\| - 10\| - 5
+
+Each soft value is soft_n = sat(-8..7, (s_n·w) >>> 2) in 4-bit two's complement, where positive means the code bit
+is more likely 0. The 24-bit output holds soft_n at bits [4n+3:4n]. Unused bits (n >= 2 for QPSK, n >= 4 for
+16QAM) are 0, and so is every bit of a DQPSK layer, of a modulation code above 3 and of a blocked layer.
+
+Output streams
+--------------
+
+Each layer is its own valid/ready stream with one transfer per carrier of the layer and symbol, in position order
+P = 0, 1, 2 and so on. The start flag is 1 on the transfer of P = 0. A symbol whose layer length is 0 makes no
+transfers on that layer. The consumer may hold either ready low for any time, and the other layer still completes
+its current symbol. Neither layer starts symbol n+1 before both have completed symbol n. The port rules and the
+``tmcc_param`` fields are in the interface specification.
+
+Inside a partition the reorder buffer has ROB_DEPTH entries (``deint_pkg``, default 32, legal 16 to 64, even),
+ROB_DEPTH/2 for each layer. The distributor holds a credit counter for each partition and layer, starting at
+ROB_DEPTH/2 and returned on each ``soft_a`` or ``soft_b`` transfer. It never sends a cell without a credit and goes
+on with the other layer when one has none, so a held layer never blocks the other. The layers are read from the
+ping-pong buffer alternately in proportion to their lengths. The exact interleave of the two layers is free, as
+long as each layer goes in position order.
+
+Memories and bank address map
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 34 8 20 20
+
+   * - use
+     - macro
+     - count
+     - clocks
+     - organization
+   * - ping-pong buffer
+     - RM_IHPSG13_2P_1024x32_c2_bm_bist
+     - 2
+     - A eq_clk write, B core_clk read
+     - two cells a word, 576 words for layer A
+   * - delay-line bank
+     - RM_IHPSG13_1P_2048x64_c2_bm_bist
+     - 16
+     - core_clk
+     - five cells a word, 4 spare bits
+
+Every macro sits behind a wrapper (``deint_sram_pingpong``, ``deint_sram_bank``) whose output register takes the
+SRAM output with no logic in between. ``A_DLY`` and ``B_DLY`` are tied to 1, the BIST inputs are tied off and the
+memory enable is forced off while ``scan_en`` is high.
+
+A partition sees its four banks as one space of 8,192 words of 64 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - map
+   * - word address A[12:0]
+     - bank A[1:0], bank word A[12:2]
+   * - cells in a word
+     - [11:0], [23:12], [35:24], [47:36], [59:48], bits 63:60 written 0
+   * - slot 0 (center)
+     - words 0 to 4095
+   * - slot 1
+     - words 4096 to 6143
+   * - slot 2
+     - words 6144 to 8191
+   * - ping-pong layer A
+     - words 0 to 575
+   * - ping-pong layer B
+     - words 576 to 959
+
+Consecutive words of a delay line fall in consecutive banks, so every line is spread over all four banks and their
+fill stays balanced. Each slot has a fixed region sized for its largest supported interleave length, so a change
+on one layer never moves the other layer's lines.
+
+Bank capacity
+-------------
+
+The table below is generated by ``doc/capacity.py``. It counts, for every mode and partition, the cells and the
+words of each slot at the largest supported length (interleave code 3 in slot 0, code 2 in slots 1 and 2, column I
+as slot 0 / slots 1 and 2), the fill of the 8,192 words, the pointers and the longest delay line.
+
+====  =========  ====  ============  ============  ============  ============  ============  ============  =====  ========  ========  =========
+mode  partition     I  slot 0 cells  slot 0 words  slot 1 cells  slot 1 words  slot 2 cells  slot 2 words  words  of 8,192  pointers  longest d
+====  =========  ====  ============  ============  ============  ============  ============  ============  =====  ========  ========  =========
+   1          0  16/8        18,816         3,773         9,408         1,891         9,408         1,891  7,555     92.2%        72       1520
+   1          1  16/8        18,432         3,696         9,216         1,853         9,216         1,853  7,402     90.4%        72       1504
+   1          2  16/8        18,048         3,619         9,024         1,814         9,024         1,814  7,247     88.5%        72       1488
+   1          3  16/8        17,664         3,542         8,832         1,776         8,832         1,776  7,094     86.6%        72       1472
+   2          0   8/4        18,816         3,782         9,408         1,900         9,408         1,900  7,582     92.6%        72        760
+   2          1   8/4        18,432         3,706         9,216         1,862         9,216         1,862  7,430     90.7%        72        752
+   2          2   8/4        18,048         3,628         9,024         1,824         9,024         1,824  7,276     88.8%        72        744
+   2          3   8/4        17,664         3,552         8,832         1,786         8,832         1,786  7,124     87.0%        72        736
+   3          0   4/2        18,816         3,800         9,408         1,920         9,408         1,920  7,640     93.3%        72        380
+   3          1   4/2        18,432         3,724         9,216         1,880         9,216         1,880  7,484     91.4%        72        376
+   3          2   4/2        18,048         3,648         9,024         1,844         9,024         1,844  7,336     89.6%        72        372
+   3          3   4/2        17,664         3,572         8,832         1,804         8,832         1,804  7,180     87.6%        72        368
+====  =========  ====  ============  ============  ============  ============  ============  ============  =====  ========  ========  =========
+
+Partition 0 is the fullest, with 37,632 cells in every mode and at most 7,640 of its 8,192 words (mode 3). Slot 0
+needs at most 3,800 of its 4,096 words and slots 1 and 2 at most 1,920 of 2,048. The cell count is the same in
+every mode because the number of carriers doubles when I halves. The word count differs slightly because each line
+is rounded up to whole words.
+
+The pointer count is 72 in every mode. Partition k holds the carriers with i = k (mod 4). Since 96 is a multiple
+of 4, m = 5·i mod 96 is also k mod 4, so the partition sees 24 values of m in each slot and 24 groups m >> 2. Three
+slots give 72 pointers. The mode only changes how many carriers share a pointer (1, 2 and 4 in modes 1, 2 and 3).
+The longest line, 1,520 symbols in mode 1, needs an 11-bit pointer.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 44
+
+   * - clock
+     - frequency
+     - enters
+     - drives
+   * - core_clk
+     - 87.5 MHz (11.428 ns)
+     - south-west corner
+     - top core logic and all partitions, through five regional gates
+   * - eq_clk
+     - 65.016 MHz (15.38 ns)
+     - west edge, beside the carrier pins
+     - carrier input, TMCC, frequency deinterleaver, ping-pong port A
+   * - reg_clk
+     - 20 MHz (50 ns)
+     - north edge, with the register port
+     - register port front end
+   * - scan_clk
+     - 25 MHz (40 ns)
+     - south-west corner
+     - every register in shift mode
+
+The three functional clocks are asynchronous to each other. A scan clock mux (``deint_clock_mux``) at the root of
+each functional clock selects ``scan_clk`` when ``scan_mode`` is high. The block has two modes, ``func`` and
+``shift``.
+
+eq_clk feeds a compact region just west of the ping-pong write ports, with at most 2.7 ns of insertion and 0.5 ns
+of skew.
+
+Regional gates and trunk
+------------------------
+
+The block is busy for a few percent of each symbol. Five regional gates (``deint_clock_gate``, sg13g2_slgcp_1 with
+its test enable on ``scan_en``) stop core_clk elsewhere between symbols: ``u_gate_part0`` to ``u_gate_part3`` at
+the clock pin of each partition and ``u_gate_top`` for the top's datapath. The scheduler, the register file and the
+link stay on the ungated clock.
+
+core_clk enters at the south-west corner. The trunk runs east along the south channel to the 40 um channel between
+the two south partitions, then north to a tap at the center of the strip. From the tap an H of equal branches
+reaches the four partition gates, and a branch of matched delay reaches the top gate. The five gate arrivals must
+lie within 0.3 ns of each other.
+
+The insertion budget at the slow corner is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - delay
+   * - trunk, corner to gate (about 6.9 mm of buffered route)
+     - about 1.5 ns
+   * - regional gate
+     - about 0.2 ns
+   * - tree inside a partition
+     - about 2.0 ns
+   * - insertion
+     - about 3.7 ns, limit 5.1 ns
+
+The top's gated and ungated trees are built to the same leaf latency as the partitions. SRAM clock pins are
+balanced with their registers to within 0.1 ns. Skew is the spread of clock arrival over every register and SRAM
+clock pin at the slow corner, and OCV is charged to slack. Two leaves in different partitions share only the trunk
+up to the tap, so about 2.8 ns of each path is not common, and 5% early and late derate on it costs about 0.28 ns.
+We therefore aim for a spread near 0.3 ns so that spread and OCV together stay within the 0.6 ns skew limit. Skew,
+insertion and gate arrivals are measured by our own script on flat timing, because the sign-off tool counts one
+level's registers only.
+
+Each gate enable comes from its own scheduler flop, placed beside the gate with no logic after it. The flop
+launches at leaf latency (about 3.7 ns) into a gate that the trunk reaches at about 1.5 ns, so the enable path loses
+about 2.2 ns of its cycle. With a wire under 100 um it keeps about 8 ns of slack. Hold on this path is safe because
+launch is later than capture.
+
+Resets
+------
+
+``core_rst_n``, ``eq_rst_n`` and ``reg_rst_n`` are asynchronous and active low, one for each domain. Each goes
+through a ``deint_reset_sync`` on its muxed clock, so it asserts at once and releases synchronously. The core reset
+synchronizer sits at the center and its output is buffered to the partitions' ``core_rst_n`` pins. Recovery and
+removal are timed as normal paths. In shift mode ``scan_mode`` holds every reset inactive.
+
+Every control register has an asynchronous reset. Pure datapath storage (SRAM data registers, FIFO storage) may go
+without one. What a reset of one domain alone does at the ports is given in the interface specification, section
+Resets.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - crossing
+     - direction
+     - scheme
+   * - ``eq_up``
+     - eq to core
+     - level, two flops resetting to 1 (``deint_sync_set``)
+   * - ``core_up``
+     - core to eq
+     - level, two flops resetting to 1 (``deint_sync_set``)
+   * - ``done_toggle`` and symbol-done record
+     - eq to core
+     - toggle through ``deint_sync``, record held from one eq_clk cycle before the toggle until the next toggle
+   * - ``release_toggle[1:0]``
+     - core to eq
+     - one toggle for each buffer, each through ``deint_sync``
+   * - ping-pong buffer contents
+     - eq to core
+     - written before the done toggle, read only after core has seen it, never rewritten before the release
+   * - ``tmcc_toggle`` and TMCC report
+     - eq to core
+     - toggle through ``deint_sync`` with a holding register
+   * - ``config_toggle`` and configuration
+     - core to eq
+     - toggle through ``deint_sync`` with a holding register
+   * - register request and its fields
+     - reg to core
+     - four-phase request through ``deint_sync``, write, address and data held by the front end until the
+       acknowledge
+   * - register acknowledge and read data
+     - core to reg
+     - acknowledge through ``deint_sync_set``, read data held by core until the request drops
+   * - ``core_rst_n``, ``eq_rst_n``, ``reg_rst_n``
+     - into each domain
+     - ``deint_reset_sync``
+
+Every crossing path is bounded with a maximum delay that ignores clock latency and is excluded from hold checks,
+each with its written reason in the constraints. We use no clock groups.
+
+Scan
+----
+
+The block has 12 chains: two in each partition (8) and four at the top. Every chain stays inside one functional
+clock domain, so no lockup latch is needed, and every chain holds fewer than 1,500 flops. The top's four chains are
+shared out by flop count between core_clk, eq_clk and reg_clk. No chain ends on the first stage of a synchronizer.
+
+In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through the muxes, the
+regional and local gates are open through their test enables, and the resets are held inactive. The scan ports
+stand in the RTL with ``scan_out`` tied to 0. The flow swaps the flops for scan flops after the floorplan and
+stitches the chains by location after a first global placement. ``scan_en`` gets a buffer tree.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle of 6,640 um by 3,320 um. The four partitions sit in two rows of two, 40 um from the die
+edges and 40 um apart, with the top's strip between the rows. In x, 40 + 3,260 + 40 + 3,260 + 40 = 6,640 um, and in
+y, 40 + 1,340 + 560 + 1,340 + 40 = 3,320 um. The 40 um channels hold only wires and buffers.
+
+The partition size follows from its area:
+
+* cells about 0.3 mm²
+* four banks of 784.48 um by 626.7 um, 1.967 mm²
+* at 52% utilization (cells and macros over the core, scan flops in) the core is 2.267 / 0.52 = 4.36 mm², about
+  3,260 um by 1,340 um
+
+The four banks stand in one row along the partition's far edge. They span 3,138 um of the 3,260 um width, which
+leaves about 120 um for halos, and they are oriented so that their pin edge faces inward. Logic fills the band of
+about 700 um between the banks and the signal pins, which lie on the edge facing the strip. ``u_part0`` is
+south-west, ``u_part1`` south-east, ``u_part2`` north-west and ``u_part3`` north-east. The north pair is mirrored
+(MX) so that their pins face the strip too. The final partition size follows from the first synthesis and becomes
+a goal on die area at RTL freeze, and the die follows from it.
+
+The two ping-pong macros (685.49 um by 385.37 um) stand side by side at the middle of the strip, at least 60 um
+apart, which keeps the vertical routes at the die center free. They take 1,431 um of the strip's length and leave
+about 87 um above and below them in the 560 um strip. The eq_clk region is just west of them, and the scheduler,
+register file and gate H are at the center. The distributor reaches the partition pin fields at the partition
+centers (x of about 1.67 mm and 4.97 mm). The merges and output registers sit toward the east end of the strip.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - edge
+     - ports
+     - count
+   * - south-west corner
+     - ``core_clk``, ``core_rst_n``, ``scan_clk``
+     - 3
+   * - west
+     - ``carrier_*``, ``eq_clk``, ``eq_rst_n``
+     - 53
+   * - east, at the strip
+     - ``layer_a_*``, ``layer_b_*``, ``tmcc_*``
+     - 87
+   * - north
+     - ``ctl_*``, ``reg_clk``, ``reg_rst_n``
+     - 45
+   * - south
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 26
+
+Power grid
+----------
+
+The partitions route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. Metal5 straps run across the
+banks' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!`` on Metal4), and the partition's supply pins are on TopMetal1.
+The top routes signals up to TopMetal1 and carries its power on TopMetal2, which joins the partitions' TopMetal1
+pins.
+
+The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
+drop 1.5% and the top 1.5%.
+
+Timing budgets
+--------------
+
+All figures are for the slow corner (1.08 V, 125 C) with 5% OCV. Hold is also checked at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - item
+     - budget
+   * - logic per core_clk stage
+     - 11.428 ns less 0.343 ns uncertainty, about 0.6 ns of scan flop clock-to-output and setup, and 5% derate,
+       leaves about 10 ns
+   * - SRAM output to register
+     - the bank's 9.0 to 9.1 ns access with 5% derate, the uncertainty and setup leave about 1.15 ns, so the
+       output register sits beside the macro with no logic in between (the ping-pong buffer's 7.5 ns leaves more)
+   * - SRAM input hold
+     - address, data and mask need 0.85 to 1.06 ns of hold against about 0.3 ns of flop clock-to-output.
+       Each partition books up to about 1,000 delay cells (sg13g2_dlygate4sd3_1, about 0.55 to 0.75 ns each at
+       the slow corner) on the shared address, slot and data nets ahead of their fan-out. Hold is repaired at
+       both corners
+   * - gate-enable path
+     - about 8 ns of slack after the 2.2 ns latency difference
+   * - eq_clk stage
+     - 15.38 ns period, about 12 ns of logic per stage after margins
+
+The masked write of the new cell never waits for the read data of the same word, so no bank path carries the
+9 ns access twice in one cycle.
+
+Port budgets
+------------
+
+A port budget is the time that the outside uses, counted from the mean clock arrival at the block's registers,
+which is the chip-level convention for balanced clocks. It holds in both directions of the interface, so
+``carrier_ready`` has the carrier budget and the two ``*_ready`` inputs have the stream budget. Every port is
+driven by an sg13g2_buf_4 and loaded with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 16 30
+
+   * - interface
+     - clock
+     - outside
+     - uncertainty
+     - left inside the block
+   * - carrier input
+     - eq_clk
+     - 6.9 ns
+     - 0.462 ns
+     - about 8.0 ns
+   * - soft-bit streams, sideband
+     - core_clk
+     - 4.6 ns
+     - 0.343 ns
+     - about 6.5 ns
+   * - register port
+     - reg_clk
+     - 25 ns
+     - 1.5 ns
+     - about 23.5 ns
+
+Port paths are kept short so that the inside budget is mostly wire. Outputs come straight from flops, and inputs
+reach a register through little logic.
+
+Throughput
+----------
+
+A mode 3 symbol of 1,152 data carriers must leave within 1,500 core_clk cycles of its last input. The symbol
+latency is set by the busier output stream, which moves one carrier per cycle.
+
+* Split arrangement: layer B carries 768 of the 1,152 carriers. The crossing of the done toggle, gate opening, the
+  seven-cycle path and the output pipeline add about 40 cycles, so we estimate about 810 cycles.
+* One-layer arrangement: one stream carries all 1,152 carriers, about 1,190 cycles.
+
+Back-to-back mode 3 three-segment symbols arrive every 1,296 eq_clk cycles (19.9 us, about 1,744 core_clk
+cycles). Even in the one-layer case core has read and released a buffer about 1,170 cycles after the symbol's
+last carrier, before eq needs that buffer again. The testbench measures the latency from a symbol's last accepted
+carrier to its last output transfer on either layer, in its workload run (split) and its one-layer run.
+
+The target applies to symbols without a clear. A full clear adds 2,048 cycles to that symbol. With back-to-back
+input it delays the release of the buffer, so ``carrier_ready`` is low for part of the symbol after next.
+
+Open items
+----------
+
+The ISDB-T tables below were not at hand. The block uses stand-ins, which must be replaced by the standard's
+definitions (ARIB STD-B31, Transmission system for digital terrestrial television broadcasting) before the block
+is used on air. Each stand-in keeps the structure and sizes of the real function, so the hardware cost is
+representative.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - stand-in
+   * - pilot, TMCC and AC carrier positions
+     - pilots at k mod 12 = 3·(t mod 4), TMCC at 49 + 108·j, AC at 10 + 54·j
+   * - carrier randomization
+     - q = (13·r + 7) mod Nd
+   * - intra-segment rotation
+     - u = (q + s) mod Nd
+   * - inter-segment interleave
+     - c = 2·u + (s - 1) over the two outer segments
+   * - TMCC code
+     - cyclic code of length 273 from the Singer difference set D given above, shortened to 184 bits
