@@ -36,6 +36,7 @@ package deint_pkg;
     logic [1:0] mode;
     logic three_segment;
     logic [1:0] arrangement;
+    logic held;
     layer_set_t set;
   } symbol_info_t;
 

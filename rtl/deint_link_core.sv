@@ -1,0 +1,194 @@
+// Core side of the eq/core link: symbol queue, buffer release, TMCC report and configuration.
+module deint_link_core
+  import deint_pkg::*;
+(
+  input  logic clock,
+  input  logic reset_n,
+
+  // Link crossing
+  input  logic eq_up,
+  output logic core_up,
+  input  logic done_toggle,
+  input  symbol_info_t done_info,
+  output logic [1:0] release_toggle,
+  input  logic tmcc_toggle,
+  input  tmcc_report_t tmcc_report,
+  output logic config_toggle,
+  output config_t config_data,
+
+  // Register file
+  input  config_t config_current,
+  input  logic config_changed,
+  output tmcc_report_t tmcc_current,
+
+  // Scheduler
+  output logic link_run,
+  output logic link_down,
+  input  logic down_ready,
+  output logic symbol_pending,
+  output symbol_info_t symbol_head,
+  input  logic symbol_take,
+  input  logic release_request,
+  input  logic release_buffer
+);
+
+  typedef enum logic [1:0] {
+    LINK_DOWN,
+    LINK_UP_WAIT,
+    LINK_RUN
+  } link_state_t;
+
+  link_state_t state;
+  logic eq_up_sync;
+  logic eq_up_seen;
+  logic done_sync;
+  logic done_reference;
+  logic tmcc_sync;
+  logic tmcc_reference;
+  logic [1:0] queue_valid;
+  symbol_info_t queue_data [2];
+  logic done_edge;
+  logic queue_push;
+  logic queue_pop;
+  logic config_send;
+  logic config_toggle_pending;
+  logic enter_run;
+
+  // SYNCHRONIZERS
+  deint_sync_set u_sync_eq_up (
+    .clock(clock),
+    .reset_n(reset_n),
+    .data_in(eq_up),
+    .data_out(eq_up_sync)
+  );
+
+  deint_sync u_sync_done (
+    .clock(clock),
+    .reset_n(reset_n),
+    .data_in(done_toggle),
+    .data_out(done_sync)
+  );
+
+  deint_sync u_sync_tmcc (
+    .clock(clock),
+    .reset_n(reset_n),
+    .data_in(tmcc_toggle),
+    .data_out(tmcc_sync)
+  );
+
+  // LINK STATE
+  // RUN needs eq_up seen high on two edges in a row. eq re-initializes its done toggle on the edge that
+  // raises eq_up, and the two synchronizers may resolve that edge one cycle apart.
+  assign enter_run = (state == LINK_UP_WAIT) & eq_up_sync & eq_up_seen;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      state <= LINK_DOWN;
+      core_up <= 1'b0;
+      eq_up_seen <= 1'b0;
+      release_toggle <= 2'b00;
+    end else begin
+      eq_up_seen <= eq_up_sync;
+      case (state)
+        LINK_DOWN: begin
+          if (!eq_up_sync && down_ready) begin
+            state <= LINK_UP_WAIT;
+            core_up <= 1'b1;
+            release_toggle <= 2'b00;
+          end
+        end
+        LINK_UP_WAIT: begin
+          if (enter_run) begin
+            state <= LINK_RUN;
+          end
+        end
+        default: begin
+          if (!eq_up_sync) begin
+            state <= LINK_DOWN;
+            core_up <= 1'b0;
+          end else if (release_request) begin
+            release_toggle[release_buffer] <= ~release_toggle[release_buffer];
+          end
+        end
+      endcase
+    end
+  end
+
+  assign link_run = (state == LINK_RUN);
+  assign link_down = (state == LINK_DOWN);
+
+  // SYMBOL QUEUE
+  // The reference adopts the toggle level on entering RUN, so the queue sees only edges made in RUN.
+  assign done_edge = link_run & (done_sync != done_reference);
+  assign queue_push = done_edge & (~queue_valid[1] | symbol_take);
+  assign queue_pop = symbol_take & queue_valid[0];
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      done_reference <= 1'b0;
+      queue_valid <= 2'b00;
+    end else if (!link_run) begin
+      done_reference <= done_sync;
+      queue_valid <= 2'b00;
+    end else begin
+      done_reference <= done_sync;
+      if (queue_pop) begin
+        queue_valid[0] <= queue_valid[1] | queue_push;
+        queue_valid[1] <= queue_valid[1] & queue_push;
+      end else if (queue_push) begin
+        queue_valid[0] <= 1'b1;
+        queue_valid[1] <= queue_valid[0];
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (queue_pop) begin
+      if (queue_valid[1]) begin
+        queue_data[0] <= queue_data[1];
+      end else begin
+        queue_data[0] <= done_info;
+      end
+    end else if (queue_push && !queue_valid[0]) begin
+      queue_data[0] <= done_info;
+    end
+    if (queue_push && (queue_pop ? queue_valid[1] : queue_valid[0])) begin
+      queue_data[1] <= done_info;
+    end
+  end
+
+  assign symbol_pending = queue_valid[0];
+  assign symbol_head = queue_data[0];
+
+  // TMCC REPORT RECEIVER
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      tmcc_reference <= 1'b0;
+      tmcc_current <= '0;
+    end else if (tmcc_sync != tmcc_reference) begin
+      tmcc_reference <= tmcc_sync;
+      tmcc_current <= tmcc_report;
+    end
+  end
+
+  // CONFIGURATION SENDER
+  // The record is loaded one cycle ahead of its toggle and then held until the next send.
+  assign config_send = config_changed | enter_run;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      config_data <= '0;
+      config_toggle_pending <= 1'b0;
+      config_toggle <= 1'b0;
+    end else begin
+      config_toggle_pending <= config_send;
+      if (config_send) begin
+        config_data <= config_current;
+      end
+      if (config_toggle_pending) begin
+        config_toggle <= ~config_toggle;
+      end
+    end
+  end
+
+endmodule

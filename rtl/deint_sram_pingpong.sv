@@ -1,0 +1,68 @@
+// Ping-pong buffer: two-port 1024x32 SRAM, written in eq_clk and read in core_clk.
+module deint_sram_pingpong (
+  input  logic write_clock,
+  input  logic read_clock,
+  input  logic scan_en,
+
+  input  logic write_enable,
+  input  logic [9:0] write_address,
+  input  logic [31:0] write_data,
+  input  logic [31:0] write_mask,
+
+  input  logic read_enable,
+  input  logic [9:0] read_address,
+  output logic [31:0] read_data
+);
+
+  logic write_select;
+  logic read_select;
+  logic [31:0] macro_read_data;
+  logic [31:0] unused_port_a_data;
+
+  // Memory access is off during scan shift
+  assign write_select = write_enable & ~scan_en;
+  assign read_select = read_enable & ~scan_en;
+
+  RM_IHPSG13_2P_1024x32_c2_bm_bist u_macro (
+    .A_CLK(write_clock),
+    .A_MEN(write_select),
+    .A_WEN(write_select),
+    .A_REN(1'b0),
+    .A_ADDR(write_address),
+    .A_DIN(write_data),
+    .A_DLY(1'b1),
+    .A_DOUT(unused_port_a_data),
+    .A_BM(write_mask),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(10'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0),
+    .B_CLK(read_clock),
+    .B_MEN(read_select),
+    .B_WEN(1'b0),
+    .B_REN(read_select),
+    .B_ADDR(read_address),
+    .B_DIN(32'd0),
+    .B_DLY(1'b1),
+    .B_DOUT(macro_read_data),
+    .B_BM(32'd0),
+    .B_BIST_CLK(1'b0),
+    .B_BIST_EN(1'b0),
+    .B_BIST_MEN(1'b0),
+    .B_BIST_WEN(1'b0),
+    .B_BIST_REN(1'b0),
+    .B_BIST_ADDR(10'd0),
+    .B_BIST_DIN(32'd0),
+    .B_BIST_BM(32'd0)
+  );
+
+  // The macro's clock-to-output leaves about 1 ns in the cycle, so nothing may sit before this register
+  always_ff @(posedge read_clock) begin
+    read_data <= macro_read_data;
+  end
+
+endmodule
