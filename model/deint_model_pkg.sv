@@ -43,8 +43,7 @@ package deint_model_pkg;
     logic [1:0] arrangement;
     layer_set_m set;                              // applied set (override set when override is on)
     logic override_enable;
-    logic held;                                   // decoder held flag after this symbol's TMCC bit
-    logic held_start;                             // decoder held flag when the symbol started
+    logic held;                                   // decoder held flag at the symbol start, 0 with override
     cell_m cells_a[$];                            // layer A cells in position order
     cell_m cells_b[$];                            // layer B cells in position order
 
@@ -56,7 +55,6 @@ package deint_model_pkg;
       set = '0;
       override_enable = 1'b0;
       held = 1'b0;
-      held_start = 1'b0;
     endfunction
   endclass
 
@@ -397,6 +395,7 @@ package deint_model_pkg;
     // counters
     int order_errors;
     int tag_gaps;
+    int decoder_restarts;                         // reference and lock lost (order error, gap, restart, mode)
     int symbols_completed;                        // complete symbols, passed or not
     int symbols_passed;
     int frames_decoded;
@@ -430,7 +429,7 @@ package deint_model_pkg;
     bit symbol_passes;
     layer_set_m symbol_set;
     logic [1:0] symbol_arrangement;
-    bit symbol_held_start;
+    bit symbol_held;
     cell_m cells_a[$];
     cell_m cells_b[$];
     int votes;
@@ -463,6 +462,7 @@ package deint_model_pkg;
       applied_set = '0;
       order_errors = 0;
       tag_gaps = 0;
+      decoder_restarts = 0;
       symbols_completed = 0;
       symbols_passed = 0;
       frames_decoded = 0;
@@ -485,7 +485,7 @@ package deint_model_pkg;
       symbol_passes = 1'b0;
       symbol_set = '0;
       symbol_arrangement = ARRANGE_UNSUPPORTED;
-      symbol_held_start = 1'b0;
+      symbol_held = 1'b0;
       cells_a.delete();
       cells_b.delete();
       votes = 0;
@@ -539,26 +539,36 @@ package deint_model_pkg;
       end
     endfunction
 
-    function void order_error();
-      order_errors++;
-      in_symbol = 1'b0;
-      discarding = 1'b1;
+    // The next symbol has no reference, so its bit is 0 and 17 bits are needed again before lock.
+    function void restart_decoder();
+      decoder_restarts++;
       previous_valid = 1'b0;
       bits_collected = 0;
       lose_lock();
     endfunction
 
-    // Link restart seen by eq: the symbol in progress is abandoned as after an order error.
+    function void order_error();
+      order_errors++;
+      in_symbol = 1'b0;
+      discarding = 1'b1;
+      restart_decoder();
+    endfunction
+
+    // Link restart seen by eq: a symbol in progress is abandoned, and the decoder restarts as after an
+    // order error. Without a symbol in progress nothing changes.
     function void link_restart();
-      if (in_symbol)
-        order_error();
+      if (in_symbol) begin
+        in_symbol = 1'b0;
+        discarding = 1'b1;
+        restart_decoder();
+      end
     endfunction
 
     // SYMBOL START
     function void start_symbol(logic [7:0] symbol_tag);
       if (previous_valid && symbol_tag != previous_tag + 8'd1) begin
         tag_gaps++;
-        lose_lock();
+        restart_decoder();
       end
       in_symbol = 1'b1;
       discarding = 1'b0;
@@ -568,7 +578,7 @@ package deint_model_pkg;
       data_index = 0;
       votes = 0;
       voters = 0;
-      symbol_held_start = override_enable ? 1'b0 : held;
+      symbol_held = override_enable ? 1'b0 : held;
       if (override_enable)
         symbol_set = override_set;
       else
@@ -594,6 +604,8 @@ package deint_model_pkg;
       int j;
       bit second_layer;
       int position;
+      int last_mode;
+      bit last_three_segment;
       out = null;
       decoded_on_last_carrier = 1'b0;
 
@@ -602,7 +614,11 @@ package deint_model_pkg;
                         c.symbol != tag))
         order_error();
       if (!in_symbol) begin
+        last_mode = mode;
+        last_three_segment = three_segment;
         apply_configuration();
+        if (mode != last_mode || three_segment != last_three_segment)
+          restart_decoder();
         if (!first_carrier(c)) begin
           if (!discarding)
             order_error();
@@ -663,8 +679,7 @@ package deint_model_pkg;
       out.arrangement = symbol_arrangement;
       out.set = symbol_set;
       out.override_enable = override_enable;
-      out.held = override_enable ? 1'b0 : held;
-      out.held_start = symbol_held_start;
+      out.held = symbol_held;
       out.cells_a = cells_a;
       out.cells_b = cells_b;
       symbols_passed++;
@@ -903,11 +918,12 @@ package deint_model_pkg;
       for (int layer = 0; layer < 2; layer++)
         retire_queue(layer, n);
 
-      // unsupported layers
+      // unsupported layers, only where the arrangement gives the layer cells
       for (int layer = 0; layer < 2; layer++)
-        blocked[layer] = field_interleave(layer_param[layer]) > 3 ||
-                         ((layer_slots(s.arrangement, layer[0]) & 3'b110) != 0 &&
-                          field_interleave(layer_param[layer]) > 2);
+        blocked[layer] = layer_slots(s.arrangement, layer[0]) != 0 &&
+                         (field_interleave(layer_param[layer]) > 3 ||
+                          ((layer_slots(s.arrangement, layer[0]) & 3'b110) != 0 &&
+                           field_interleave(layer_param[layer]) > 2));
 
       clear_slots(clear);
       last_clear_slots = clear;
@@ -937,7 +953,7 @@ package deint_model_pkg;
       end
 
       // sideband
-      tmcc_param = {blocked[1], blocked[0], s.override_enable ? 1'b0 : s.held, s.set[26],
+      tmcc_param = {blocked[1], blocked[0], s.held, s.set[26],
                     field_segments(layer_param[1]), field_interleave(layer_param[1]), effective[1][2:0],
                     effective[1][5:3],
                     field_segments(layer_param[0]), field_interleave(layer_param[0]), effective[0][2:0],

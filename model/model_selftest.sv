@@ -74,6 +74,38 @@ module model_selftest;
     return result;
   endfunction
 
+  // Symbols whose TMCC bits are the 'count' high bits of 'pattern', the first bit first
+  function automatic void send_bits(eq_model eq, int mode, bit three_segment, inout logic [7:0] tag, inout bit sign,
+                                    input logic [15:0] pattern, input int count);
+    for (int n = 0; n < count; n++) begin
+      sign ^= pattern[15 - n];
+      void'(send_symbol(eq, mode, three_segment, tag, sign));
+      tag++;
+    end
+  endfunction
+
+  // From a fresh decoder: one bit without reference, then w0, so lock is taken at frame position 16
+  function automatic void acquire_lock(eq_model eq, int mode, bit three_segment, inout logic [7:0] tag,
+                                       inout bit sign);
+    void'(send_symbol(eq, mode, three_segment, tag, sign));
+    tag++;
+    send_bits(eq, mode, three_segment, tag, sign, SYNC_W0, 16);
+  endfunction
+
+  // After a decoder restart: the next symbol votes 0 although its signs all differ from the last symbol, and
+  // w0 completed with it is 16 bits since the restart, one short of a lock. 'restarts' is the count expected
+  // after that symbol.
+  function automatic void check_restart(eq_model eq, int mode, bit three_segment, inout logic [7:0] tag,
+                                        inout bit sign, input int restarts, input string what);
+    sign = ~sign;
+    void'(send_symbol(eq, mode, three_segment, tag, sign));
+    tag++;
+    check(!eq.locked && eq.held && eq.decoder_restarts == restarts, {what, ": lock dropped and held set"});
+    check(eq.history[0] == 1'b0 && eq.bits_collected == 1, {what, ": first bit is 0 without reference"});
+    send_bits(eq, mode, three_segment, tag, sign, SYNC_W0 << 1, 15);
+    check(eq.history == SYNC_W0 && !eq.locked, {what, ": no lock on w0 within 16 bits"});
+  endfunction
+
   // TESTS
   task automatic test_code();
     tmcc_codec codec;
@@ -269,7 +301,7 @@ module model_selftest;
           wrong++;
       end
       check(wrong == 0, $sformatf("every carrier delayed and demapped, symbol %0d", n));
-      check(soft_b.size() == 0 && param == {4'b1000, 4'hF, 3'd7, 3'd7, 3'd7, 4'd1, 3'd1, 3'd0, 3'd1, 2'd3},
+      check(soft_b.size() == 0 && param == {4'b0000, 4'hF, 3'd7, 3'd7, 3'd7, 4'd1, 3'd1, 3'd0, 3'd1, 2'd3},
             $sformatf("tmcc_param %h, symbol %0d", param, n));
     end
 
@@ -340,6 +372,92 @@ module model_selftest;
     check(nonzero > 0 && core.cells_a[19] == known_cell(196, 19), "A keeps running");
   endtask
 
+  task automatic test_core_clarifications();
+    core_model core;
+    passed_symbol_t s;
+    logic [23:0] soft_a[$];
+    logic [23:0] soft_b[$];
+    logic [31:0] param;
+    layer_set_m set;
+    int nonzero;
+    core = new();
+
+    // held comes from the record alone, override or not
+    set = {1'b1, 13'b001_000_001_0001, 13'b011_010_001_0010};
+    s = core_symbol(3, ARRANGE_SPLIT, set, 8'd0, 0);
+    s.held = 1'b1;
+    core.process(s, soft_a, soft_b, param);
+    check(param[29] == 1'b1, "held bit from the record with override set");
+    s = core_symbol(3, ARRANGE_SPLIT, set, 8'd1, 1);
+    s.override_enable = 1'b0;
+    core.process(s, soft_a, soft_b, param);
+    check(param[29] == 1'b0, "held bit 0 from the record without override");
+
+    // layer B without cells is never unsupported, while the same codes block B in split and A anywhere
+    core = new();
+    set = {1'b0, 13'b001_000_001_0011, 13'b011_010_111_1111};
+    core.process(core_symbol(3, ARRANGE_ONE_LAYER, set, 8'd0, 0), soft_a, soft_b, param);
+    check(param[31:30] == 2'b00 && !core.unsupported_b && soft_b.size() == 0, "one layer, B code 7 not flagged");
+    set = {1'b0, 13'b001_000_001_0001, 13'b011_010_100_0010};
+    core.process(core_symbol(3, ARRANGE_ONE_SEGMENT, set, 8'd1, 1), soft_a, soft_b, param);
+    check(param[31:30] == 2'b00 && !core.unsupported_b, "one segment, B code 4 not flagged");
+    set = {1'b0, 13'b001_000_100_0001, 13'b011_010_100_0010};
+    core.process(core_symbol(3, ARRANGE_ONE_SEGMENT, set, 8'd2, 2), soft_a, soft_b, param);
+    check(param[31:30] == 2'b01 && core.unsupported_a && !core.unsupported_b, "one segment, A code 4 flagged");
+    set = {1'b0, 13'b001_000_001_0011, 13'b011_010_011_1111};
+    core.process(core_symbol(3, ARRANGE_ONE_LAYER, set, 8'd3, 3), soft_a, soft_b, param);
+    check(param[31:30] == 2'b00, "one layer, B code 3 not flagged");
+    set = {1'b0, 13'b001_000_011_0011, 13'b011_010_001_1111};
+    core.process(core_symbol(3, ARRANGE_ONE_LAYER, set, 8'd4, 4), soft_a, soft_b, param);
+    check(param[31:30] == 2'b01, "one layer, A code 3 on the outer slots flagged");
+    set = {1'b1, 13'b001_000_001_0001, 13'b011_010_100_0010};
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd5, 5), soft_a, soft_b, param);
+    nonzero = 0;
+    foreach (soft_b[p])
+      nonzero += int'(soft_b[p] != 24'h0);
+    check(param[31:30] == 2'b10 && nonzero == 0 && soft_b.size() == 768, "split, B code 4 flagged and blocked");
+
+    // a tag gap leaves a queued change in place: QPSK to 16QAM at n = 1 + 95
+    core = new();
+    set = {1'b1, 13'b001_000_001_0001, 13'b011_010_001_0010};
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd0, 0), soft_a, soft_b, param);
+    set = {1'b1, 13'b010_001_001_0001, 13'b011_010_001_0010};
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd1, 1), soft_a, soft_b, param);
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd50, 2), soft_a, soft_b, param);
+    check(core.last_clear_slots == 3'b111 && core.tag_gaps == 1 && param[7:2] == {3'd0, 3'd1},
+          "tag gap clears and keeps the old modulation");
+    for (int n = 3; n <= 96; n++) begin
+      core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'(48 + n), n), soft_a, soft_b, param);
+      if (n == 95)
+        check(param[7:2] == {3'd0, 3'd1}, "queued change still pending after the gap");
+      if (n == 96)
+        check(param[7:2] == {3'd1, 3'd2}, "queued change applies on time after the gap");
+    end
+
+    // an interleave change resets A's queue: its own modulation is current at once and the entry is dropped
+    set = {1'b1, 13'b011_011_001_0001, 13'b011_010_001_0010};
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd145, 97), soft_a, soft_b, param);
+    check(param[7:2] == {3'd1, 3'd2}, "64QAM queued");
+    set = {1'b1, 13'b001_100_010_0001, 13'b011_010_001_0010};
+    for (int n = 98; n <= 193; n++) begin
+      core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'(48 + n), n), soft_a, soft_b, param);
+      if (n == 98)
+        check(param[7:2] == {3'd4, 3'd1} && core.last_clear_slots == 3'b001 &&
+              soft_a[19] == demap(known_cell(98, 19), 3'd1) && soft_a[19] != 24'h0,
+              "interleave change makes QPSK current at once");
+      if (n == 192 || n == 193)
+        check(param[7:2] == {3'd4, 3'd1}, $sformatf("dropped entry never applies, symbol %0d", n));
+    end
+
+    // a mode change resets both queues to the symbol's own values
+    set = {1'b1, 13'b010_001_010_0001, 13'b001_011_001_0010};
+    core.process(core_symbol(3, ARRANGE_SPLIT, set, 8'd242, 194), soft_a, soft_b, param);
+    set = {1'b1, 13'b011_010_010_0001, 13'b010_100_001_0010};
+    core.process(core_symbol(2, ARRANGE_SPLIT, set, 8'd243, 195), soft_a, soft_b, param);
+    check(param[1:0] == 2'd2 && param[7:2] == {3'd2, 3'd3} && param[20:15] == {3'd4, 3'd2} &&
+          core.last_clear_slots == 3'b111, "mode change makes both layers' values current");
+  endtask
+
   task automatic test_eq();
     eq_model eq;
     tmcc_codec codec;
@@ -353,8 +471,14 @@ module model_selftest;
     bit second_layer;
     int position;
     int passed_before;
+    int restarts;
+    core_model core;
+    logic [23:0] soft_a[$];
+    logic [23:0] soft_b[$];
+    logic [31:0] param;
     eq = new();
     codec = new();
+    core = new();
 
     // override, mode 1 one segment: cell placement
     eq.configure(1, 1'b0, 1'b1, {1'b0, 13'b001_000_000_0001, 13'h1FFF});
@@ -375,24 +499,31 @@ module model_selftest;
     out = send_symbol(eq, 1, 1'b0, 8'd12, 1'b0);
     check(out != null && eq.symbols_completed == 2, "next symbol start recovers");
 
+    // order error on a first carrier: a symbol cut short at k = 60 is followed by a whole one, which passes
+    for (int k = 0; k < 60; k++)
+      void'(eq.carrier(make_carrier(0, k, 8'd13, 10'd0, 10'd0, 4'd0), out));
+    out = send_symbol(eq, 1, 1'b0, 8'd14, 1'b0);
+    check(eq.order_errors == 2 && out != null && out.tag == 8'd14 && eq.symbols_completed == 3,
+          "first carrier after an order error starts");
+
     // override, mode 2 split: segment 2 data cell 0 lands at B position 2 * ((7 + 2) mod 192) + 1
     eq.configure(2, 1'b1, 1'b1, {1'b1, 13'b001_000_001_0001, 13'b011_010_001_0010});
-    out = send_symbol(eq, 2, 1'b1, 8'd13, 1'b0);
+    out = send_symbol(eq, 2, 1'b1, 8'd15, 1'b0);
     check(out != null && out.arrangement == ARRANGE_SPLIT && out.cells_a.size() == 192 &&
           out.cells_b.size() == 384, "mode 2 split symbol passed");
     if (out != null)
-      check(out.cells_b[19] == make_cell(data_i(2, 0, 8'd13), data_q(2, 0, 8'd13), 4'd0), "outer cell placement");
+      check(out.cells_b[19] == make_cell(data_i(2, 0, 8'd15), data_q(2, 0, 8'd15), 4'd0), "outer cell placement");
 
     // vote: two TMCC carriers in mode 2 one segment, a 1-1 tie gives 0 and 2-0 gives 1
     eq.configure(2, 1'b0, 1'b1, {1'b0, 13'b001_000_001_0001, 13'h1FFF});
-    void'(send_symbol(eq, 2, 1'b0, 8'd14, 1'b0));
+    void'(send_symbol(eq, 2, 1'b0, 8'd16, 1'b0));
     for (int k = 0; k < 216; k++)
-      void'(eq.carrier(make_carrier(0, k, 8'd15, (k == 157) ? -10'sd100 : 10'sd100, 10'd0, 4'd0), out));
+      void'(eq.carrier(make_carrier(0, k, 8'd17, (k == 157) ? -10'sd100 : 10'sd100, 10'd0, 4'd0), out));
     check(eq.history[0] == 1'b0, "tie votes 0");
     for (int k = 0; k < 216; k++)
-      void'(eq.carrier(make_carrier(0, k, 8'd16, (k == 49) ? -10'sd100 : 10'sd100, 10'd0, 4'd0), out));
+      void'(eq.carrier(make_carrier(0, k, 8'd18, (k == 49) ? -10'sd100 : 10'sd100, 10'd0, 4'd0), out));
     check(eq.history[0] == 1'b1, "two of two vote 1");
-    check(eq.tag_gaps == 0 && eq.order_errors == 1, "no tag gap on consecutive tags");
+    check(eq.tag_gaps == 0 && eq.order_errors == 2, "no tag gap on consecutive tags");
 
     // TMCC acquisition without override: two agreeing clean frames, then a countdown to 0 with 8 errors,
     // then two bad sync words
@@ -435,7 +566,15 @@ module model_selftest;
         if (f == 3 && n == 0)
           check(out != null && out.set == set_y, "next set used from the next symbol");
         if (f == 3 && n == 16)
-          check(eq.locked && eq.held && eq.applied_set == set_y, "first bad sync word holds");
+          check(eq.locked && eq.held && eq.applied_set == set_y && out != null && !out.held,
+                "first bad sync word holds, the symbol that saw it records held 0");
+        if (f == 3 && n == 17) begin
+          check(out != null && out.held, "next symbol records held 1");
+          if (out != null) begin
+            core.process(out, soft_a, soft_b, param);
+            check(param[29] == 1'b1, "held reaches tmcc_param");
+          end
+        end
         if (f == 4 && n == 16)
           check(!eq.locked && eq.held && eq.applied_set == set_y && eq.frames_decoded == 3,
                 "second bad sync word drops lock");
@@ -454,8 +593,76 @@ module model_selftest;
       tag++;
     end
     check(eq.locked && eq.frame_position == 16, "relock on the sync word");
-    void'(send_symbol(eq, 1, 1'b0, tag + 8'd1, sign));
-    check(!eq.locked && eq.tag_gaps == 1 && eq.held, "tag gap drops lock");
+    restarts = eq.decoder_restarts;
+    tag++;
+    sign = ~sign;
+    out = send_symbol(eq, 1, 1'b0, tag, sign);
+    tag++;
+    check(!eq.locked && eq.tag_gaps == 1 && eq.held && eq.decoder_restarts == restarts + 1 &&
+          eq.history[0] == 1'b0 && eq.bits_collected == 1, "tag gap drops lock and the reference");
+    check(out != null && out.held, "gap symbol records held");
+    send_bits(eq, 1, 1'b0, tag, sign, SYNC_W0 << 1, 15);
+    check(eq.history == SYNC_W0 && !eq.locked, "tag gap: no lock on w0 within 16 bits");
+
+    // with override, a held decoder still gives held 0
+    eq.configure(1, 1'b0, 1'b1, set_y);
+    out = send_symbol(eq, 1, 1'b0, tag, sign);
+    tag++;
+    check(eq.held && out != null && !out.held, "override records held 0");
+  endtask
+
+  // Link restart, mode change and reception change each restart the decoder from lock
+  task automatic test_decoder_restarts();
+    eq_model eq;
+    passed_symbol_t out;
+    layer_set_m set;
+    logic [7:0] tag;
+    bit sign;
+    int restarts;
+    eq = new();
+    set = {1'b1, 13'b001_000_001_0001, 13'b011_010_001_0010};
+    tag = 8'd0;
+    sign = 1'b0;
+
+    // link restart with a symbol in progress
+    eq.configure(3, 1'b1, 1'b1, set);
+    acquire_lock(eq, 3, 1'b1, tag, sign);
+    check(eq.locked && !eq.held, "locked before the link restart");
+    for (int k = 0; k < 100; k++)
+      void'(eq.carrier(make_carrier(1, k, tag, 10'd0, 10'd0, 4'd0), out));
+    eq.link_restart();
+    check(!eq.locked && eq.held && eq.decoder_restarts == 1 && eq.order_errors == 0 && eq.tag_gaps == 0,
+          "link restart drops lock at once and is no order error");
+    // the abandoned tag is sent again, so no tag gap hides a kept reference
+    check_restart(eq, 3, 1'b1, tag, sign, 1, "link restart");
+
+    // a link restart between symbols changes nothing
+    eq.reset();
+    eq.configure(3, 1'b1, 1'b1, set);
+    acquire_lock(eq, 3, 1'b1, tag, sign);
+    restarts = eq.decoder_restarts;
+    eq.link_restart();
+    check(eq.locked && eq.decoder_restarts == restarts, "link restart between symbols keeps lock");
+
+    // mode change applied at the next symbol start
+    eq.reset();
+    eq.configure(1, 1'b1, 1'b1, set);
+    acquire_lock(eq, 1, 1'b1, tag, sign);
+    eq.configure(1, 1'b1, 1'b1, {1'b0, 13'b001_000_001_0011, 13'h1FFF});
+    restarts = eq.decoder_restarts;
+    void'(send_symbol(eq, 1, 1'b1, tag, sign));
+    tag++;
+    check(eq.locked && eq.decoder_restarts == restarts, "set change alone keeps lock");
+    eq.configure(2, 1'b1, 1'b1, set);
+    check(eq.locked, "mode change waits for the symbol start");
+    check_restart(eq, 2, 1'b1, tag, sign, eq.decoder_restarts + 1, "mode change");
+
+    // reception change
+    eq.reset();
+    eq.configure(2, 1'b1, 1'b1, set);
+    acquire_lock(eq, 2, 1'b1, tag, sign);
+    eq.configure(2, 1'b0, 1'b1, set);
+    check_restart(eq, 2, 1'b0, tag, sign, eq.decoder_restarts + 1, "reception change");
   endtask
 
   initial begin
@@ -466,7 +673,9 @@ module model_selftest;
     test_positions();
     test_delay_line();
     test_parameters();
+    test_core_clarifications();
     test_eq();
+    test_decoder_restarts();
     if (failures != 0)
       $fatal(1, "SELFTEST FAIL: %0d of %0d checks", failures, checks);
     $display("SELFTEST PASS: %0d checks", checks);

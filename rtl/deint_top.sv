@@ -161,8 +161,9 @@ module deint_top
   logic [3:0] merge_b_ready;
   logic [3:0][23:0] merge_b_data;
 
-  // Scan chains are stitched in the layout flow
-  assign scan_out = 12'd0;
+  // Chains 0 to 7 run through the partitions; the top's own four are stitched in the layout flow
+  assign scan_out[7:0] = part_scan_out;
+  assign scan_out[11:8] = 4'd0;
 
   // CLOCK ROOTS
   deint_clock_mux u_clock_mux_core (
