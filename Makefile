@@ -1,0 +1,141 @@
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+BUILD ?= build
+
+# KIT
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export PLATFORM_DIR
+export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SC_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SC_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Pictures come from OpenROAD itself, which reads DEF.
+OPENROAD ?= openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
+
+# A kit macro's view, from the platform where it has one, else from the SRAM library.
+kit_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef) $(SRAM_DIR)/lef/$(1).lef)
+kit_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib) $(SRAM_DIR)/lib/$(1)_$(2).lib)
+
+# LEVELS
+# Each level names its RTL, its macros' views, and the scripts of flow/LEVEL/.
+PART := deint_part
+RTL_deint_part := \
+  rtl/deint_pkg.sv \
+  rtl/deint_sram_bank.sv \
+  rtl/deint_cell_in.sv \
+  rtl/deint_delay_address.sv \
+  rtl/deint_bank_arbiter.sv \
+  rtl/deint_reorder_buffer.sv \
+  rtl/deint_soft_demapper.sv \
+  rtl/deint_soft_out.sv \
+  rtl/deint_part.sv
+MACRO_LEFS_deint_part := $(call kit_lef,RM_IHPSG13_1P_2048x64_c2_bm_bist)
+MACRO_LIBS_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,slow_1p08V_125C)
+MACRO_LIBS_FAST_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,fast_1p32V_m55C)
+
+-include flow/deint_top/top.mk
+
+# STAGE INPUTS
+# A stage runs again when the content of one of its inputs changes. Each stage keeps the sums of its
+# inputs in a .sum file, which is rewritten only when they differ.
+synth_inputs = $(RTL_$(1)) tools/tools.mk tools/synth.tcl constraints/$(1)_func.sdc flow/$(1)/setup.tcl \
+  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+common_inputs = tools/tools.mk $(PNR_HOOK) flow/common/setup.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
+  $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
+floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call common_inputs,$(1)) flow/common/floorplan.tcl flow/common/tracks.tcl \
+  flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl
+cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/cts.tcl \
+  flow/$(1)/clock.tcl
+
+define update_sum
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# A layout step keeps its log in logs/, and shows the end of it when it fails.
+pnr_step = $(PNR_RUN) -log $(@D)/logs/$(1).log $(2) > /dev/null || { tail -n 30 $(@D)/logs/$(1).log; exit 1; }
+
+# Variables that every stage reads.
+stage_env = LEVEL=$* RESULTS_DIR=$(@D) REPORT_DIR=$(@D)/reports BLOCK_SETUP=flow/$*/setup.tcl \
+  SDC_FILE=constraints/$*_func.sdc LIB_FILES="$(SC_LIB_SLOW) $(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+  PNR_HOOK=$(PNR_HOOK)
+
+# SYNTHESIS
+$(BUILD)/%/1_synth.sum: $$(call synth_inputs,$$*) FORCE
+	$(call update_sum,$(call synth_inputs,$*))
+
+$(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) DESIGN=$* RTL_FILES="$(RTL_$*)" NETLIST=$@ SYNTH_THREADS=$(SYNTH_THREADS) \
+	  $(SYNTH_RUN) 2>&1 | tee $(@D)/logs/1_synth.log
+
+# FLOORPLAN
+# Macros, pins, rows, scan flops and the power grid.
+$(BUILD)/%/2_floorplan.sum: $$(call floorplan_inputs,$$*) FORCE
+	$(call update_sum,$(call floorplan_inputs,$*))
+
+$(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) NETLIST=$(@D)/1_synth.v $(call pnr_step,2_floorplan,flow/common/floorplan.tcl)
+
+# PLACEMENT
+# Global placement, scan chains stitched by location, repair of slew and fan-out, legalization.
+$(BUILD)/%/3_place.sum: $$(call place_inputs,$$*) FORCE
+	$(call update_sum,$(call place_inputs,$*))
+
+$(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) $(call pnr_step,3_place,flow/common/place.tcl)
+
+# CLOCK TREE
+# The tree, the port budgets against its mean arrival, and setup and hold repair at the slow and fast
+# corners.
+$(BUILD)/%/4_cts.sum: $$(call cts_inputs,$$*) FORCE
+	$(call update_sum,$(call cts_inputs,$*))
+
+$(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) FAST_LIB_FILES="$(SC_LIB_FAST) $(MACRO_LIBS_FAST_$*)" $(call pnr_step,4_cts,flow/common/cts.tcl)
+
+# PICTURES
+# Any stage's DEF, as build/LEVEL/STAGE.png.
+picture_level = $(patsubst $(BUILD)/%/,%,$(dir $(1)))
+
+$(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
+	DEF_FILE=$< IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$(call picture_level,$@))" QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) flow/common/picture.tcl > $(basename $@)_picture.log 2>&1
+
+# CHECKS
+# The database through placement must have every endpoint constrained, every constraint matching
+# something, legal macros and every supply pin on its net.
+MODES ?= func shift
+
+$(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb flow/common/check.tcl $$(foreach mode,$$(MODES),constraints/$$*_$$(mode).sdc)
+	for mode in $(MODES); do \
+	  $(stage_env) SDC_FILE=constraints/$*_$$mode.sdc MODE=$$mode CHECK_DB=$< \
+	    $(call pnr_step,3_place_check_$$mode,flow/common/check.tcl); \
+	done
+	touch $@
+
+# PARTITION TARGETS
+part-synth: $(BUILD)/$(PART)/1_synth.v
+part-floorplan: $(BUILD)/$(PART)/2_floorplan.odb
+part-place: $(BUILD)/$(PART)/3_place.odb
+part-cts: $(BUILD)/$(PART)/4_cts.odb
+part-picture: $(BUILD)/$(PART)/2_floorplan.png $(BUILD)/$(PART)/3_place.png $(BUILD)/$(PART)/4_cts.png
+
+ci-flow: $(BUILD)/$(PART)/3_place.checked
+
+.PHONY: FORCE part-synth part-floorplan part-place part-cts part-picture ci-flow

@@ -1,0 +1,97 @@
+set ::env(INPUT_DB) $::env(CHECK_DB)
+source flow/common/setup.tcl
+set reports $::env(REPORT_DIR)
+set stage [file rootname [file tail $::env(CHECK_DB)]]_$::env(MODE)
+set failures {}
+
+# CONSTRAINTS
+foreach unmatched $unmatched_constraints {
+  lappend failures "constraint matches nothing: $unmatched"
+}
+# The functional constraints must keep the block's clock period.
+set period_found 0
+foreach clock [all_clocks] {
+  if {abs([get_property $clock period] - $clock_period) < 0.0005} {
+    set period_found 1
+  }
+}
+if {$::env(MODE) eq "func" && !$period_found} {
+  lappend failures "no clock of the constraints has the block's period of $clock_period ns"
+}
+if {![check_setup -verbose > $reports/${stage}_check_setup.rpt]} {
+  lappend failures "constraint gaps (unconstrained endpoints, unclocked registers, ports without delay), see ${stage}_check_setup.rpt"
+}
+
+# MACROS
+# Each macro is fixed, inside the core, on the manufacturing grid and clear of every other macro.
+set block [ord::get_db_block]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set core [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {![$inst isFixed]} {
+    lappend failures "macro $name is not fixed ([$inst getPlacementStatus])"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend failures "macro $name lies outside the core"
+  }
+  lassign [$inst getOrigin] x y
+  if {$x % $grid || $y % $grid} {
+    lappend failures "macro $name is off the manufacturing grid"
+  }
+  foreach other $macros {
+    set other_box [$other getBBox]
+    if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+        [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+      lappend failures "macro $name overlaps [$other getName]"
+    }
+  }
+  lappend macros $inst
+}
+if {[catch {check_placement -verbose} message]} {
+  lappend failures "illegal placement: $message"
+}
+
+# SUPPLIES
+# Every supply pin of every cell and macro is on a supply net, and each supply net is one grid.
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne $type} {
+      lappend failures "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $type net"
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} && [catch {check_power_grid -net [$net getName]} message]} {
+    lappend failures "supply net [$net getName] is not connected: $message"
+  }
+}
+
+# TIMING
+estimate_parasitics -placement
+report_clock_slacks $reports/${stage}_summary.rpt
+
+# VERDICT
+set out [open $reports/${stage}_check.rpt w]
+foreach failure $failures {
+  puts $out "FAIL $failure"
+}
+puts $out "[llength $failures] failures"
+close $out
+if {[llength $failures]} {
+  foreach failure [lrange $failures 0 19] {
+    utl::warn FLW 30 $failure
+  }
+  utl::error FLW 31 "$stage failed [llength $failures] checks, see ${stage}_check.rpt"
+}
+utl::info FLW 32 "$stage passed the checks."

@@ -1,0 +1,36 @@
+# SYNTHESIS
+set clock_period 11.428
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+# Utilization counts standard cells and banks over the core, with the scan flops in.
+set core_utilization 0.52
+set core_margin 5.0
+set bank_master RM_IHPSG13_1P_2048x64_c2_bm_bist
+set bank_gap 20.0
+set bank_halo_pin_side 20.0
+set pin_layer Metal4
+set pin_pitch 4.8
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chains {
+  {core_clk scan_in[0] scan_out[0]}
+  {core_clk scan_in[1] scan_out[1]}
+}
+set scan_band_height 30.24
+set scan_avoid_last {*first_stage*}
+
+# PLACEMENT
+set place_density 0.60
+set registers_beside_macros {RM_IHPSG13_*}
+
+# CLOCK TREE
+# Hold into the banks needs margin: their input hold times reach 1.06 ns at the slow corner.
+set clock_max_skew 0.25
+set hold_margin 0.1
+
+# ROUTING
+# The block owns Metal1 to Metal5. Metal1 holds the cell pins and rails, so signals start on Metal2.
+set min_routing_layer Metal2
+set max_routing_layer Metal5
