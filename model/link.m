@@ -73,11 +73,12 @@ procedure send(var c: channel_t; v: boolean);
 begin
   if c.level != v then
     c.level := v;
-    if c.fresh then
-    elsif c.pending = CHANNEL_DEPTH then
-      c.pending := c.pending - 1;
-    else
-      c.pending := c.pending + 1;
+    if !c.fresh then
+      if c.pending = CHANNEL_DEPTH then
+        c.pending := c.pending - 1;
+      else
+        c.pending := c.pending + 1;
+      end;
     end;
   end;
 end;
@@ -278,14 +279,14 @@ end;
 rule "eq_up reaches core" busy(eq_up) ==> begin deliver(eq_up); end;
 rule "core_up reaches eq" busy(core_up) ==> begin deliver(core_up); end;
 rule "done reaches core" busy(done) ==> begin deliver(done); end;
+ruleset b: buffer_t do
+  rule "release reaches eq" busy(release[b]) ==> begin deliver(release[b]); end;
+end;
 
 -- A link level may change twice before the receiver samples it, and then the pulse is
 -- lost. The toggles change only once a symbol, apart from resets (see send_reset).
 rule "core misses an eq_up pulse" eq_up.pending >= 2 ==> begin eq_up.pending := eq_up.pending - 2; end;
 rule "eq misses a core_up pulse" core_up.pending >= 2 ==> begin core_up.pending := core_up.pending - 2; end;
-ruleset b: buffer_t do
-  rule "release reaches eq" busy(release[b]) ==> begin deliver(release[b]); end;
-end;
 
 -- EQ LINK
 rule "eq sees core down"
@@ -296,7 +297,7 @@ begin
 end;
 
 rule "eq starts the link"
-  eq_link = EQ_DOWN_SEEN & core_up.seen & !release[0].seen & !release[1].seen
+  eq_link = EQ_DOWN_SEEN & core_up.seen
 ==>
 begin
   for b: buffer_t do
@@ -312,6 +313,7 @@ begin
     whole := false;
     eq_symbol := SYMBOL_WRITE;
   end;
+  send(done, false);
   send(eq_up, true);
   eq_link := EQ_RUN;
 end;
@@ -322,14 +324,13 @@ rule "eq loses core"
 begin
   abandon_symbol();
   send(eq_up, false);
-  send(done, false);
   invalidate_done_info();
   eq_link := EQ_DOWN_SEEN;
 end;
 
 -- EQ SYMBOLS
 rule "eq takes a first carrier"
-  eq_link = EQ_RUN & core_up.seen & eq_symbol = SYMBOL_IDLE & owner[next_buffer] = OWNER_FREE
+  eq_link = EQ_RUN & eq_symbol = SYMBOL_IDLE & owner[next_buffer] = OWNER_FREE
 ==>
 begin
   owner[next_buffer] := OWNER_EQ;
@@ -339,14 +340,14 @@ begin
 end;
 
 rule "eq skips to a first carrier"
-  eq_link = EQ_RUN & core_up.seen & eq_symbol = SYMBOL_SKIP
+  eq_link = EQ_RUN & eq_symbol = SYMBOL_SKIP
 ==>
 begin
   eq_symbol := SYMBOL_IDLE;
 end;
 
 rule "eq writes the last carrier"
-  eq_link = EQ_RUN & core_up.seen & eq_symbol = SYMBOL_WRITE & done_taken()
+  eq_link = EQ_RUN & eq_symbol = SYMBOL_WRITE & done_taken()
 ==>
 begin
   done_info.valid := true;
@@ -356,7 +357,7 @@ begin
 end;
 
 rule "eq toggles done"
-  eq_link = EQ_RUN & core_up.seen & eq_symbol = SYMBOL_RECORD
+  eq_link = EQ_RUN & eq_symbol = SYMBOL_RECORD
 ==>
 begin
   send(done, !done.level);
@@ -375,7 +376,7 @@ end;
 
 ruleset b: buffer_t do
   rule "eq sees a release"
-    eq_link = EQ_RUN & core_up.seen & release[b].seen != release_reference[b]
+    eq_link = EQ_RUN & release[b].seen != release_reference[b]
   ==>
   begin
     release_reference[b] := release[b].seen;
@@ -396,7 +397,7 @@ begin
 end;
 
 rule "core sees eq down"
-  core_link = CORE_DOWN & !clearing & !eq_up.seen & !done.seen
+  core_link = CORE_DOWN & !clearing & !eq_up.seen
 ==>
 begin
   done_reference := false;
@@ -427,7 +428,7 @@ end;
 
 -- CORE SYMBOLS
 rule "core takes a done edge"
-  core_link = CORE_RUN & eq_up.seen & done.seen != done_reference
+  core_link = CORE_RUN & done.seen != done_reference
 ==>
 begin
   done_reference := done.seen;
@@ -446,14 +447,14 @@ begin
 end;
 
 rule "core starts reading"
-  core_link = CORE_RUN & eq_up.seen & queue_count > 0 & !reading
+  core_link = CORE_RUN & queue_count > 0 & !reading
 ==>
 begin
   reading := true;
 end;
 
 rule "core releases the buffer"
-  core_link = CORE_RUN & eq_up.seen & reading
+  core_link = CORE_RUN & reading
 ==>
 begin
   send(release[queue[0].buffer], !release[queue[0].buffer].level);

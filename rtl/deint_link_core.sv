@@ -81,6 +81,23 @@ module deint_link_core
   // raises eq_up, and the two synchronizers may resolve that edge one cycle apart.
   assign enter_run = (state == LINK_UP_WAIT) & eq_up_sync & eq_up_seen;
 
+  // An eq reset while core waits in UP_WAIT leaves both sides waiting for the other, so core goes back
+  // to DOWN when eq_up has not risen within 4,096 cycles.
+  logic [11:0] up_wait_count;
+  logic up_wait_expired;
+
+  assign up_wait_expired = (up_wait_count == 12'hFFF);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      up_wait_count <= 12'd0;
+    end else if (state == LINK_UP_WAIT) begin
+      up_wait_count <= up_wait_count + 12'd1;
+    end else begin
+      up_wait_count <= 12'd0;
+    end
+  end
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= LINK_DOWN;
@@ -94,18 +111,22 @@ module deint_link_core
           if (!eq_up_sync && down_ready) begin
             state <= LINK_UP_WAIT;
             core_up <= 1'b1;
-            release_toggle <= 2'b00;
           end
         end
         LINK_UP_WAIT: begin
           if (enter_run) begin
             state <= LINK_RUN;
+          end else if (up_wait_expired) begin
+            state <= LINK_DOWN;
+            core_up <= 1'b0;
           end
         end
         default: begin
+          // Release toggles return to 0 on the way down, while eq ignores them
           if (!eq_up_sync) begin
             state <= LINK_DOWN;
             core_up <= 1'b0;
+            release_toggle <= 2'b00;
           end else if (release_request) begin
             release_toggle[release_buffer] <= ~release_toggle[release_buffer];
           end
