@@ -8,9 +8,8 @@ module deint_bank_arbiter
   input  logic                           reset_n,
   input  logic                           cfg_clear,
   input  logic [2:0]                     cfg_clear_slots,
-  input  logic                           upstream_busy,      // input FIFO or address stages hold a cell
-  input  logic [2:0]                     cells_in_flight,    // address stages holding a cell
-  output logic                           accept,             // a new cell can enter the address stages
+  input  logic                           upstream_busy,      // input FIFO or address stage holds a cell
+  output logic                           accept,             // a new cell can enter the address stage
   output logic                           clearing,
   output logic                           pointer_reset,
   output logic [2:0]                     pointer_reset_slots,
@@ -33,7 +32,7 @@ module deint_bank_arbiter
   output logic [3:0][11:0]               complete_cell
 );
 
-  localparam int QueueDepth = 8;
+  localparam int QueueDepth = 4;
   localparam int PointerBits = $clog2(QueueDepth);
 
   typedef struct packed {
@@ -51,28 +50,39 @@ module deint_bank_arbiter
   } tag_t;
 
   // BANK QUEUES
+  // A request goes straight to its bank when the queue is empty and the bank is free for a read,
+  // and waits in the queue otherwise.
   request_t queue [4][QueueDepth];
   logic [PointerBits-1:0] queue_write_pointer [4];
   logic [PointerBits-1:0] queue_read_pointer [4];
   logic [PointerBits:0] queue_count [4];
   request_t head [4];
+  request_t request;
+  logic [3:0] request_bank;
+  logic [3:0] issue_queue;
+  logic [3:0] issue_request;
   logic [3:0] push;
   logic [3:0] pop;
-  logic write_phase [4];               // the read of the head was issued last cycle
+  logic write_phase [4];               // the read of the cell in service was issued last cycle
   logic sweeping;
+
+  assign request = '{address: request_address[12:2], cell_slot: request_cell_slot, data: request_cell, layer: request_layer, index: request_index};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       head[b] = queue[b][queue_read_pointer[b]];
-      push[b] = request_valid && (request_address[1:0] == 2'(b));
-      pop[b] = write_phase[b] && !sweeping;
+      request_bank[b] = request_valid && (request_address[1:0] == 2'(b));
+      issue_queue[b] = !sweeping && !write_phase[b] && (queue_count[b] != '0);
+      issue_request[b] = !sweeping && !write_phase[b] && (queue_count[b] == '0) && request_bank[b];
+      push[b] = request_bank[b] && !issue_request[b];
+      pop[b] = issue_queue[b];
     end
   end
 
   always_ff @(posedge clock) begin
     for (int b = 0; b < 4; b++) begin
       if (push[b]) begin
-        queue[b][queue_write_pointer[b]] <= '{address: request_address[12:2], cell_slot: request_cell_slot, data: request_cell, layer: request_layer, index: request_index};
+        queue[b][queue_write_pointer[b]] <= request;
       end
     end
   end
@@ -98,12 +108,14 @@ module deint_bank_arbiter
   end
 
   // ADMISSION
-  // A cell leaving the input FIFO reaches a queue four cycles later. Every cell already in the address
-  // stages may land in the same bank, so admit only while the fullest queue has room for all of them.
+  // A cell leaving the input FIFO reaches the banks one cycle after the request now in the address
+  // stage, and either may land in any bank. Admit it only while every queue keeps a free entry after
+  // this cycle's pop and a push of that request. The bank of the request is left out on purpose, to
+  // keep the address adder off the path to the FIFO read and the reorder allocation.
   always_comb begin
     accept = !sweeping;
     for (int b = 0; b < 4; b++) begin
-      if (queue_count[b] + (PointerBits + 1)'(cells_in_flight) >= (PointerBits + 1)'(QueueDepth)) begin
+      if (queue_count[b] + (PointerBits + 1)'(request_valid) - (PointerBits + 1)'(pop[b]) >= (PointerBits + 1)'(QueueDepth)) begin
         accept = 1'b0;
       end
     end
@@ -111,7 +123,8 @@ module deint_bank_arbiter
 
   // BANK SEQUENCING
   // Each cell takes two cycles of its bank: the read of the word, then the masked write of the new cell
-  // into the same word. The write data does not depend on the read data.
+  // into the same word. The write data does not depend on the read data, so data and mask are loaded
+  // with the read address and the macro ignores them until the write.
   tag_t tag_read [4];
   tag_t tag_access [4];
   tag_t tag_data [4];
@@ -134,17 +147,12 @@ module deint_bank_arbiter
       tag_access_valid <= tag_read_valid;
       tag_data_valid <= tag_access_valid;
       for (int b = 0; b < 4; b++) begin
-        if (sweeping) begin
+        if (sweeping || write_phase[b]) begin
           bank_enable[b] <= 1'b1;
           bank_write_enable[b] <= 1'b1;
           tag_read_valid[b] <= 1'b0;
           write_phase[b] <= 1'b0;
-        end else if (write_phase[b]) begin
-          bank_enable[b] <= 1'b1;
-          bank_write_enable[b] <= 1'b1;
-          tag_read_valid[b] <= 1'b0;
-          write_phase[b] <= 1'b0;
-        end else if (queue_count[b] != '0) begin
+        end else if (issue_queue[b] || issue_request[b]) begin
           bank_enable[b] <= 1'b1;
           bank_write_enable[b] <= 1'b0;
           tag_read_valid[b] <= 1'b1;
@@ -159,6 +167,14 @@ module deint_bank_arbiter
     end
   end
 
+  request_t issued [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      issued[b] = issue_queue[b] ? head[b] : request;
+    end
+  end
+
   always_ff @(posedge clock) begin
     for (int b = 0; b < 4; b++) begin
       tag_access[b] <= tag_read[b];
@@ -167,12 +183,11 @@ module deint_bank_arbiter
         bank_address[b] <= sweep_word;
         bank_write_cell[b] <= '0;
         bank_write_mask[b] <= '1;
-      end else if (write_phase[b]) begin
-        bank_write_cell[b] <= head[b].data;
-        bank_write_mask[b] <= {1'b0, 5'(1) << head[b].cell_slot};
-      end else begin
-        bank_address[b] <= head[b].address;
-        tag_read[b] <= '{layer: head[b].layer, index: head[b].index, cell_slot: head[b].cell_slot};
+      end else if (issue_queue[b] || issue_request[b]) begin
+        bank_address[b] <= issued[b].address;
+        bank_write_cell[b] <= issued[b].data;
+        bank_write_mask[b] <= {1'b0, 5'(1) << issued[b].cell_slot};
+        tag_read[b] <= '{layer: issued[b].layer, index: issued[b].index, cell_slot: issued[b].cell_slot};
       end
     end
   end

@@ -37,8 +37,10 @@ module deint_cell_in (
   assign count_next = count + 3'(push) - 3'(out_pop);
 
   // STORAGE
+  // The free entry is written whenever there is room, so the wide write enable does not wait for
+  // in_valid, which arrives late from the strip.
   always_ff @(posedge clock) begin
-    if (push) begin
+    if (in_ready) begin
       storage[write_pointer] <= '{data: in_cell, layer: in_layer, slot: in_slot, carrier: in_carrier};
     end
   end

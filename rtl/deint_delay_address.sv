@@ -13,13 +13,12 @@ module deint_delay_address
   input  logic                 cfg_b_block,
   input  logic                 pointer_reset,
   input  logic [2:0]           pointer_reset_slots,
-  input  logic                 in_valid,
+  input  logic                 in_valid,     // head of the input FIFO taken
   input  logic [11:0]          in_cell,
   input  logic                 in_layer,
   input  logic [1:0]           in_slot,
   input  logic [8:0]           in_carrier,
   input  logic [IndexBits-1:0] in_index,
-  output logic [2:0]           cells_in_flight,
   output logic                 out_valid,
   output logic                 out_bypass,   // d = 0 or blocked layer, no bank access
   output logic [12:0]          out_address,
@@ -30,254 +29,206 @@ module deint_delay_address
 );
 
   // Line geometry of carrier i, from i mod 96: the delay in units of I is 95 - m with m = 5i mod 96.
-  // Returns {group (m >> 2), (95 - m) div 5, (95 - m) mod 5}.
-  function automatic logic [12:0] line_geometry(input logic [6:0] carrier_mod96);
+  // Returns {(95 - m) div 5, (95 - m) mod 5}.
+  function automatic logic [7:0] line_geometry(input logic [6:0] carrier_mod96);
     line_geometry = '0;
     for (int n = 0; n < 96; n++) begin
       if (carrier_mod96 == 7'(n)) begin
-        line_geometry = {5'(((5 * n) % 96) / 4), 5'((95 - (5 * n) % 96) / 5), 3'((95 - (5 * n) % 96) % 5)};
+        line_geometry = {5'((95 - (5 * n) % 96) / 5), 3'((95 - (5 * n) % 96) % 5)};
       end
     end
   endfunction
 
-  // Scaled remainder: for t = r << e returns {t div 5, ceil(t / 5), t mod 5}.
-  function automatic logic [10:0] remainder_scale(input logic [2:0] remainder, input logic [2:0] shift);
+  // Scaled remainder: for t = r << e returns {t div 5, t mod 5}.
+  function automatic logic [6:0] remainder_scale(input logic [2:0] remainder, input logic [2:0] shift);
     remainder_scale = '0;
     for (int r = 0; r < 5; r++) begin
       for (int e = 0; e < 5; e++) begin
         if (remainder == 3'(r) && shift == 3'(e)) begin
-          remainder_scale = {4'((r << e) / 5), 4'(((r << e) + 4) / 5), 3'((r << e) % 5)};
+          remainder_scale = {4'((r << e) / 5), 3'((r << e) % 5)};
         end
       end
     end
   endfunction
 
-  // STAGE 1: CARRIER AND LAYER PARAMETERS
-  logic [2:0] interleave;
-  logic blocked;
-
-  assign interleave = in_layer ? cfg_b_interleave : cfg_a_interleave;
-  assign blocked = in_layer ? cfg_b_block : cfg_a_block;
-
-  logic valid_1;
-  logic bypass_1;
-  logic last_1;
-  logic first_1;
-  logic [6:0] carrier_mod96_1;
-  logic [2:0] shift_1;
-  logic [11:0] cell_1;
-  logic layer_1;
-  logic [1:0] slot_1;
-  logic [IndexBits-1:0] index_1;
-
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      valid_1 <= 1'b0;
-    end else begin
-      valid_1 <= in_valid;
-    end
-  end
+  // LAYER PARAMETERS
+  // The configuration is stable while cells flow and arrives late from the strip, so the per-layer
+  // shift and bypass are registered here. A cell is taken from the FIFO one cycle after its capture
+  // at the earliest, which is after any configuration change has reached these registers.
+  logic [1:0] mode;
+  logic [2:0] layer_shift [2];
+  logic [1:0] layer_bypass;
 
   // I = 2^(code - 1) * 2^(3 - mode), so the shift is code + 2 - mode.
-  always_ff @(posedge clock) begin
-    if (in_valid) begin
-      bypass_1 <= blocked || (interleave == 3'd0);
-      last_1 <= (cfg_mode == 2'd2) ? (in_carrier >= 9'd96) : (cfg_mode == 2'd3) ? (in_carrier >= 9'd288) : 1'b1;
-      first_1 <= (in_carrier < 9'd4);
-      carrier_mod96_1 <= {2'(in_carrier[8:5] % 4'd3), in_carrier[4:0]};
-      shift_1 <= interleave + 3'd2 - {1'b0, cfg_mode};
-      cell_1 <= in_cell;
-      layer_1 <= in_layer;
-      slot_1 <= in_slot;
-      index_1 <= in_index;
-    end
-  end
-
-  // STAGE 2: LINE GEOMETRY
-  logic valid_2;
-  logic bypass_2;
-  logic last_2;
-  logic first_2;
-  logic [4:0] group_2;
-  logic [4:0] quotient_2;
-  logic [2:0] remainder_2;
-  logic [2:0] shift_2;
-  logic [11:0] cell_2;
-  logic layer_2;
-  logic [1:0] slot_2;
-  logic [IndexBits-1:0] index_2;
-
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_2 <= 1'b0;
+      mode <= '0;
+      layer_shift[0] <= '0;
+      layer_shift[1] <= '0;
+      layer_bypass <= '0;
     end else begin
-      valid_2 <= valid_1;
+      mode <= cfg_mode;
+      layer_shift[0] <= cfg_a_interleave + 3'd2 - {1'b0, cfg_mode};
+      layer_shift[1] <= cfg_b_interleave + 3'd2 - {1'b0, cfg_mode};
+      layer_bypass[0] <= cfg_a_block || (cfg_a_interleave == 3'd0);
+      layer_bypass[1] <= cfg_b_block || (cfg_b_interleave == 3'd0);
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (valid_1) begin
-      bypass_2 <= bypass_1;
-      last_2 <= last_1;
-      first_2 <= first_1;
-      {group_2, quotient_2, remainder_2} <= line_geometry(carrier_mod96_1);
-      shift_2 <= shift_1;
-      cell_2 <= cell_1;
-      layer_2 <= layer_1;
-      slot_2 <= slot_1;
-      index_2 <= index_1;
-    end
-  end
-
-  // STAGE 3: DELAY IN WORDS AND POINTER READ
-  // d = I * (95 - m) = 5 * (q << e) + (r << e), so d div 5 and d mod 5 need no divider.
-  logic [8:0] quotient_scaled;
+  // HEAD CELL PARAMETERS
+  // A partition only sees carriers of one residue mod 4, so the line class (i mod 96) >> 2 names
+  // the same 24 pointer groups per slot as m >> 2 and needs no table in front of the pointer read.
+  logic [2:0] shift;
+  logic [6:0] carrier_mod96;
+  logic [4:0] line_class;
+  logic [4:0] quotient;
+  logic [2:0] remainder;
   logic [3:0] part_floor;
-  logic [3:0] part_ceiling;
   logic [2:0] part_remainder;
+
+  assign shift = layer_shift[in_layer];
+  assign carrier_mod96 = {2'(in_carrier[8:5] % 4'd3), in_carrier[4:0]};
+  assign line_class = carrier_mod96[6:2];
+  assign {quotient, remainder} = line_geometry(carrier_mod96);
+  assign {part_floor, part_remainder} = remainder_scale(remainder, shift);
+
+  // POINTER READ
   logic [8:0] pointer_word [3][24];
   logic [2:0] pointer_cell [3][24];
   logic [8:0] word_read;
   logic [2:0] cell_slot_read;
 
-  assign quotient_scaled = 9'(quotient_2) << shift_2;
-  assign {part_floor, part_ceiling, part_remainder} = remainder_scale(remainder_2, shift_2);
-
   always_comb begin
     word_read = '0;
     cell_slot_read = '0;
     for (int s = 0; s < 3; s++) begin
-      for (int g = 0; g < 24; g++) begin
-        if (slot_2 == 2'(s) && group_2 == 5'(g)) begin
-          word_read = pointer_word[s][g];
-          cell_slot_read = pointer_cell[s][g];
+      for (int c = 0; c < 24; c++) begin
+        if (in_slot == 2'(s) && line_class == 5'(c)) begin
+          word_read = pointer_word[s][c];
+          cell_slot_read = pointer_cell[s][c];
         end
       end
     end
   end
 
-  logic valid_3;
-  logic bypass_3;
-  logic last_3;
-  logic first_3;
-  logic [4:0] group_3;
-  logic [8:0] delay_words_3;            // d div 5
-  logic [2:0] delay_cells_3;            // d mod 5
-  logic [8:0] line_words_3;             // W = ceil(d / 5)
-  logic [8:0] word_3;
-  logic [2:0] cell_slot_3;
-  logic [11:0] cell_3;
-  logic layer_3;
-  logic [1:0] slot_3;
-  logic [IndexBits-1:0] index_3;
+  // ADDRESS STAGE
+  // d = I * (95 - m) = 5 * (q << e) + (r << e), so d div 5 and d mod 5 need no divider.
+  logic valid;
+  logic bypass;
+  logic last;
+  logic first;
+  logic [1:0] slot;
+  logic [4:0] pointer_index;
+  logic [8:0] word;
+  logic [2:0] cell_slot;
+  logic [8:0] quotient_scaled;          // (q << e), d div 5 without the remainder part
+  logic [3:0] delay_floor;              // (r << e) div 5
+  logic [2:0] delay_cells;              // d mod 5
+  logic [11:0] cell_data;
+  logic layer;
+  logic [IndexBits-1:0] index;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      valid_3 <= 1'b0;
+      valid <= 1'b0;
     end else begin
-      valid_3 <= valid_2;
+      valid <= in_valid;
     end
   end
 
   always_ff @(posedge clock) begin
-    if (valid_2) begin
-      bypass_3 <= bypass_2 || (quotient_2 == 5'd0 && remainder_2 == 3'd0);
-      last_3 <= last_2;
-      first_3 <= first_2;
-      group_3 <= group_2;
-      delay_words_3 <= quotient_scaled + 9'(part_floor);
-      delay_cells_3 <= part_remainder;
-      line_words_3 <= quotient_scaled + 9'(part_ceiling);
-      word_3 <= word_read;
-      cell_slot_3 <= cell_slot_read;
-      cell_3 <= cell_2;
-      layer_3 <= layer_2;
-      slot_3 <= slot_2;
-      index_3 <= index_2;
+    if (in_valid) begin
+      bypass <= layer_bypass[in_layer] || (quotient == 5'd0 && remainder == 3'd0);
+      last <= (mode == 2'd2) ? (in_carrier >= 9'd96) : (mode == 2'd3) ? (in_carrier >= 9'd288) : 1'b1;
+      first <= (in_carrier < 9'd4);
+      slot <= in_slot;
+      pointer_index <= line_class;
+      word <= word_read;
+      cell_slot <= cell_slot_read;
+      quotient_scaled <= 9'(quotient) << shift;
+      delay_floor <= part_floor;
+      delay_cells <= part_remainder;
+      cell_data <= in_cell;
+      layer <= in_layer;
+      index <= in_index;
     end
   end
 
-  // STAGE 4: LINE BASE, ADDRESS AND POINTER ADVANCE
+  // LINE BASE AND ADDRESS
   // Cells of one slot arrive in carrier order, so the base of carrier i is the running sum of W over
   // i - 4, i - 8, ... of this partition, restarted at the first carrier (i < 4).
   logic [11:0] line_base [3];
-  logic [11:0] base_3;
-  logic [11:0] offset_3;
-  logic [8:0] next_word;
-  logic [2:0] next_cell_slot;
-  logic wrap;
-  logic advance;
+  logic [11:0] base;
+  logic [11:0] offset;
 
   always_comb begin
-    base_3 = '0;
+    base = '0;
     for (int s = 0; s < 3; s++) begin
-      if (!first_3 && slot_3 == 2'(s)) begin
-        base_3 = line_base[s];
+      if (!first && slot == 2'(s)) begin
+        base = line_base[s];
       end
     end
   end
 
-  assign offset_3 = base_3 + 12'(word_3);
-  assign next_word = (cell_slot_3 == 3'd4) ? word_3 + 9'd1 : word_3;
-  assign next_cell_slot = (cell_slot_3 == 3'd4) ? 3'd0 : cell_slot_3 + 3'd1;
-  assign wrap = (next_word == delay_words_3) && (next_cell_slot == delay_cells_3);
-  assign advance = valid_3 && !bypass_3 && last_3;
-
+  // W = ceil(d / 5) is d div 5, plus one where d mod 5 is not zero.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int s = 0; s < 3; s++) begin
         line_base[s] <= '0;
       end
-    end else if (valid_3) begin
-      line_base[slot_3] <= base_3 + 12'(line_words_3);
+    end else if (valid) begin
+      line_base[slot] <= base + 12'(quotient_scaled) + 12'(delay_floor) + 12'(delay_cells != 3'd0);
     end
   end
 
+  // Slot regions start at words 0, 4096 and 6144.
+  assign offset = base + 12'(word);
+  assign out_address = (slot == 2'd0) ? {1'b0, offset} : {1'b1, slot[1], offset[10:0]};
+
+  // POINTER ADVANCE
   // The next cell of the same group is at least 24 cells of its slot later, so a pointer is always
-  // written back before it is read again.
+  // written back before the input FIFO head reads it again.
+  logic [8:0] delay_words;
+  logic [8:0] next_word;
+  logic [2:0] next_cell_slot;
+  logic wrap;
+  logic advance;
+
+  assign delay_words = quotient_scaled + 9'(delay_floor);
+  assign next_word = (cell_slot == 3'd4) ? word + 9'd1 : word;
+  assign next_cell_slot = (cell_slot == 3'd4) ? 3'd0 : cell_slot + 3'd1;
+  assign wrap = (next_word == delay_words) && (next_cell_slot == delay_cells);
+  assign advance = valid && !bypass && last;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       for (int s = 0; s < 3; s++) begin
-        for (int g = 0; g < 24; g++) begin
-          pointer_word[s][g] <= '0;
-          pointer_cell[s][g] <= '0;
+        for (int c = 0; c < 24; c++) begin
+          pointer_word[s][c] <= '0;
+          pointer_cell[s][c] <= '0;
         end
       end
     end else if (pointer_reset) begin
       for (int s = 0; s < 3; s++) begin
         if (pointer_reset_slots[s]) begin
-          for (int g = 0; g < 24; g++) begin
-            pointer_word[s][g] <= '0;
-            pointer_cell[s][g] <= '0;
+          for (int c = 0; c < 24; c++) begin
+            pointer_word[s][c] <= '0;
+            pointer_cell[s][c] <= '0;
           end
         end
       end
     end else if (advance) begin
-      pointer_word[slot_3][group_3] <= wrap ? 9'd0 : next_word;
-      pointer_cell[slot_3][group_3] <= wrap ? 3'd0 : next_cell_slot;
+      pointer_word[slot][pointer_index] <= wrap ? 9'd0 : next_word;
+      pointer_cell[slot][pointer_index] <= wrap ? 3'd0 : next_cell_slot;
     end
   end
 
-  // Slot regions start at words 0, 4096 and 6144.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      out_valid <= 1'b0;
-    end else begin
-      out_valid <= valid_3;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (valid_3) begin
-      out_bypass <= bypass_3;
-      out_address <= (slot_3 == 2'd0) ? {1'b0, offset_3} : {1'b1, slot_3[1], offset_3[10:0]};
-      out_cell_slot <= cell_slot_3;
-      out_cell <= cell_3;
-      out_layer <= layer_3;
-      out_index <= index_3;
-    end
-  end
-
-  assign cells_in_flight = 3'(valid_1) + 3'(valid_2) + 3'(valid_3) + 3'(out_valid);
+  // OUTPUTS
+  assign out_valid = valid;
+  assign out_bypass = bypass;
+  assign out_cell_slot = cell_slot;
+  assign out_cell = cell_data;
+  assign out_layer = layer;
+  assign out_index = index;
 
 endmodule

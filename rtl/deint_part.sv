@@ -72,7 +72,6 @@ module deint_part
   logic [IndexBits-1:0] allocate_index;
   logic pointer_reset;
   logic [2:0] pointer_reset_slots;
-  logic [2:0] cells_in_flight;
   logic address_valid;
   logic address_bypass;
   logic [12:0] address_word;
@@ -97,7 +96,6 @@ module deint_part
     .in_slot(head_slot),
     .in_carrier(head_carrier),
     .in_index(allocate_index),
-    .cells_in_flight(cells_in_flight),
     .out_valid(address_valid),
     .out_bypass(address_bypass),
     .out_address(address_word),
@@ -125,8 +123,7 @@ module deint_part
     .reset_n(core_rst_n),
     .cfg_clear(cfg_clear),
     .cfg_clear_slots(cfg_clear_slots),
-    .upstream_busy(head_valid || cells_in_flight != 3'd0),
-    .cells_in_flight(cells_in_flight),
+    .upstream_busy(head_valid || address_valid),
     .accept(accept),
     .clearing(clearing),
     .pointer_reset(pointer_reset),
@@ -236,7 +233,7 @@ module deint_part
       stat_busy <= 1'b0;
       stat_clearing <= 1'b0;
     end else begin
-      stat_busy <= (cell_valid && cell_ready) || head_valid || (cells_in_flight != 3'd0) || arbiter_busy || reorder_busy || soft_a_busy || soft_b_busy;
+      stat_busy <= (cell_valid && cell_ready) || head_valid || address_valid || arbiter_busy || reorder_busy || soft_a_busy || soft_b_busy;
       stat_clearing <= clearing;
     end
   end
