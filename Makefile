@@ -15,7 +15,11 @@ export PLATFORM_DIR
 export TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export SC_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 SC_LIB_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SC_LIB_TYP := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SC_LIB_FAST := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SC_GDS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+KLAYOUT_TECH := $(PLATFORM_DIR)/sg13g2.lyt
+KLAYOUT_MAP := $(PLATFORM_DIR)/sg13g2.map
 
 # Pictures come from OpenROAD itself, which reads DEF.
 OPENROAD ?= openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
@@ -23,6 +27,10 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(PNR_THREADS) -exit
 # A kit macro's view, from the platform where it has one, else from the SRAM library.
 kit_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(1).lef $(SRAM_DIR)/lef/$(1).lef) $(SRAM_DIR)/lef/$(1).lef)
 kit_lib = $(firstword $(wildcard $(PLATFORM_DIR)/lib/$(1)_$(2).lib $(SRAM_DIR)/lib/$(1)_$(2).lib) $(SRAM_DIR)/lib/$(1)_$(2).lib)
+kit_gds = $(firstword $(wildcard $(PLATFORM_DIR)/gds/$(1).gds $(SRAM_DIR)/gds/$(1).gds) $(SRAM_DIR)/gds/$(1).gds)
+
+# Cells of the SRAM layouts that are empty by design.
+SRAM_EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # LEVELS
 # Each level names its RTL, its macros' views, and the scripts of flow/LEVEL/.
@@ -39,7 +47,9 @@ RTL_deint_part := \
   rtl/deint_part.sv
 MACRO_LEFS_deint_part := $(call kit_lef,RM_IHPSG13_1P_2048x64_c2_bm_bist)
 MACRO_LIBS_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,slow_1p08V_125C)
+MACRO_LIBS_TYP_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,typ_1p20V_25C)
 MACRO_LIBS_FAST_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,fast_1p32V_m55C)
+MACRO_GDS_deint_part := $(call kit_gds,RM_IHPSG13_1P_2048x64_c2_bm_bist)
 
 -include flow/deint_top/top.mk
 
@@ -55,6 +65,10 @@ floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call common_inputs,$(1)) flow/commo
 place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl
 cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/cts.tcl \
   flow/$(1)/clock.tcl
+grt_inputs = $(BUILD)/$(1)/4_cts.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/global_route.tcl
+route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/route.tcl
+final_inputs = $(BUILD)/$(1)/5_2_route.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/final.tcl
+gds_inputs = $(BUILD)/$(1)/6_final.def flow/common/gds.py $(MACRO_LEFS_$(1)) $(SC_GDS) $(MACRO_GDS_$(1))
 
 define update_sum
 	@mkdir -p $(@D)
@@ -68,9 +82,13 @@ FORCE:
 pnr_step = $(PNR_RUN) -log $(@D)/logs/$(1).log $(2) > /dev/null || { tail -n 30 $(@D)/logs/$(1).log; exit 1; }
 
 # Variables that every stage reads.
-stage_env = LEVEL=$* RESULTS_DIR=$(@D) REPORT_DIR=$(@D)/reports BLOCK_SETUP=flow/$*/setup.tcl \
-  SDC_FILE=constraints/$*_func.sdc LIB_FILES="$(SC_LIB_SLOW) $(MACRO_LIBS_$*)" MACRO_LEFS="$(MACRO_LEFS_$*)" \
+stage_env_of = LEVEL=$(1) RESULTS_DIR=$(BUILD)/$(1) REPORT_DIR=$(BUILD)/$(1)/reports BLOCK_SETUP=flow/$(1)/setup.tcl \
+  SDC_FILE=constraints/$(1)_func.sdc LIB_FILES="$(SC_LIB_SLOW) $(MACRO_LIBS_$(1))" MACRO_LEFS="$(MACRO_LEFS_$(1))" \
   PNR_HOOK=$(PNR_HOOK)
+stage_env = $(call stage_env_of,$*)
+
+# Stages behind the clock tree time hold at the fast corner too.
+corner_env = FAST_LIB_FILES="$(SC_LIB_FAST) $(MACRO_LIBS_FAST_$*)"
 
 # SYNTHESIS
 $(BUILD)/%/1_synth.sum: $$(call synth_inputs,$$*) FORCE
@@ -107,7 +125,60 @@ $(BUILD)/%/4_cts.sum: $$(call cts_inputs,$$*) FORCE
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.sum
 	@mkdir -p $(@D)/reports $(@D)/logs
-	$(stage_env) FAST_LIB_FILES="$(SC_LIB_FAST) $(MACRO_LIBS_FAST_$*)" $(call pnr_step,4_cts,flow/common/cts.tcl)
+	$(stage_env) $(corner_env) $(call pnr_step,4_cts,flow/common/cts.tcl)
+
+# GLOBAL ROUTE
+# Routes on the gcell grid, repair on its parasitics, antenna diodes.
+$(BUILD)/%/5_1_grt.sum: $$(call grt_inputs,$$*) FORCE
+	$(call update_sum,$(call grt_inputs,$*))
+
+$(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) $(corner_env) $(call pnr_step,5_1_grt,flow/common/global_route.tcl)
+
+# DETAILED ROUTE
+$(BUILD)/%/5_2_route.sum: $$(call route_inputs,$$*) FORCE
+	$(call update_sum,$(call route_inputs,$*))
+
+$(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) $(corner_env) $(call pnr_step,5_2_route,flow/common/route.tcl)
+
+# FINISH
+# Fillers, the final database, netlist, parasitics and reports.
+$(BUILD)/%/6_final.sum: $$(call final_inputs,$$*) FORCE
+	$(call update_sum,$(call final_inputs,$*))
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.sum
+	@mkdir -p $(@D)/reports $(@D)/logs
+	$(stage_env) $(corner_env) $(call pnr_step,6_final,flow/common/final.tcl)
+
+# GDS
+# The final DEF with the layouts of the kit's cells and SRAMs, and of each hardened block, merged in.
+$(BUILD)/%/6_final.gds: $$(call gds_inputs,$$*)
+	klayout -zz -r flow/common/gds.py -rd def_file=$< -rd gds_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	  -rd map_file=$(KLAYOUT_MAP) -rd lef_files="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$*)" \
+	  -rd cell_gds_files="$(SC_GDS) $(MACRO_GDS_$*)" -rd allow_empty='$(SRAM_EMPTY_CELLS)' \
+	  > $(@D)/logs/6_final_gds.log 2>&1 || { tail -n 30 $(@D)/logs/6_final_gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The abstract and one timing model for each corner, each written in a session of its own: with several
+# corners loaded, every model would get the slow corner's clock-to-output. The models are timed
+# without set_driving_cell, which would count the clock port's driver into every arc.
+view_libs_slow = $(SC_LIB_SLOW) $(MACRO_LIBS_$(1))
+view_libs_typ = $(SC_LIB_TYP) $(MACRO_LIBS_TYP_$(1))
+view_libs_fast = $(SC_LIB_FAST) $(MACRO_LIBS_FAST_$(1))
+
+$(BUILD)/%/views.sdc: constraints/%_func.sdc
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(BUILD)/$(PART)/$(PART).lef: $(BUILD)/$(PART)/6_final.odb flow/common/abstract.tcl
+	$(call stage_env_of,$(PART)) $(call pnr_step,abstract,flow/common/abstract.tcl)
+
+$(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(PART)/6_final.spef $(BUILD)/$(PART)/views.sdc \
+  flow/common/timing_model.tcl $$(call view_libs_$$*,$(PART))
+	$(call stage_env_of,$(PART)) SDC_FILE=$(@D)/views.sdc LIB_FILES="$(call view_libs_$*,$(PART))" CORNER=$* \
+	  $(call pnr_step,timing_model_$*,flow/common/timing_model.tcl)
 
 # PICTURES
 # Any stage's DEF, as build/LEVEL/STAGE.png.
@@ -134,8 +205,15 @@ part-synth: $(BUILD)/$(PART)/1_synth.v
 part-floorplan: $(BUILD)/$(PART)/2_floorplan.odb
 part-place: $(BUILD)/$(PART)/3_place.odb
 part-cts: $(BUILD)/$(PART)/4_cts.odb
-part-picture: $(BUILD)/$(PART)/2_floorplan.png $(BUILD)/$(PART)/3_place.png $(BUILD)/$(PART)/4_cts.png
+part-grt: $(BUILD)/$(PART)/5_1_grt.odb
+part-route: $(BUILD)/$(PART)/5_2_route.odb
+part-final: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(PART)/6_final.gds
+part-views: $(BUILD)/$(PART)/$(PART).lef $(foreach corner,slow typ fast,$(BUILD)/$(PART)/$(PART)_$(corner).lib)
+part-picture: $(BUILD)/$(PART)/2_floorplan.png $(BUILD)/$(PART)/3_place.png $(BUILD)/$(PART)/4_cts.png \
+  $(BUILD)/$(PART)/5_1_grt.png $(BUILD)/$(PART)/6_final.png
 
 ci-flow: $(BUILD)/$(PART)/3_place.checked
 
-.PHONY: FORCE part-synth part-floorplan part-place part-cts part-picture ci-flow
+.PHONY: FORCE part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views part-picture ci-flow
+
+-include tests/tests.mk

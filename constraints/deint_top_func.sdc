@@ -62,16 +62,16 @@ set_output_delay {*}$reg_outside -min 0.0 $register_outputs
 # the period of its chain's clock: chains 0 to 7 belong to the partitions and 8 and 9 to the top's core_clk flops,
 # chain 10 to the eq_clk flops and chain 11 to the reg_clk flops.
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
-set_input_delay {*}$core_outside -max 5.7 $core_scan_inputs
+set_input_delay {*}$core_outside -max 5.714 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_input_delay {*}$eq_outside -max 7.7 [get_ports {scan_in[10]}]
+set_input_delay {*}$eq_outside -max 7.69 [get_ports {scan_in[10]}]
 set_input_delay {*}$eq_outside -min 0.0 [get_ports {scan_in[10]}]
 set_input_delay {*}$reg_outside -max 25.0 [get_ports {scan_in[11]}]
 set_input_delay {*}$reg_outside -min 0.0 [get_ports {scan_in[11]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]}]
-set_output_delay {*}$core_outside -max 5.7 $core_scan_outputs
+set_output_delay {*}$core_outside -max 5.714 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
-set_output_delay {*}$eq_outside -max 7.7 [get_ports {scan_out[10]}]
+set_output_delay {*}$eq_outside -max 7.69 [get_ports {scan_out[10]}]
 set_output_delay {*}$eq_outside -min 0.0 [get_ports {scan_out[10]}]
 set_output_delay {*}$reg_outside -max 25.0 [get_ports {scan_out[11]}]
 set_output_delay {*}$reg_outside -min 0.0 [get_ports {scan_out[11]}]

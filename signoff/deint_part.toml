@@ -23,3 +23,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL has the scan ports with outputs tied low"
+
+# The partition's ports are registered on both sides; the top keeps 60% of the period for its flop,
+# the strip wire and repeaters (specification, section Timing budgets).
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The partition is tested where it stands, in the top's bench, which needs the top's macros too.
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

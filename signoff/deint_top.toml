@@ -15,6 +15,24 @@ sdc = ["constraints/deint_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/deint_top_shift.sdc"]
 
+# Scan ports in functional mode are timed against their chain's clock at half its period, and every
+# port in shift mode at 30% of the scan clock's period; the specification gives no budget for either.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
