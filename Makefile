@@ -216,4 +216,5 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 
 .PHONY: FORCE part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views part-picture ci-flow
 
+-include tools/sim.mk
 -include tests/tests.mk

@@ -96,7 +96,8 @@ eqcheck-part-negative: $(BUILD)/$(PART)/3_place.odb
 # steps make the flow's targets. The steps that read a placed level wait for its flow step and take its
 # files as they are, since two makes that check the same stage at once can race on its .sum file.
 CI_STEPS := signoff-part signoff-top flow flow-top eqcheck-part early-part early-top floorplan-part \
-  floorplan-top floorplan-negative eqcheck-negative
+  floorplan-top floorplan-negative eqcheck-negative scan-shift-part scan-shift-top scan-shift-negative reset-x \
+  reset-x-negative
 
 # Sub-makes read this file as well until the root Makefile includes it.
 CI_MAKEFILES := -f Makefile $(if $(shell grep -l '^-*include tests/tests.mk' Makefile),,-f tests/tests.mk)
@@ -141,6 +142,21 @@ ci-step-floorplan-negative: | ci-step-flow
 
 ci-step-eqcheck-negative: | ci-step-flow
 	@$(call ci_step,eqcheck-negative,$(eqcheck_part_negative))
+
+ci-step-scan-shift-part: | ci-step-flow
+	@$(call ci_step,scan-shift-part,$(CI_MAKE) scan-shift-part)
+
+ci-step-scan-shift-top: | ci-step-flow ci-step-flow-top
+	@$(call ci_step,scan-shift-top,$(CI_MAKE) scan-shift-top)
+
+ci-step-scan-shift-negative: | ci-step-flow
+	@$(call ci_step,scan-shift-negative,$(CI_MAKE) scan-shift-negative)
+
+ci-step-reset-x:
+	@$(call ci_step,reset-x,$(CI_MAKE) reset-x)
+
+ci-step-reset-x-negative:
+	@$(call ci_step,reset-x-negative,$(CI_MAKE) reset-x-negative)
 
 # A step without a result (its flow step failed) counts as failed.
 ci-summary:
