@@ -67,7 +67,7 @@
    "+test=tmcc",
    "+test=params",
    "+test=registers",
-   "+test=wrap"
+   "+test=long"
   ]
  },
  "spec": "doc/spec.rst",

@@ -50,8 +50,8 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": 40.0,
-   "target_ns": 40.0
+   "period_ns": null,
+   "target_ns": null
   }
  ],
  "reset": {
@@ -93,7 +93,7 @@
    "+test=tmcc",
    "+test=params",
    "+test=registers",
-   "+test=wrap"
+   "+test=long"
   ]
  },
  "spec": "doc/spec.rst",

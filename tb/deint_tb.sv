@@ -1,0 +1,1706 @@
+module deint_tb;
+  import deint_model_pkg::*;
+  import deint_tb_pkg::*;
+
+  // REGISTER MAP
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h01;
+  localparam logic [7:0] REG_OVERRIDE_A = 8'h02;
+  localparam logic [7:0] REG_OVERRIDE_B = 8'h03;
+  localparam logic [7:0] REG_OVERRIDE_FLAGS = 8'h04;
+  localparam logic [7:0] REG_TMCC_STATUS = 8'h08;
+  localparam logic [7:0] REG_TMCC_A = 8'h09;
+  localparam logic [7:0] REG_TMCC_B = 8'h0A;
+  localparam logic [7:0] REG_TMCC_FLAGS = 8'h0B;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_SYMBOLS = 8'h0D;
+  localparam logic [7:0] REG_ERRORS = 8'h0E;
+
+  // Inputs change this long after the edge of their own clock, and outputs are sampled at the edge
+  localparam real DRIVE_DELAY_NS = 1.0;
+  localparam real EQ_PERIOD_NS = 15.38;
+  localparam real REG_PERIOD_NS = 50.0;
+
+  // Wait limits
+  localparam int CARRIER_WAIT_CYCLES = 40000;     // eq_clk cycles for one carrier
+  localparam int REGISTER_WAIT_CYCLES = 400;      // reg_clk cycles for one handshake phase
+  localparam int DRAIN_WAIT_CYCLES = 200000;      // core_clk cycles for the outputs to drain
+  localparam int LATENCY_LIMIT_CYCLES = 1500;
+
+  // Faults placed into a symbol
+  localparam int FAULT_SKIP_CARRIER = 1;          // one carrier left out: order error
+  localparam int FAULT_WRONG_TAG = 2;             // one carrier with another tag: order error
+  localparam int FAULT_TAG_GAP = 3;               // one tag skipped before the symbol
+
+  // CLOCKS AND RESETS
+  real core_period_ns = 11.428;
+  logic core_clk = 1'b0;
+  logic eq_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic eq_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_period_ns = 11.428;
+    end
+    forever begin
+      #(core_period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #3.1;
+    forever begin
+      #(EQ_PERIOD_NS / 2.0);
+      eq_clk = ~eq_clk;
+    end
+  end
+
+  initial begin
+    #7.3;
+    forever begin
+      #(REG_PERIOD_NS / 2.0);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // DEVICE UNDER TEST
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [11:0] scan_in = '0;
+  logic [11:0] scan_out;
+  logic carrier_valid = 1'b0;
+  logic carrier_ready;
+  logic [9:0] carrier_i = '0;
+  logic [9:0] carrier_q = '0;
+  logic [3:0] carrier_csi = '0;
+  logic [12:0] carrier_index = '0;
+  logic [7:0] carrier_symbol = '0;
+  logic [3:0] carrier_segment = '0;
+  logic layer_a_valid;
+  logic layer_a_ready = 1'b0;
+  logic [23:0] layer_a_soft;
+  logic layer_a_start;
+  logic layer_b_valid;
+  logic layer_b_ready = 1'b0;
+  logic [23:0] layer_b_soft;
+  logic layer_b_start;
+  logic tmcc_valid;
+  logic [31:0] tmcc_param;
+  logic ctl_req = 1'b0;
+  logic ctl_write = 1'b0;
+  logic [7:0] ctl_addr = '0;
+  logic [15:0] ctl_wdata = '0;
+  logic ctl_ack;
+  logic [15:0] ctl_rdata;
+
+  deint_top dut (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .eq_clk(eq_clk),
+    .eq_rst_n(eq_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .carrier_valid(carrier_valid),
+    .carrier_ready(carrier_ready),
+    .carrier_i(carrier_i),
+    .carrier_q(carrier_q),
+    .carrier_csi(carrier_csi),
+    .carrier_index(carrier_index),
+    .carrier_symbol(carrier_symbol),
+    .carrier_segment(carrier_segment),
+    .layer_a_valid(layer_a_valid),
+    .layer_a_ready(layer_a_ready),
+    .layer_a_soft(layer_a_soft),
+    .layer_a_start(layer_a_start),
+    .layer_b_valid(layer_b_valid),
+    .layer_b_ready(layer_b_ready),
+    .layer_b_soft(layer_b_soft),
+    .layer_b_start(layer_b_start),
+    .tmcc_valid(tmcc_valid),
+    .tmcc_param(tmcc_param),
+    .ctl_req(ctl_req),
+    .ctl_write(ctl_write),
+    .ctl_addr(ctl_addr),
+    .ctl_wdata(ctl_wdata),
+    .ctl_ack(ctl_ack),
+    .ctl_rdata(ctl_rdata)
+  );
+
+  // RESULT
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int error_count = 0;
+  int symbols_checked = 0;
+  int transfers_checked = 0;
+  real watchdog_us = 20000.0;
+
+  function automatic void finish_bench();
+    $display("%t errors %0d, symbols checked %0d, transfers checked %0d", $realtime, error_count,
+             symbols_checked, transfers_checked);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("%t ERROR %s", $realtime, message);
+    if (error_count >= 20) begin
+      finish_bench();
+    end
+  endfunction
+
+  // MODELS AND STIMULUS STATE
+  eq_model eq;
+  core_model core;
+  tmcc_codec codec;
+  random_source rng;
+
+  int cfg_mode = 3;
+  bit cfg_three = 1'b1;
+  bit cfg_override = 1'b0;
+  bit cfg_partial = 1'b1;
+  logic [12:0] cfg_a = 13'h0401;
+  logic [12:0] cfg_b = 13'h0D02;
+
+  logic [7:0] next_tag = 8'd0;
+  int symbol_serial = 0;
+  int symbols_passed = 0;
+  bit driver_in_symbol = 1'b0;
+  int driver_position = 0;
+  int driver_length = 0;
+  bit carrier_abort = 1'b0;
+  bit config_busy = 1'b0;
+  bit carrier_block_expected = 1'b0;
+  int gap_percent = 0;
+  bit tmcc_sign[3][4];
+  bit tmcc_frame_bits[$];
+  int tmcc_flip_segment[int];
+  int fault_kind[int];
+  int fault_position[int];
+  int tmcc_positions[$];                          // frame position of each queued TMCC bit
+  int tmcc_frames[$];
+  int driver_frame = -1;
+  int driver_frame_position = -1;
+  bit traffic_done = 1'b0;
+
+  // OUTPUT CHECKER STATE
+  expected_symbol expected_queue[$];
+  expected_symbol current_out;
+  bit param_known = 1'b0;
+  logic [31:0] param_last = '0;
+  bit measure_latency = 1'b0;
+  int latency_max = 0;
+  int latency_last = 0;
+  int latency_count = 0;
+  int ready_mode_a = 0;                           // 0 always ready, 1 random, 2 held low
+  int ready_mode_b = 0;
+  int ready_percent = 70;
+  int output_serial = 0;
+  int held_tolerance = 0;
+
+  // ACCEPTED CARRIERS TO THE MODEL
+  int held_window = 0;
+
+  task automatic accept_carrier();
+    carrier_t c;
+    passed_symbol_t passed;
+    expected_symbol expected;
+    logic [23:0] soft_a[$];
+    logic [23:0] soft_b[$];
+    logic [31:0] param;
+    bit held_before;
+
+    c.i = carrier_i;
+    c.q = carrier_q;
+    c.csi = carrier_csi;
+    c.index = carrier_index;
+    c.symbol = carrier_symbol;
+    c.segment = carrier_segment;
+    held_before = eq.held;
+    if (eq.carrier(c, passed)) begin
+      core.process(passed, soft_a, soft_b, param);
+      expected = new();
+      expected.serial = symbols_passed;
+      expected.tag = passed.tag;
+      expected.soft_a = soft_a;
+      expected.soft_b = soft_b;
+      expected.param = param;
+      expected.last_input_ns = $realtime;
+      expected.cleared = core.last_clear_slots != 3'b000;
+      expected.held_changed = held_window > 0;
+      if (held_window > 0) begin
+        held_window--;
+      end
+      expected_queue.push_back(expected);
+      symbols_passed++;
+    end
+
+    // The two symbols before a change of the held flag and the two after it may show either value
+    if (eq.held != held_before) begin
+      for (int n = expected_queue.size() - 3; n < expected_queue.size(); n++) begin
+        if (n >= 0) begin
+          expected_queue[n].held_changed = 1'b1;
+        end
+      end
+      held_window = 2;
+    end
+  endtask
+
+  always @(posedge eq_clk) begin
+    if (!eq_rst_n && carrier_ready) begin
+      fail("carrier_ready is high while eq_rst_n is asserted");
+    end
+    if (carrier_valid && carrier_ready) begin
+      if (carrier_block_expected) begin
+        fail($sformatf("carrier accepted while the link must be down (index %0d, segment %0d, tag %0d)",
+                       carrier_index, carrier_segment, carrier_symbol));
+      end else begin
+        accept_carrier();
+      end
+    end
+  end
+
+  // OUTPUT CHECKER
+  logic a_valid_before = 1'b0;
+  logic a_ready_before = 1'b0;
+  logic [23:0] a_soft_before = '0;
+  logic a_start_before = 1'b0;
+  logic b_valid_before = 1'b0;
+  logic b_ready_before = 1'b0;
+  logic [23:0] b_soft_before = '0;
+  logic b_start_before = 1'b0;
+
+  // A method call on a null handle is not short-circuited by every simulator, so these test the handle first
+  function automatic bit output_open();
+    if (current_out == null) begin
+      return 1'b0;
+    end
+    return !current_out.complete();
+  endfunction
+
+  function automatic int output_sent(bit layer);
+    if (current_out == null) begin
+      return 0;
+    end
+    return layer ? current_out.sent_b : current_out.sent_a;
+  endfunction
+
+  function automatic bit output_optional();
+    if (current_out == null) begin
+      return 1'b0;
+    end
+    return current_out.optional;
+  endfunction
+
+  function automatic void close_symbol();
+    int cycles;
+    if (current_out == null) begin
+      return;
+    end
+    cycles = int'(($realtime - current_out.last_input_ns) / core_period_ns + 0.999);
+    latency_last = cycles;
+    if (measure_latency && !current_out.cleared && !current_out.optional) begin
+      latency_count++;
+      if (cycles > latency_max) begin
+        latency_max = cycles;
+      end
+    end
+    symbols_checked++;
+  endfunction
+
+  function automatic void check_transfer(bit layer, logic [23:0] soft_bits, logic start);
+    int index;
+    logic [23:0] wanted;
+    string name;
+    name = layer ? "B" : "A";
+    if (current_out == null) begin
+      fail($sformatf("layer %s transfer with no symbol announced (soft %06h)", name, soft_bits));
+      return;
+    end
+    index = layer ? current_out.sent_b : current_out.sent_a;
+    if (index >= (layer ? current_out.soft_b.size() : current_out.soft_a.size())) begin
+      fail($sformatf("layer %s transfer beyond the end of symbol %0d (tag %0d, length %0d)", name,
+                     current_out.serial, current_out.tag,
+                     layer ? current_out.soft_b.size() : current_out.soft_a.size()));
+      return;
+    end
+    wanted = layer ? current_out.soft_b[index] : current_out.soft_a[index];
+    if (soft_bits !== wanted || start !== (index == 0)) begin
+      fail($sformatf("layer %s symbol %0d (tag %0d) position %0d: expected soft %06h start %0d, got soft %06h start %0d",
+                     name, current_out.serial, current_out.tag, index, wanted, index == 0, soft_bits, start));
+    end
+    transfers_checked++;
+    if (layer) begin
+      current_out.sent_b++;
+    end else begin
+      current_out.sent_a++;
+    end
+    if (current_out.complete()) begin
+      close_symbol();
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (scan_out !== 12'h000) begin
+      fail($sformatf("scan_out is %03h in functional mode", scan_out));
+    end
+    if (!core_rst_n) begin
+      if (layer_a_valid || layer_b_valid || tmcc_valid) begin
+        fail("an output valid is high while core_rst_n is asserted");
+      end
+      param_known = 1'b0;
+      a_valid_before = 1'b0;
+      b_valid_before = 1'b0;
+    end else begin
+      // tmcc_param announces each symbol
+      if (tmcc_valid) begin
+        if (output_open() && !output_optional()) begin
+          fail($sformatf("tmcc_valid before symbol %0d (tag %0d) finished: layer A %0d of %0d, layer B %0d of %0d",
+                         current_out.serial, current_out.tag, current_out.sent_a, current_out.soft_a.size(),
+                         current_out.sent_b, current_out.soft_b.size()));
+        end
+        if (expected_queue.size() == 0) begin
+          fail($sformatf("tmcc_valid with no symbol expected (tmcc_param %08h)", tmcc_param));
+          current_out = null;
+        end else begin
+          current_out = expected_queue.pop_front();
+          if (!param_matches(tmcc_param, current_out)) begin
+            fail($sformatf("tmcc_param of symbol %0d (tag %0d): expected %08h, got %08h", current_out.serial,
+                           current_out.tag, current_out.param, tmcc_param));
+          end
+          if (current_out.complete()) begin
+            close_symbol();
+          end
+        end
+        param_last = tmcc_param;
+        param_known = 1'b1;
+      end else if (param_known && tmcc_param !== param_last) begin
+        fail($sformatf("tmcc_param changed from %08h to %08h without tmcc_valid", param_last, tmcc_param));
+        param_last = tmcc_param;
+      end
+
+      // held data
+      if (a_valid_before && !a_ready_before &&
+          (!layer_a_valid || layer_a_soft !== a_soft_before || layer_a_start !== a_start_before)) begin
+        fail("layer A dropped or changed a transfer that was not accepted");
+      end
+      if (b_valid_before && !b_ready_before &&
+          (!layer_b_valid || layer_b_soft !== b_soft_before || layer_b_start !== b_start_before)) begin
+        fail("layer B dropped or changed a transfer that was not accepted");
+      end
+      a_valid_before = layer_a_valid;
+      a_ready_before = layer_a_ready;
+      a_soft_before = layer_a_soft;
+      a_start_before = layer_a_start;
+      b_valid_before = layer_b_valid;
+      b_ready_before = layer_b_ready;
+      b_soft_before = layer_b_soft;
+      b_start_before = layer_b_start;
+
+      if (layer_a_valid && layer_a_ready) begin
+        check_transfer(1'b0, layer_a_soft, layer_a_start);
+      end
+      if (layer_b_valid && layer_b_ready) begin
+        check_transfer(1'b1, layer_b_soft, layer_b_start);
+      end
+    end
+  end
+
+  // The decoder's held flag reaches core through the TMCC report, which is not ordered with the symbols. Next to
+  // a change of the flag, either value is taken.
+  function automatic bit param_matches(logic [31:0] got, expected_symbol wanted);
+    if (got === wanted.param) begin
+      return 1'b1;
+    end
+    return wanted.held_changed && got === (wanted.param ^ 32'h2000_0000);
+  endfunction
+
+  // OUTPUT READY
+  always @(posedge core_clk) begin
+    #(DRIVE_DELAY_NS);
+    layer_a_ready = next_ready(ready_mode_a);
+    layer_b_ready = next_ready(ready_mode_b);
+  end
+
+  function automatic logic next_ready(int mode);
+    case (mode)
+      0: return 1'b1;
+      1: return rng.chance(ready_percent);
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  // REGISTER PORT
+  bit register_busy = 1'b0;
+  logic ack_before = 1'b0;
+  logic req_before = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n && ctl_ack) begin
+      fail("ctl_ack is high while reg_rst_n is asserted");
+    end
+    if (ctl_ack && !ack_before && (!core_rst_n || !reg_rst_n)) begin
+      fail("ctl_ack rose while a reset is asserted");
+    end
+    if (ctl_ack && !ack_before && !req_before) begin
+      fail("ctl_ack rose without a request");
+    end
+    ack_before = ctl_ack;
+    req_before = ctl_req;
+  end
+
+  task automatic register_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] read_data);
+    int waited;
+    while (register_busy) begin
+      @(posedge reg_clk);
+    end
+    register_busy = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_DELAY_NS);
+    ctl_write = write;
+    ctl_addr = address;
+    ctl_wdata = data;
+    ctl_req = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REGISTER_WAIT_CYCLES) begin
+        fail($sformatf("no ctl_ack for %s of address %02h", write ? "write" : "read", address));
+        break;
+      end
+    end while (!ctl_ack);
+    read_data = ctl_rdata;
+    if (write && ctl_ack && ctl_rdata !== 16'h0000) begin
+      fail($sformatf("ctl_rdata is %04h on the acknowledge of a write to %02h", ctl_rdata, address));
+    end
+    #(DRIVE_DELAY_NS);
+    ctl_req = 1'b0;
+    ctl_write = rng.chance(50);
+    ctl_addr = 8'(rng.next());
+    ctl_wdata = 16'(rng.next());
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REGISTER_WAIT_CYCLES) begin
+        fail($sformatf("ctl_ack stays high after the request to %02h dropped", address));
+        break;
+      end
+    end while (ctl_ack);
+    register_busy = 1'b0;
+  endtask
+
+  task automatic register_write(logic [7:0] address, logic [15:0] data);
+    logic [15:0] unused;
+    register_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic register_read(logic [7:0] address, output logic [15:0] data);
+    register_access(1'b0, address, data, data);
+  endtask
+
+  task automatic register_expect(logic [7:0] address, logic [15:0] mask, logic [15:0] wanted, string what);
+    logic [15:0] data;
+    register_read(address, data);
+    if ((data & mask) !== (wanted & mask)) begin
+      fail($sformatf("register %02h (%s): expected %04h under mask %04h, got %04h", address, what, wanted, mask,
+                     data));
+    end
+  endtask
+
+  // CONFIGURATION
+  // A write during traffic starts no earlier than 16 carriers into a symbol, and the next symbol waits until the
+  // configuration has reached eq. Which symbol picks it up is then known.
+  task automatic config_lock();
+    forever begin
+      if (!driver_in_symbol || driver_position >= 16) begin
+        config_busy = 1'b1;
+        break;
+      end
+      @(posedge eq_clk);
+    end
+  endtask
+
+  task automatic config_unlock();
+    repeat (40) begin
+      @(posedge eq_clk);
+    end
+    config_busy = 1'b0;
+  endtask
+
+  function automatic layer_set_m written_set();
+    return {cfg_partial, cfg_a, cfg_b};
+  endfunction
+
+  task automatic write_config(int mode, bit three, bit override_enable, bit partial, logic [12:0] set_a,
+                              logic [12:0] set_b);
+    config_lock();
+    register_write(REG_OVERRIDE_A, {3'b000, set_a});
+    register_write(REG_OVERRIDE_B, {3'b000, set_b});
+    register_write(REG_OVERRIDE_FLAGS, {15'h0000, partial});
+    register_write(REG_CONTROL, {12'h000, override_enable, three, 2'(mode)});
+    cfg_mode = mode;
+    cfg_three = three;
+    cfg_override = override_enable;
+    cfg_partial = partial;
+    cfg_a = set_a;
+    cfg_b = set_b;
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    config_unlock();
+  endtask
+
+  task automatic set_override(bit partial, logic [12:0] set_a, logic [12:0] set_b);
+    write_config(cfg_mode, cfg_three, 1'b1, partial, set_a, set_b);
+  endtask
+
+  function automatic void reset_config_values();
+    cfg_mode = 3;
+    cfg_three = 1'b1;
+    cfg_override = 1'b0;
+    cfg_partial = 1'b1;
+    cfg_a = 13'h0401;
+    cfg_b = 13'h0D02;
+  endfunction
+
+  // CARRIER DRIVER
+  function automatic carrier_t make_carrier(int mode, int segment, int index, logic [7:0] tag, int serial);
+    carrier_t c;
+    int number;
+    int magnitude;
+    bit sign;
+    c.index = 13'(index);
+    c.symbol = tag;
+    c.segment = 4'(segment);
+    if (rng.chance(10)) begin
+      c.csi = rng.chance(50) ? 4'h0 : 4'hF;
+    end else begin
+      c.csi = 4'(rng.next());
+    end
+    c.q = rng.chance(8) ? extreme_value(int'(rng.next() % 64)) : 10'(rng.next());
+    number = tmcc_number(mode, index);
+    if (number >= 0) begin
+      sign = tmcc_sign[segment][number];
+      if (tmcc_flip_segment.exists(serial) && tmcc_flip_segment[serial] == segment) begin
+        sign = !sign;
+      end
+      magnitude = rng.range(0, 511);
+      c.i = sign ? 10'(-1 - magnitude) : 10'(magnitude);
+    end else begin
+      c.i = rng.chance(8) ? extreme_value(int'(rng.next() % 64)) : 10'(rng.next());
+    end
+    return c;
+  endfunction
+
+  task automatic idle_carrier_lines();
+    carrier_valid = 1'b0;
+    carrier_i = 10'(rng.next());
+    carrier_q = 10'(rng.next());
+    carrier_csi = 4'(rng.next());
+    carrier_index = 13'(rng.next());
+    carrier_symbol = 8'(rng.next());
+    carrier_segment = 4'(rng.next());
+  endtask
+
+  task automatic present_carrier(carrier_t c, output bit aborted);
+    int waited;
+    aborted = 1'b0;
+    while (gap_percent > 0 && rng.chance(gap_percent)) begin
+      idle_carrier_lines();
+      @(posedge eq_clk);
+      #(DRIVE_DELAY_NS);
+      if (carrier_abort) begin
+        aborted = 1'b1;
+        return;
+      end
+    end
+    carrier_valid = 1'b1;
+    carrier_i = c.i;
+    carrier_q = c.q;
+    carrier_csi = c.csi;
+    carrier_index = c.index;
+    carrier_symbol = c.symbol;
+    carrier_segment = c.segment;
+    waited = 0;
+    forever begin
+      @(posedge eq_clk);
+      if (carrier_ready) begin
+        break;
+      end
+      if (carrier_abort) begin
+        #(DRIVE_DELAY_NS);
+        idle_carrier_lines();
+        aborted = 1'b1;
+        return;
+      end
+      waited++;
+      if (waited == CARRIER_WAIT_CYCLES) begin
+        fail($sformatf("carrier_ready low for %0d eq_clk cycles (index %0d, segment %0d)", waited, c.index,
+                       c.segment));
+      end
+    end
+    #(DRIVE_DELAY_NS);
+    idle_carrier_lines();
+    if (carrier_abort) begin
+      aborted = 1'b1;
+    end
+  endtask
+
+  // One OFDM symbol in the written mode and reception
+  task automatic send_symbol(output bit aborted);
+    int mode;
+    bit three;
+    int per_segment;
+    int segment_count;
+    int segments[3];
+    int serial;
+    int kind;
+    int at;
+    int position;
+    bit tmcc_bit;
+    logic [7:0] tag;
+    carrier_t c;
+
+    aborted = 1'b0;
+    while (config_busy || carrier_abort) begin
+      @(posedge eq_clk);
+      #(DRIVE_DELAY_NS);
+    end
+    driver_in_symbol = 1'b1;
+    driver_position = 0;
+    mode = cfg_mode;
+    three = cfg_three;
+    per_segment = carriers_per_segment(mode);
+    segment_count = three ? 3 : 1;
+    segments = '{1, 0, 2};
+    if (!three) begin
+      segments[0] = 0;
+    end
+    driver_length = per_segment * segment_count;
+    serial = symbol_serial;
+    symbol_serial++;
+    kind = fault_kind.exists(serial) ? fault_kind[serial] : 0;
+    at = fault_position.exists(serial) ? fault_position[serial] : 0;
+    if (kind == FAULT_TAG_GAP) begin
+      next_tag++;
+    end
+    tag = next_tag;
+    next_tag++;
+    tmcc_bit = 1'b0;
+    if (tmcc_frame_bits.size() > 0) begin
+      tmcc_bit = tmcc_frame_bits.pop_front();
+      driver_frame = tmcc_frames.pop_front();
+      driver_frame_position = tmcc_positions.pop_front();
+    end
+    for (int s = 0; s < 3; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        tmcc_sign[s][j] ^= tmcc_bit;
+      end
+    end
+
+    position = 0;
+    for (int s = 0; s < segment_count && !aborted; s++) begin
+      for (int k = 0; k < per_segment && !aborted; k++) begin
+        c = make_carrier(mode, segments[s], k, tag, serial);
+        if (kind == FAULT_WRONG_TAG && position == at) begin
+          c.symbol = tag + 8'd9;
+        end
+        if (!(kind == FAULT_SKIP_CARRIER && position == at)) begin
+          present_carrier(c, aborted);
+          driver_position++;
+        end
+        position++;
+      end
+    end
+    driver_in_symbol = 1'b0;
+  endtask
+
+  // Symbols until count have been sent whole; an aborted one waits for the bench to resume
+  task automatic send_symbols(int count);
+    bit aborted;
+    int sent;
+    sent = 0;
+    while (sent < count) begin
+      send_symbol(aborted);
+      if (aborted) begin
+        while (carrier_abort) begin
+          @(posedge eq_clk);
+        end
+      end else begin
+        sent++;
+      end
+    end
+  endtask
+
+  // WAITS
+  task automatic wait_drained();
+    int waited;
+    waited = 0;
+    while (expected_queue.size() > 0 || output_open()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > DRAIN_WAIT_CYCLES) begin
+        if (current_out == null) begin
+          fail($sformatf("outputs did not drain: %0d symbols queued, none announced", expected_queue.size()));
+        end else begin
+          fail($sformatf("outputs did not drain: %0d symbols queued, symbol %0d at A %0d of %0d, B %0d of %0d",
+                         expected_queue.size(), current_out.serial, current_out.sent_a, current_out.soft_a.size(),
+                         current_out.sent_b, current_out.soft_b.size()));
+        end
+        return;
+      end
+    end
+    repeat (20) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_link(bit up, int limit_us);
+    logic [15:0] status;
+    realtime start;
+    start = $realtime;
+    forever begin
+      register_read(REG_STATUS, status);
+      if (status[0] == up) begin
+        return;
+      end
+      if ($realtime - start > limit_us * 1000.0) begin
+        fail($sformatf("STATUS link bit did not become %0d within %0d us", up, limit_us));
+        return;
+      end
+      repeat (4) begin
+        @(posedge reg_clk);
+      end
+    end
+  endtask
+
+  task automatic wait_time_ns(real duration);
+    #(duration);
+  endtask
+
+  // COMMON CHECKS
+  task automatic check_counters();
+    register_expect(REG_SYMBOLS, 16'hFFFF, 16'(core.symbols), "processed symbols");
+    register_expect(REG_ERRORS, 16'h00FF, 16'(core.errors), "tag gaps");
+    register_expect(REG_TMCC_STATUS, 16'h0180, {7'h00, core.unsupported_b, core.unsupported_a, 7'h00},
+                    "unsupported flags");
+  endtask
+
+  task automatic check_tmcc_status(string what);
+    logic [15:0] wanted;
+    wanted = {7'h00, core.unsupported_b, core.unsupported_a, eq.countdown, eq.set_valid, eq.held, eq.locked};
+    $display("%t TMCC %s: locked %0d held %0d set valid %0d countdown %0d set %07h, frames decoded %0d clean %0d",
+             $realtime, what, eq.locked, eq.held, eq.set_valid, eq.countdown, eq.applied_set, eq.frames_decoded,
+             eq.frames_clean);
+    register_expect(REG_TMCC_STATUS, 16'h01FF, wanted, what);
+    if (eq.set_valid) begin
+      register_expect(REG_TMCC_A, 16'h1FFF, {3'b000, eq.applied_set[25:13]}, what);
+      register_expect(REG_TMCC_B, 16'h1FFF, {3'b000, eq.applied_set[12:0]}, what);
+      register_expect(REG_TMCC_FLAGS, 16'h0001, {15'h0000, eq.applied_set[26]}, what);
+    end
+  endtask
+
+  // STARTUP
+  task automatic start_design();
+    for (int s = 0; s < 3; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        tmcc_sign[s][j] = 1'b0;
+      end
+    end
+    idle_carrier_lines();
+    #(200.0);
+    #(3.7);
+    eq_rst_n = 1'b1;
+    #(11.9);
+    core_rst_n = 1'b1;
+    #(23.3);
+    reg_rst_n = 1'b1;
+    eq.reset();
+    core.reset();
+    reset_config_values();
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    wait_link(1'b1, 200);
+  endtask
+
+  // A symbol count for the latency figure ends with a drained output
+  task automatic print_latency(string figure);
+    if (latency_count == 0) begin
+      fail($sformatf("no symbol measured for %s", figure));
+    end
+    $display("FIGURE %s %0d", figure, latency_max);
+  endtask
+
+  // RUNS
+  task automatic start_traffic(int count);
+    traffic_done = 1'b0;
+    fork
+      begin
+        send_symbols(count);
+        traffic_done = 1'b1;
+      end
+    join_none
+  endtask
+
+  task automatic wait_traffic();
+    while (!traffic_done) begin
+      @(posedge eq_clk);
+    end
+  endtask
+
+  task automatic wait_serial(int serial);
+    while (symbol_serial <= serial || (symbol_serial == serial + 1 && driver_position < 16)) begin
+      @(posedge eq_clk);
+    end
+  endtask
+
+  // Outputs dropped by a core reset
+  function automatic void flush_outputs();
+    expected_queue.delete();
+    current_out = null;
+    param_known = 1'b0;
+  endfunction
+
+  // After an eq reset, symbols already handed over may be cut short or dropped by core
+  function automatic void mark_outputs_optional();
+    foreach (expected_queue[n]) begin
+      expected_queue[n].optional = 1'b1;
+    end
+    if (current_out != null) begin
+      current_out.optional = 1'b1;
+    end
+  endfunction
+
+  function automatic void drop_optional_outputs();
+    while (expected_queue.size() > 0 && expected_queue[0].optional) begin
+      void'(expected_queue.pop_front());
+    end
+    if (output_optional()) begin
+      current_out = null;
+    end
+  endfunction
+
+  // eq in the middle of a symbol and core in the middle of an output symbol
+  task automatic wait_awkward_moment(int min_serial);
+    realtime start;
+    start = $realtime;
+    forever begin
+      @(posedge eq_clk);
+      if (symbol_serial > min_serial && driver_in_symbol && driver_position > 40 &&
+          driver_position < driver_length - 40 && output_open() && output_sent(1'b1) > 10) begin
+        break;
+      end
+      if ($realtime - start > 2000000.0) begin
+        fail("no moment with both eq and core in the middle of a symbol");
+        break;
+      end
+    end
+  endtask
+
+  // A carrier presented from a reset release on, in every eq_clk cycle, which must not be accepted
+  task automatic probe_carrier(int cycles);
+    carrier_block_expected = 1'b1;
+    carrier_valid = 1'b1;
+    carrier_i = 10'(rng.next());
+    carrier_q = 10'(rng.next());
+    carrier_csi = 4'(rng.next());
+    carrier_index = 13'd7;
+    carrier_segment = cfg_three ? 4'd1 : 4'd0;
+    carrier_symbol = next_tag;
+    repeat (cycles) begin
+      @(posedge eq_clk);
+    end
+    #(DRIVE_DELAY_NS);
+    idle_carrier_lines();
+    @(posedge eq_clk);
+    carrier_block_expected = 1'b0;
+  endtask
+
+  task automatic write_and_expect(logic [7:0] address, logic [15:0] data, logic [15:0] mask, logic [15:0] wanted);
+    register_write(address, data);
+    register_expect(address, mask, wanted, "write and read back");
+  endtask
+
+  // WORKLOAD
+  task automatic run_workload();
+    realtime load_start;
+    realtime load_end;
+    realtime idle_start;
+    realtime idle_end;
+    watchdog_us = 1500.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 3, 1), layer_param(QAM64, 2, 2, 2));
+
+    // The first symbol clears the banks for the new parameters
+    send_symbols(2);
+    wait_drained();
+
+    load_start = $realtime;
+    measure_latency = 1'b1;
+    send_symbols(10);
+    wait_drained();
+    measure_latency = 1'b0;
+    load_end = $realtime;
+    print_latency("symbol_latency_cycles");
+    $display("FIGURE load_start_ns %0d", longint'(load_start));
+    $display("FIGURE load_end_ns %0d", longint'(load_end));
+
+    // Gates closed and no carriers
+    #(2000.0);
+    idle_start = $realtime;
+    #(20000.0);
+    idle_end = $realtime;
+    $display("FIGURE idle_start_ns %0d", longint'(idle_start));
+    $display("FIGURE idle_end_ns %0d", longint'(idle_end));
+    check_counters();
+  endtask
+
+  // ONE LAYER
+  task automatic run_one_layer();
+    watchdog_us = 1000.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b0, layer_param(QAM16, 3, 2, 3), layer_param(QPSK, 0, 0, 0));
+    send_symbols(1);
+    wait_drained();
+    measure_latency = 1'b1;
+    send_symbols(6);
+    wait_drained();
+    measure_latency = 1'b0;
+    print_latency("one_layer_latency_cycles");
+    check_counters();
+  endtask
+
+  // MODES
+  task automatic run_modes();
+    watchdog_us = 2000.0;
+    start_design();
+    gap_percent = 5;
+
+    // Mode 1, one segment, with two order errors
+    fault_kind[symbol_serial + 3] = FAULT_SKIP_CARRIER;
+    fault_position[symbol_serial + 3] = 40;
+    fault_kind[symbol_serial + 7] = FAULT_WRONG_TAG;
+    fault_position[symbol_serial + 7] = 71;
+    write_config(1, 1'b0, 1'b1, 1'b0, layer_param(QAM64, 4, 0, 1), layer_param(QPSK, 0, 0, 0));
+    send_symbols(12);
+    wait_drained();
+    check_counters();
+
+    // Mode 2, one segment, with a tag gap
+    fault_kind[symbol_serial + 4] = FAULT_TAG_GAP;
+    write_config(2, 1'b0, 1'b1, 1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 1, 2));
+    send_symbols(10);
+    wait_drained();
+    check_counters();
+
+    // Mode 1, three segments, layers split
+    write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 2, 0, 1), layer_param(QAM16, 3, 1, 2));
+    send_symbols(10);
+    wait_drained();
+    check_counters();
+
+    // Mode 1, three segments, an arrangement that is not supported: consumed, not passed
+    write_config(1, 1'b1, 1'b1, 1'b0, layer_param(QPSK, 2, 0, 1), layer_param(QAM16, 3, 1, 2));
+    send_symbols(2);
+
+    // Mode 2, three segments, one layer
+    write_config(2, 1'b1, 1'b1, 1'b0, layer_param(QAM64, 0, 1, 3), layer_param(QPSK, 0, 0, 0));
+    send_symbols(6);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // LAYER A HELD
+  task automatic hold_layer(bit layer, int hold_us);
+    expected_symbol held_symbol;
+    realtime start;
+    while (!output_open() || output_sent(layer) < 20) begin
+      @(posedge core_clk);
+    end
+    held_symbol = current_out;
+    if (layer) begin
+      ready_mode_b = 2;
+    end else begin
+      ready_mode_a = 2;
+    end
+    start = $realtime;
+    while ($realtime - start < hold_us * 1000.0) begin
+      @(posedge core_clk);
+    end
+    if (current_out != held_symbol) begin
+      fail($sformatf("layer %s held, yet symbol %0d was left", layer ? "B" : "A", held_symbol.serial));
+    end else if ((layer ? held_symbol.sent_a : held_symbol.sent_b) != (layer ? held_symbol.soft_a.size() :
+                 held_symbol.soft_b.size())) begin
+      fail($sformatf("layer %s did not finish symbol %0d while layer %s was held", layer ? "A" : "B",
+                     held_symbol.serial, layer ? "B" : "A"));
+    end
+    if (carrier_ready && driver_in_symbol) begin
+      fail("carrier_ready is still high after several symbols with one layer held");
+    end
+    if (layer) begin
+      ready_mode_b = 0;
+    end else begin
+      ready_mode_a = 0;
+    end
+  endtask
+
+  task automatic run_hold_a();
+    watchdog_us = 2500.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM64, 2, 1, 2));
+    start_traffic(16);
+
+    // Layer A held across symbol boundaries
+    while (output_count() < 2) begin
+      @(posedge core_clk);
+    end
+    hold_layer(1'b0, 100);
+
+    // Layer B held
+    while (output_count() < 7) begin
+      @(posedge core_clk);
+    end
+    hold_layer(1'b1, 80);
+
+    // Short random stalls on both
+    ready_mode_a = 1;
+    ready_mode_b = 1;
+    ready_percent = 60;
+    wait_traffic();
+    wait_drained();
+    ready_mode_a = 0;
+    ready_mode_b = 0;
+    check_counters();
+  endtask
+
+  function automatic int output_count();
+    return symbols_checked;
+  endfunction
+
+  // IDLE GAP
+  task automatic run_idle_gap();
+    watchdog_us = 1000.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QAM16, 0, 1, 1), layer_param(QPSK, 1, 0, 2));
+    send_symbols(2);
+    wait_drained();
+
+    // One symbol after a long gap: its end must not wait for more carriers
+    #(30000.0);
+    measure_latency = 1'b1;
+    send_symbols(1);
+    wait_drained();
+    measure_latency = 1'b0;
+    print_latency("idle_gap_latency_cycles");
+    if (latency_max > LATENCY_LIMIT_CYCLES) begin
+      fail($sformatf("symbol after an idle gap left %0d core_clk cycles after its last carrier", latency_max));
+    end
+
+    // Configuration written with no carriers flowing
+    #(10000.0);
+    write_config(2, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 1, 2, 1), layer_param(QAM16, 2, 1, 2));
+    #(5000.0);
+    send_symbols(4);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // CORE RESET
+  task automatic run_reset_core();
+    logic [12:0] written_a;
+    watchdog_us = 1500.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM16, 2, 1, 2));
+    ready_mode_b = 1;
+    ready_percent = 80;
+    start_traffic(8);
+    wait_awkward_moment(2);
+
+    #(rng.fraction() * EQ_PERIOD_NS);
+    core_rst_n = 1'b0;
+    flush_outputs();
+    carrier_abort = 1'b1;
+    repeat (rng.range(8, 10)) begin
+      @(posedge core_clk);
+    end
+    #(0.3 + rng.fraction() * (core_period_ns - 1.0));
+    core_rst_n = 1'b1;
+
+    // eq abandons the symbol in progress and the link restarts with the reset configuration
+    flush_outputs();
+    eq.link_restart();
+    core.reset();
+    reset_config_values();
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    written_a = layer_param(QAM16, 3, 1, 1);
+    fork
+      probe_carrier(300);
+      begin
+        register_busy = 1'b1;
+        ctl_write = 1'b1;
+        ctl_addr = REG_OVERRIDE_A;
+        ctl_wdata = {3'b000, written_a};
+        ctl_req = 1'b1;
+        register_busy = 1'b0;
+        finish_started_access(REG_OVERRIDE_A);
+        cfg_a = written_a;
+        register_expect(REG_OVERRIDE_A, 16'h1FFF, {3'b000, written_a}, "written in the first cycle after reset");
+      end
+      begin
+        ready_mode_a = 1;
+        ready_mode_b = 1;
+      end
+    join
+    wait_link(1'b1, 200);
+    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "reset value after core reset");
+    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0D02, "reset value after core reset");
+    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "reset value after core reset");
+    check_counters();
+
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM16, 2, 1, 2));
+    ready_mode_a = 0;
+    ready_mode_b = 1;
+    carrier_abort = 1'b0;
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // A request raised by the caller: wait for its acknowledge and complete the handshake
+  task automatic finish_started_access(logic [7:0] address);
+    int waited;
+    while (register_busy) begin
+      @(posedge reg_clk);
+    end
+    register_busy = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REGISTER_WAIT_CYCLES) begin
+        fail($sformatf("no ctl_ack for the request to %02h raised at a reset release", address));
+        break;
+      end
+    end while (!ctl_ack);
+    #(DRIVE_DELAY_NS);
+    ctl_req = 1'b0;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      waited++;
+      if (waited > REGISTER_WAIT_CYCLES) begin
+        fail("ctl_ack stays high after the request dropped");
+        break;
+      end
+    end while (ctl_ack);
+    register_busy = 1'b0;
+  endtask
+
+  // EQ RESET
+  task automatic run_reset_eq();
+    int completed_before;
+    logic [15:0] symbols_read;
+    watchdog_us = 1500.0;
+    start_design();
+    write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 1, 2));
+    ready_mode_a = 1;
+    ready_percent = 85;
+    start_traffic(14);
+    wait_awkward_moment(4);
+
+    #(rng.fraction() * EQ_PERIOD_NS);
+    eq_rst_n = 1'b0;
+    #(0.2);
+    if (carrier_ready) begin
+      fail("carrier_ready is high just after eq_rst_n was asserted");
+    end
+    completed_before = symbols_checked;
+    mark_outputs_optional();
+    carrier_abort = 1'b1;
+    repeat (rng.range(3, 6)) begin
+      @(posedge eq_clk);
+    end
+    #(0.3 + rng.fraction() * (EQ_PERIOD_NS - 1.0));
+    eq_rst_n = 1'b1;
+
+    // Decoder and link restart; core resends its configuration on entering RUN
+    eq.reset();
+    core.clear_all();
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    fork
+      probe_carrier(300);
+      begin
+        ready_mode_a = 1;
+        ready_mode_b = 1;
+      end
+    join
+    wait_link(1'b0, 50);
+    wait_link(1'b1, 200);
+    drop_optional_outputs();
+
+    // Symbols cut short by the restart may or may not count as processed
+    register_read(REG_SYMBOLS, symbols_read);
+    if (int'(symbols_read) < completed_before || int'(symbols_read) > core.symbols) begin
+      fail($sformatf("SYMBOLS reads %0d after the eq reset, expected %0d to %0d", symbols_read, completed_before,
+                     core.symbols));
+    end
+    core.symbols = int'(symbols_read);
+
+    ready_mode_a = 0;
+    ready_mode_b = 0;
+    carrier_abort = 1'b0;
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // REG RESET
+  task automatic run_reset_reg();
+    logic [12:0] old_a;
+    logic [12:0] new_a;
+    logic [12:0] new_b;
+    logic [15:0] data;
+    watchdog_us = 1500.0;
+    start_design();
+    write_config(2, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 3, 1, 1), layer_param(QPSK, 1, 1, 2));
+    start_traffic(10);
+    wait_serial(3);
+    config_lock();
+
+    // A write in flight when the front end is reset
+    old_a = cfg_a;
+    new_a = layer_param(QAM64, 3, 0, 1);
+    new_b = layer_param(QPSK, 1, 0, 2);
+    while (register_busy) begin
+      @(posedge reg_clk);
+    end
+    register_busy = 1'b1;
+    @(posedge reg_clk);
+    #(DRIVE_DELAY_NS);
+    ctl_write = 1'b1;
+    ctl_addr = REG_OVERRIDE_A;
+    ctl_wdata = {3'b000, new_a};
+    ctl_req = 1'b1;
+    repeat (rng.range(1, 4)) begin
+      @(posedge reg_clk);
+    end
+    #(rng.fraction() * REG_PERIOD_NS);
+    reg_rst_n = 1'b0;
+    ctl_req = 1'b0;
+    #(0.2);
+    if (ctl_ack) begin
+      fail("ctl_ack is high just after reg_rst_n was asserted");
+    end
+    repeat (rng.range(3, 5)) begin
+      @(posedge reg_clk);
+    end
+    #(0.3 + rng.fraction() * (REG_PERIOD_NS - 1.0));
+    reg_rst_n = 1'b1;
+
+    // A new request in the first cycle after the release
+    ctl_write = 1'b1;
+    ctl_addr = REG_OVERRIDE_B;
+    ctl_wdata = {3'b000, new_b};
+    ctl_req = 1'b1;
+    register_busy = 1'b0;
+    finish_started_access(REG_OVERRIDE_B);
+    register_expect(REG_OVERRIDE_B, 16'h1FFF, {3'b000, new_b}, "written in the first cycle after reg reset");
+    cfg_b = new_b;
+
+    // The write cut by the reset may or may not have been performed
+    register_read(REG_OVERRIDE_A, data);
+    if (data[12:0] === old_a || data[12:0] === new_a) begin
+      cfg_a = data[12:0];
+    end else begin
+      fail($sformatf("OVERRIDE_A reads %04h after a write cut by reg reset, expected %04h or %04h", data, old_a,
+                     new_a));
+    end
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    config_unlock();
+
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // TMCC
+  task automatic queue_frame(int frame, layer_set_m current, layer_set_m next, int countdown, int errors,
+                             bit bad_sync);
+    logic [101:0] info;
+    logic [203:0] bits;
+    logic [183:0] word;
+    logic [183:0] corrected;
+    bit clean;
+    int position;
+    info = codec.info_bits(2'b00, 4'(countdown), 1'b0, codec.tmcc_set(current), codec.tmcc_set(next));
+    for (int attempt = 0; attempt < 50; attempt++) begin
+      bits = codec.frame_bits(info, frame % 2 == 1);
+      for (int e = 0; e < errors; e++) begin
+        position = rng.range(20, 203);
+        bits[position] = ~bits[position];
+      end
+      for (int u = 0; u < 184; u++) begin
+        word[u] = bits[20 + u];
+      end
+      clean = codec.decode(word, corrected);
+      if (errors <= 8 || !clean) begin
+        break;
+      end
+    end
+    if (errors > 0 && errors <= 8 && !clean) begin
+      fail($sformatf("frame %0d with %0d bit errors is not correctable by the model", frame, errors));
+    end
+    if (errors > 8 && clean) begin
+      fail($sformatf("frame %0d: no uncorrectable error pattern found", frame));
+    end
+    if (bad_sync) begin
+      bits[3] = ~bits[3];
+      bits[9] = ~bits[9];
+      bits[14] = ~bits[14];
+    end
+    for (int n = 0; n < 204; n++) begin
+      tmcc_frame_bits.push_back(bits[n]);
+      tmcc_positions.push_back(n);
+      tmcc_frames.push_back(frame);
+    end
+  endtask
+
+  // Clean bits after the last frame that matters
+  task automatic queue_tail(int frame, layer_set_m current, int symbols);
+    logic [101:0] info;
+    logic [203:0] bits;
+    info = codec.info_bits(2'b00, 4'd15, 1'b0, codec.tmcc_set(current), codec.tmcc_set(current));
+    bits = codec.frame_bits(info, frame % 2 == 1);
+    for (int n = 0; n < symbols; n++) begin
+      tmcc_frame_bits.push_back(bits[n]);
+      tmcc_positions.push_back(n);
+      tmcc_frames.push_back(frame);
+    end
+  endtask
+
+  // Out of lock the search must find no sync word before the intended one
+  function automatic bit false_sync_free(int from_index, int to_index);
+    logic [15:0] window;
+    logic [15:0] word0;
+    logic [15:0] word1;
+    word0 = 16'b0011010111101110;
+    word1 = 16'b1100101000010001;
+    window = '0;
+    for (int n = from_index; n < to_index; n++) begin
+      window = {window[14:0], tmcc_frame_bits[n]};
+      if (n - from_index >= 15 && (window == word0 || window == word1)) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic wait_frame(int frame, int position);
+    while (driver_frame < frame || (driver_frame == frame && driver_frame_position < position)) begin
+      @(posedge eq_clk);
+    end
+  endtask
+
+  task automatic run_tmcc();
+    layer_set_m set_c0;
+    layer_set_m set_c1;
+    int base;
+    watchdog_us = 9000.0;
+    start_design();
+    set_c0 = {1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 1, 2)};
+    set_c1 = {1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 0, 2)};
+
+    // One segment, mode 1: acquisition, bit errors, a failed decode, sync loss and reacquisition
+    write_config(1, 1'b0, 1'b0, 1'b1, 13'h0401, 13'h0D02);
+    queue_frame(0, set_c0, set_c0, 15, 0, 1'b0);
+    queue_frame(1, set_c0, set_c0, 15, 0, 1'b0);
+    queue_frame(2, set_c0, set_c0, 15, 6, 1'b0);
+    queue_frame(3, set_c0, set_c0, 15, 30, 1'b0);
+    queue_frame(4, set_c0, set_c0, 15, 0, 1'b1);
+    base = tmcc_frame_bits.size();
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      queue_frame(5, set_c0, set_c0, 15, 4, 1'b1);
+      queue_frame(6, set_c0, set_c0, 15, 0, 1'b0);
+      if (false_sync_free(base + 17, base + 204 + 16)) begin
+        break;
+      end
+      repeat (408) begin
+        void'(tmcc_frame_bits.pop_back());
+        void'(tmcc_positions.pop_back());
+        void'(tmcc_frames.pop_back());
+      end
+    end
+    queue_tail(7, set_c0, 20);
+    start_traffic(tmcc_frame_bits.size());
+
+    wait_frame(1, 80);
+    check_tmcc_status("locked, first clean frame");
+    wait_frame(2, 80);
+    check_tmcc_status("set applied after two agreeing frames");
+    wait_frame(3, 80);
+    check_tmcc_status("after a frame with correctable errors");
+    wait_frame(4, 80);
+    check_tmcc_status("held after a failed decode");
+    wait_frame(5, 80);
+    check_tmcc_status("lock lost after two bad sync words");
+    wait_frame(6, 80);
+    check_tmcc_status("locked again");
+    wait_frame(7, 8);
+    check_tmcc_status("reacquired, held cleared");
+    wait_traffic();
+    wait_drained();
+    check_counters();
+
+    // Three segments: an eq reset while idle restarts the decoder, then an announced change of layer B
+    write_config(1, 1'b1, 1'b0, 1'b1, 13'h0401, 13'h0D02);
+    #(1000.0);
+    eq_rst_n = 1'b0;
+    repeat (4) begin
+      @(posedge eq_clk);
+    end
+    #(DRIVE_DELAY_NS);
+    eq_rst_n = 1'b1;
+    eq.reset();
+    core.clear_all();
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    wait_link(1'b0, 50);
+    wait_link(1'b1, 200);
+
+    base = symbol_serial;
+    for (int n = 10; n < 650; n += 7) begin
+      tmcc_flip_segment[base + n] = rng.range(0, 2);
+    end
+    queue_frame(10, set_c0, set_c0, 0, 0, 1'b0);
+    queue_frame(11, set_c0, set_c1, 1, 0, 1'b0);
+    queue_frame(12, set_c0, set_c1, 0, 3, 1'b0);
+    queue_tail(13, set_c1, 24);
+    start_traffic(tmcc_frame_bits.size());
+    wait_frame(11, 80);
+    check_tmcc_status("set applied at countdown 0");
+    wait_frame(12, 80);
+    check_tmcc_status("change announced");
+    wait_frame(13, 6);
+    check_tmcc_status("layer B interleave changed");
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // PARAMETERS
+  task automatic run_params();
+    int base;
+    watchdog_us = 2500.0;
+    start_design();
+
+    // Modulation changes with I = 1 take effect 95 symbols later; the queue holds two
+    write_config(3, 1'b0, 1'b1, 1'b0, layer_param(QPSK, 0, 1, 1), layer_param(QPSK, 0, 0, 0));
+    start_traffic(118);
+    base = symbol_serial;
+    wait_serial(base + 2);
+    set_override(1'b0, layer_param(QAM64, 0, 1, 1), layer_param(QPSK, 0, 0, 0));
+    wait_serial(base + 12);
+    set_override(1'b0, layer_param(QAM16, 0, 1, 1), layer_param(QPSK, 0, 0, 0));
+    wait_serial(base + 17);
+    set_override(1'b0, layer_param(QPSK, 3, 1, 1), layer_param(QPSK, 0, 0, 0));
+    wait_serial(base + 40);
+    set_override(1'b0, layer_param(QPSK, 4, 1, 1), layer_param(QPSK, 0, 0, 0));
+    wait_traffic();
+    wait_drained();
+    check_counters();
+
+    // Three segments: layer B with an interleave length that is not supported
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 1, 2));
+    start_traffic(14);
+    base = symbol_serial;
+    wait_serial(base + 2);
+    set_override(1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 3, 2));
+    wait_serial(base + 6);
+    set_override(1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 1, 2));
+    wait_serial(base + 8);
+    set_override(1'b1, layer_param(QPSK, 0, 5, 1), layer_param(DQPSK, 1, 1, 2));
+    wait_serial(base + 10);
+    set_override(1'b1, layer_param(6, 0, 0, 1), layer_param(QAM64, 1, 1, 2));
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  // LONG RUN, EVERY DELAY LINE WRAPS
+  task automatic run_long();
+    watchdog_us = 3000.0;
+    start_design();
+    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 2, 1, 1), layer_param(QAM16, 1, 1, 2));
+    ready_mode_a = 1;
+    ready_mode_b = 1;
+    ready_percent = 95;
+    send_symbols(100);
+    wait_drained();
+    check_counters();
+  endtask
+
+  // REGISTERS
+  task automatic run_registers();
+    logic [7:0] unmapped[10];
+    logic [15:0] data;
+    watchdog_us = 1500.0;
+    start_design();
+
+    // Reset values
+    register_expect(REG_ID, 16'hFFFF, 16'hDE10, "reset value");
+    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "reset value");
+    register_expect(REG_OVERRIDE_A, 16'h1FFF, 16'h0401, "reset value");
+    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0D02, "reset value");
+    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "reset value");
+    register_expect(REG_TMCC_STATUS, 16'h01FF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_A, 16'h1FFF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_B, 16'h1FFF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_FLAGS, 16'h0001, 16'h0000, "reset value");
+    register_expect(REG_STATUS, 16'h0007, 16'h0001, "link up, idle");
+    register_expect(REG_SYMBOLS, 16'hFFFF, 16'h0000, "reset value");
+    register_expect(REG_ERRORS, 16'h00FF, 16'h0000, "reset value");
+
+    // Read and write
+    write_and_expect(REG_OVERRIDE_A, 16'hFFFF, 16'h1FFF, 16'h1FFF);
+    write_and_expect(REG_OVERRIDE_A, 16'h0AAA, 16'h1FFF, 16'h0AAA);
+    write_and_expect(REG_OVERRIDE_A, 16'h1555, 16'h1FFF, 16'h1555);
+    write_and_expect(REG_OVERRIDE_B, 16'h1555, 16'h1FFF, 16'h1555);
+    write_and_expect(REG_OVERRIDE_B, 16'h0AAA, 16'h1FFF, 16'h0AAA);
+    write_and_expect(REG_OVERRIDE_B, 16'h0000, 16'h1FFF, 16'h0000);
+    write_and_expect(REG_OVERRIDE_FLAGS, 16'h0000, 16'h0001, 16'h0000);
+    write_and_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, 16'h0001);
+    write_and_expect(REG_CONTROL, 16'h0002, 16'h000F, 16'h0002);
+    write_and_expect(REG_CONTROL, 16'hFFFC, 16'h000F, 16'h000E);
+    write_and_expect(REG_CONTROL, 16'h0001, 16'h000F, 16'h0001);
+    write_and_expect(REG_CONTROL, 16'h0008, 16'h000F, 16'h0009);
+    write_and_expect(REG_CONTROL, 16'h0007, 16'h000F, 16'h0007);
+    write_and_expect(REG_ERRORS, 16'hFFFF, 16'h00FF, 16'h0000);
+
+    // Read-only registers ignore writes
+    write_and_expect(REG_ID, 16'h0000, 16'hFFFF, 16'hDE10);
+    write_and_expect(REG_TMCC_STATUS, 16'hFFFF, 16'h01FF, 16'h0000);
+    write_and_expect(REG_TMCC_A, 16'hFFFF, 16'h1FFF, 16'h0000);
+    write_and_expect(REG_TMCC_B, 16'hFFFF, 16'h1FFF, 16'h0000);
+    write_and_expect(REG_TMCC_FLAGS, 16'hFFFF, 16'h0001, 16'h0000);
+    write_and_expect(REG_STATUS, 16'hFFFE, 16'h0007, 16'h0001);
+    write_and_expect(REG_SYMBOLS, 16'hFFFF, 16'hFFFF, 16'h0000);
+
+    // Unmapped addresses read 0 and change nothing
+    unmapped = '{8'h05, 8'h06, 8'h07, 8'h0F, 8'h10, 8'h21, 8'h4E, 8'h81, 8'hC1, 8'hFF};
+    foreach (unmapped[n]) begin
+      write_and_expect(unmapped[n], 16'hFFFF, 16'hFFFF, 16'h0000);
+    end
+    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "after unmapped writes");
+    register_expect(REG_OVERRIDE_A, 16'h1FFF, 16'h1555, "after unmapped writes");
+    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0000, "after unmapped writes");
+    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "after unmapped writes");
+    register_expect(REG_ID, 16'hFFFF, 16'hDE10, "after unmapped writes");
+
+    // The bench's copy follows the writes above
+    cfg_mode = 3;
+    cfg_three = 1'b1;
+    cfg_override = 1'b0;
+    cfg_partial = 1'b1;
+    cfg_a = 13'h1555;
+    cfg_b = 13'h0000;
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+
+    // Tag gaps count in ERRORS, and a write clears it
+    fault_kind[symbol_serial + 2] = FAULT_TAG_GAP;
+    fault_kind[symbol_serial + 5] = FAULT_TAG_GAP;
+    write_config(1, 1'b0, 1'b1, 1'b0, layer_param(QPSK, 0, 0, 1), layer_param(QPSK, 0, 0, 0));
+    start_traffic(8);
+    while (!traffic_done) begin
+      register_expect(REG_STATUS, 16'h0001, 16'h0001, "link up in traffic");
+      repeat (20) begin
+        @(posedge reg_clk);
+      end
+    end
+    wait_drained();
+    check_counters();
+    register_write(REG_ERRORS, 16'h1234);
+    core.clear_errors();
+    register_expect(REG_ERRORS, 16'h00FF, 16'h0000, "cleared by a write");
+    fault_kind[symbol_serial + 1] = FAULT_TAG_GAP;
+    send_symbols(3);
+    wait_drained();
+    check_counters();
+
+    // CONTROL written in the middle of a symbol applies from the next symbol
+    start_traffic(8);
+    wait_serial(symbol_serial + 2);
+    while (!(driver_in_symbol && driver_position >= 16 && driver_position < 40)) begin
+      @(posedge eq_clk);
+    end
+    write_config(2, 1'b0, 1'b1, 1'b0, layer_param(QAM16, 0, 0, 1), layer_param(QPSK, 0, 0, 0));
+    wait_serial(symbol_serial + 2);
+    while (!(driver_in_symbol && driver_position >= 16 && driver_position < 40)) begin
+      @(posedge eq_clk);
+    end
+    write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 0, 0, 1), layer_param(QAM16, 1, 0, 2));
+    wait_traffic();
+    wait_drained();
+    check_counters();
+    register_read(REG_STATUS, data);
+    if (data[2:0] !== 3'b001) begin
+      fail($sformatf("STATUS reads %04h when idle, expected link up only", data));
+    end
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": run_workload();
+      "one_layer": run_one_layer();
+      "modes": run_modes();
+      "hold_a": run_hold_a();
+      "idle_gap": run_idle_gap();
+      "reset_core": run_reset_core();
+      "reset_eq": run_reset_eq();
+      "reset_reg": run_reset_reg();
+      "tmcc": run_tmcc();
+      "params": run_params();
+      "registers": run_registers();
+      "long": run_long();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+  endtask
+
+  // WATCHDOG
+
+  initial begin
+    #(1000.0);
+    forever begin
+      #(1000.0);
+      if ($realtime > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+        finish_bench();
+      end
+    end
+  end
+
+  initial begin
+    $timeformat(-9, 1, " ns", 12);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng = new(seed);
+    eq = new();
+    core = new();
+    codec = new();
+    $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
+    run_test();
+    finish_bench();
+  end
+
+endmodule

@@ -1,0 +1,108 @@
+package deint_tb_pkg;
+
+  // RANDOM SOURCE
+  // xorshift64*, so that a seed gives the same stimulus in every simulator
+  class random_source;
+    longint unsigned state;
+
+    function new(int unsigned seed);
+      state = 64'h9E37_79B9_7F4A_7C15 ^ {32'h0, seed};
+      void'(next());
+    endfunction
+
+    function int unsigned next();
+      state ^= state >> 12;
+      state ^= state << 25;
+      state ^= state >> 27;
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int range(int low, int high);
+      return low + int'(next() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(next() % 100) < percent;
+    endfunction
+
+    function real fraction();
+      return real'(next() % 1000) / 1000.0;
+    endfunction
+  endclass
+
+  // EXPECTED OUTPUT SYMBOL
+  class expected_symbol;
+    int serial;
+    logic [7:0] tag;
+    logic [23:0] soft_a[$];
+    logic [23:0] soft_b[$];
+    logic [31:0] param;
+    bit held_changed;                             // decoder held flag differs from the previous symbol
+    realtime last_input_ns;
+    bit cleared;                                  // processing started with a bank clear
+    bit optional;                                 // may be cut short or dropped (eq reset)
+    int sent_a;
+    int sent_b;
+
+    function new();
+      serial = 0;
+      tag = 0;
+      param = 0;
+      held_changed = 0;
+      last_input_ns = 0;
+      cleared = 0;
+      optional = 0;
+      sent_a = 0;
+      sent_b = 0;
+    endfunction
+
+    function bit complete();
+      return sent_a == soft_a.size() && sent_b == soft_b.size();
+    endfunction
+  endclass
+
+  // LAYER PARAMETERS
+  localparam int DQPSK = 0;
+  localparam int QPSK = 1;
+  localparam int QAM16 = 2;
+  localparam int QAM64 = 3;
+
+  function automatic logic [12:0] layer_param(int modulation, int code_rate, int interleave, int segments);
+    return {3'(modulation), 3'(code_rate), 3'(interleave), 4'(segments)};
+  endfunction
+
+  // CARRIER POSITIONS
+  function automatic int carriers_per_segment(int mode);
+    return 108 << (mode - 1);
+  endfunction
+
+  // TMCC carrier number j in a segment, or -1
+  function automatic int tmcc_number(int mode, int index);
+    for (int j = 0; j < (1 << (mode - 1)); j++) begin
+      if (index == 49 + 108 * j) begin
+        return j;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Values at and around the quantizer's saturation and rounding steps
+  function automatic logic [9:0] extreme_value(int pick);
+    case (pick % 13)
+      0: return 10'sd0 - 10'sd512;
+      1: return 10'sd0 - 10'sd497;
+      2: return 10'sd0 - 10'sd496;
+      3: return 10'sd0 - 10'sd17;
+      4: return 10'sd0 - 10'sd16;
+      5: return 10'sd0;
+      6: return 10'sd15;
+      7: return 10'sd16;
+      8: return 10'sd479;
+      9: return 10'sd480;
+      10: return 10'sd495;
+      11: return 10'sd496;
+      default: return 10'sd511;
+    endcase
+  endfunction
+
+endpackage
