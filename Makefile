@@ -64,7 +64,7 @@ floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call common_inputs,$(1)) flow/commo
   flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
 place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl
 cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/cts.tcl \
-  flow/$(1)/clock.tcl
+  flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_modes.tcl)
 grt_inputs = $(BUILD)/$(1)/4_cts.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/global_route.tcl
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/route.tcl
 final_inputs = $(BUILD)/$(1)/5_2_route.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/final.tcl
@@ -217,4 +217,5 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 .PHONY: FORCE part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views part-picture ci-flow
 
 -include tools/sim.mk
+-include scripts/scripts.mk
 -include tests/tests.mk

@@ -1,0 +1,207 @@
+# FLAT TIMING, CLOCK REPORT AND POWER
+# Both levels are timed as one design: the top's netlist with the partition's netlist under each of its
+# four instances, and each level's parasitics.
+FLAT_DIR := $(BUILD)/flat
+FLAT_REPORTS := $(BUILD)/reports
+FLAT_THREADS ?= 4
+PARTITIONS := u_part0 u_part1 u_part2 u_part3
+REGIONAL_GATES := u_gate_part0 u_gate_part1 u_gate_part2 u_gate_part3 u_gate_top
+
+# Targets of the specification, slow corner
+CORE_INSERTION_LIMIT ?= 5.1
+CORE_SKEW_LIMIT ?= 0.6
+GATE_SPREAD_LIMIT ?= 0.3
+SRAM_OFFSET_LIMIT ?= 0.1
+EQ_INSERTION_LIMIT ?= 2.7
+EQ_SKEW_LIMIT ?= 0.5
+IDLE_POWER_LIMIT_PCT ?= 15
+
+# CORNERS
+corner_slow := slow_1p08V_125C
+corner_typ := typ_1p20V_25C
+corner_fast := fast_1p32V_m40C
+flat_libs_slow = $(SC_LIB_SLOW) $(MACRO_LIBS_$(PART)) $(filter-out %/$(PART)_slow.lib,$(MACRO_LIBS_$(TOP)))
+flat_libs_typ = $(SC_LIB_TYP) $(MACRO_LIBS_TYP_$(PART)) $(filter-out %/$(PART)_typ.lib,$(MACRO_LIBS_TYP_$(TOP)))
+flat_libs_fast = $(SC_LIB_FAST) $(MACRO_LIBS_FAST_$(PART)) $(filter-out %/$(PART)_fast.lib,$(MACRO_LIBS_FAST_$(TOP)))
+flat_lefs = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(PART)) $(filter-out %/$(PART).lef,$(MACRO_LEFS_$(TOP)))
+
+# VIEWS
+# Each level's netlist and parasitics come from sign-off's last run when it is newer than the flow's
+# final DEF and has extracted that netlist, else from the flow's final database, else from the flow's
+# latest database with estimated parasitics. FLAT_STAGE=4_cts (or another stage) takes that stage's
+# database for both levels.
+FLAT_STAGE ?=
+FLAT_STAGES := 5_2_route 5_1_grt 4_cts 3_place
+
+signoff_view = $(shell test $(BUILD)/signoff/$(1)/layout/final.v -nt $(BUILD)/$(1)/6_final.def \
+  && test $(BUILD)/signoff/$(1)/parasitics/$(corner_slow).spef -nt $(BUILD)/signoff/$(1)/layout/final.v && echo newer)
+view_kind = $(if $(FLAT_STAGE),estimate,$(if $(call signoff_view,$(1)),signoff,$(if $(wildcard $(BUILD)/$(1)/6_final.spef),final,estimate)))
+view_stage = $(or $(FLAT_STAGE),$(patsubst $(BUILD)/$(1)/%.odb,%,$(firstword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/$(1)/$(stage).odb)))),none)
+
+view_netlist_signoff = $(BUILD)/signoff/$(1)/layout/final.v
+view_netlist_final = $(BUILD)/$(1)/6_final.v
+view_netlist_estimate = $(FLAT_DIR)/$(1)/$(call view_stage,$(1)).v
+view_netlist = $(call view_netlist_$(call view_kind,$(1)),$(1))
+
+view_spef_signoff = $(BUILD)/signoff/$(1)/parasitics/$(corner_$(2)).spef
+view_spef_final = $(BUILD)/$(1)/6_final.spef
+view_spef_estimate = $(FLAT_DIR)/$(1)/$(call view_stage,$(1)).spef
+view_spef = $(call view_spef_$(call view_kind,$(1)),$(1),$(2))
+
+view_label_signoff = sign-off's netlist and $(corner_$(2)) parasitics
+view_label_final = flow 6_final, parasitics extracted with the platform's nominal rules at every corner
+view_label_estimate = $$(cat $(FLAT_DIR)/$(1)/$(call view_stage,$(1)).label)
+view_label = $(1): $(call view_label_$(call view_kind,$(1)),$(1),$(2))
+
+# A level placed without its tree is timed with ideal clocks.
+untreed = $(and $(filter estimate,$(call view_kind,$(1))),$(filter 2_floorplan 3_place,$(call view_stage,$(1))))
+flat_clocks = $(if $(call untreed,$(PART))$(call untreed,$(TOP)),ideal,propagated)
+
+# A view of an earlier stage is written from the flow's database, again whenever that database is newer.
+# The flow's files are no prerequisites here, so that these targets never start a layout step.
+write_view = db=$(BUILD)/$(1)/$(2).odb; view=$(FLAT_DIR)/$(1)/$(2); \
+  [ -f $$db ] || { echo "no database $$db"; exit 1; }; \
+  if [ ! -f $$view.spef ] || [ $$db -nt $$view.spef ]; then \
+    mkdir -p $(FLAT_DIR)/logs && rm -f $$view.v $$view.spef && \
+    PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SC_LIB_SLOW) $(MACRO_LIBS_$(1))" VIEW_DB=$$db \
+      VIEW_NETLIST=$$view.v VIEW_SPEF=$$view.spef \
+      $(PNR_RUN) -log $(FLAT_DIR)/logs/view_$(1)_$(2).log scripts/write_view.tcl > /dev/null \
+      || { tail -n 20 $(FLAT_DIR)/logs/view_$(1)_$(2).log; exit 1; }; \
+  fi
+
+flat-views:
+	@$(foreach level,$(PART) $(TOP),$(if $(filter estimate,$(call view_kind,$(level))),\
+	  $(call write_view,$(level),$(call view_stage,$(level)));) echo "$(call view_label,$(level),slow)";)
+
+# SESSIONS
+# $(1) mode, $(2) corner, $(3) script, $(4) report, $(5) further variables.
+flat_env = LEF_FILES="$(flat_lefs)" LIB_FILES="$(flat_libs_$(2))" PARTITIONS="$(PARTITIONS)" \
+  PART_NETLIST=$(call view_netlist,$(PART)) TOP_NETLIST=$(call view_netlist,$(TOP)) \
+  PART_SPEF=$(call view_spef,$(PART),$(2)) TOP_SPEF=$(call view_spef,$(TOP),$(2)) \
+  PART_VIEW="$(call view_label,$(PART),$(2))" TOP_VIEW="$(call view_label,$(TOP),$(2))" \
+  SDC_FILE=constraints/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(corner_$(2)) CLOCKS=$(flat_clocks)
+flat_run = $(call flat_session,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(5))
+flat_session = rm -f $(4) && mkdir -p $(FLAT_DIR)/logs && $(call flat_env,$(1),$(2)) REPORT=$(4) $(5) \
+  $(PNR_RUN) -log $(FLAT_DIR)/logs/$(notdir $(basename $(4))).log $(3) > /dev/null; status=$$?; \
+  if [ -s $(4) ]; then cat $(4); fi; \
+  [ $$status -eq 0 ] || { grep -E '^(Error|\[ERROR)' $(FLAT_DIR)/logs/$(notdir $(basename $(4))).log; false; }
+
+flat-views flat-timing flat-timing-negative clock-report clock-report-negative: PNR_THREADS = $(FLAT_THREADS)
+
+# FLAT TIMING
+# Setup at the slow corner, hold at the slow and the fast corner, each corner in a session of its own,
+# in both modes. Every session runs, and the target fails if any of them failed.
+flat_timing_runs := func:slow:setup+hold func:fast:hold shift:slow:setup+hold shift:fast:hold
+flat_timing_report = $(FLAT_REPORTS)/flat_timing_$(1)_$(2).rpt
+
+flat-timing: flat-views
+	@rm -f $(FLAT_REPORTS)/flat_timing*.rpt; failed=0; \
+	$(foreach run,$(flat_timing_runs),$(call flat_timing_session,$(subst :, ,$(run)));) \
+	for run in $(foreach run,$(flat_timing_runs),$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run)))); do \
+	  sed '/^WORST/,$$d' $(FLAT_REPORTS)/flat_timing_$$run.rpt 2>/dev/null || echo "flat timing $$run: no report"; \
+	done > $(FLAT_REPORTS)/flat_timing.rpt; \
+	echo; echo "SUMMARY"; cat $(FLAT_REPORTS)/flat_timing.rpt; [ $$failed -eq 0 ]
+
+flat_timing_session = { $(call flat_run,$(word 1,$(1)),$(word 2,$(1)),scripts/flat_timing.tcl,\
+  $(call flat_timing_report,$(word 1,$(1)),$(word 2,$(1))),CHECKS="$(subst +, ,$(word 3,$(1)))"); } || failed=1
+
+# The same session without the partition's parasitics must stop.
+flat-timing-negative: flat-views
+	@mkdir -p $(FLAT_REPORTS)/negative; if { $(call flat_run,func,slow,scripts/flat_timing.tcl,\
+	  $(FLAT_REPORTS)/negative/flat_timing.rpt,PART_SPEF=$(FLAT_DIR)/missing.spef); } \
+	  > $(FLAT_REPORTS)/negative/flat_timing.log 2>&1; then \
+	  echo "flat timing ran without the partition's parasitics"; exit 1; fi; \
+	grep -q 'missing input: $(FLAT_DIR)/missing.spef' $(FLAT_DIR)/logs/flat_timing.log \
+	  && echo "flat timing stops on a missing SPEF: as expected"
+
+# CLOCK REPORT
+# Insertion, skew, gate arrivals and SRAM offsets on flat timing at the slow corner: the routed arrival
+# report of the trunk plan.
+clock_limits = CORE_INSERTION_LIMIT=$(CORE_INSERTION_LIMIT) CORE_SKEW_LIMIT=$(CORE_SKEW_LIMIT) \
+  GATE_SPREAD_LIMIT=$(GATE_SPREAD_LIMIT) SRAM_OFFSET_LIMIT=$(SRAM_OFFSET_LIMIT) \
+  EQ_INSERTION_LIMIT=$(EQ_INSERTION_LIMIT) EQ_SKEW_LIMIT=$(EQ_SKEW_LIMIT) REGIONAL_GATES="$(REGIONAL_GATES)"
+
+clock-report: flat-views
+	@$(call flat_run,func,slow,scripts/clock_report.tcl,$(FLAT_REPORTS)/clock_report.rpt,$(clock_limits))
+
+# An insertion limit of 2.0 ns lies below the trunk's own arrival at the regional gates, so the report
+# must fail on that figure.
+clock-report-negative: flat-views
+	@mkdir -p $(FLAT_REPORTS)/negative; if { $(call flat_run,func,slow,scripts/clock_report.tcl,\
+	  $(FLAT_REPORTS)/negative/clock_report.rpt,$(clock_limits) CORE_INSERTION_LIMIT=2.0); } \
+	  > $(FLAT_REPORTS)/negative/clock_report.log 2>&1; then \
+	  echo "the clock report passed an insertion limit of 2.0 ns"; exit 1; fi; \
+	grep -E '^core_clk insertion.*limit +2.000 ns +FAIL' $(FLAT_REPORTS)/negative/clock_report.rpt \
+	  && echo "the clock report fails a 2.0 ns insertion limit: as expected"
+
+.PHONY: flat-views flat-timing flat-timing-negative clock-report clock-report-negative
+
+# ACTIVITY
+# The testbench's workload run on the RTL, dumped from the start of its measured load to its end. The run
+# prints the windows of sustained load and of idle (gates closed, no carriers), and each window's
+# activity is written for the registers and ports of the netlists.
+POWER_DIR := $(BUILD)/power
+POWER_RTL = $(RTL_$(PART)) $(filter-out $(RTL_$(PART)),$(RTL_$(TOP)))
+POWER_MODELS = $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  scripts/power_cells.sv
+POWER_BENCH = model/deint_model_pkg.sv tb/deint_tb_pkg.sv tb/deint_tb.sv scripts/power_dump.sv
+
+# The dump module is a second top level beside the testbench. Arrays up to 1,024 entries are traced,
+# so that register files and pointer tables count, and the SRAM contents do not.
+$(POWER_DIR)/sim/sim: $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH)
+	@mkdir -p $(POWER_DIR)
+	verilator --binary --timing --timescale 1ns/1ps --trace --trace-max-array 1024 --trace-max-width 1024 \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  -DFUNCTIONAL -j $(FLAT_THREADS) --prefix Vpower_bench -Mdir $(POWER_DIR)/sim -o sim \
+	  $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) > $(POWER_DIR)/sim_build.log 2>&1 \
+	  || { tail -n 30 $(POWER_DIR)/sim_build.log; exit 1; }
+
+$(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.log &: $(POWER_DIR)/sim/sim
+	$< +test=workload +power_vcd=$(POWER_DIR)/workload.vcd > $(POWER_DIR)/workload.log 2>&1 \
+	  || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
+	@grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
+
+$(POWER_DIR)/load.activity $(POWER_DIR)/idle.activity &: $(POWER_DIR)/workload.vcd scripts/vcd_activity.py
+	python3 scripts/vcd_activity.py --vcd $< --log $(POWER_DIR)/workload.log --scope deint_tb.dut \
+	  --partitions "$(PARTITIONS)" --window load=load_start_ns:load_end_ns --window idle=idle_start_ns:idle_end_ns \
+	  --out $(POWER_DIR)
+
+power-activity: $(POWER_DIR)/load.activity $(POWER_DIR)/idle.activity
+
+.PHONY: power-activity
+
+# POWER
+# Standard-cell power of the flat netlists at the slow and the typical corner, over the load and the idle
+# window, each corner in a session of its own. The idle share is held to its limit at the slow corner.
+MIN_ANNOTATED_PCT ?= 90
+power_activity_source = RTL simulation of the testbench's workload run, $(MIN_ANNOTATED_PCT)% of registers at least and \
+  the inputs annotated by name, every other net propagated (an estimate until the workload runs on the netlists)
+power_env = LOAD_ACTIVITY=$(POWER_DIR)/load.activity IDLE_ACTIVITY=$(POWER_DIR)/idle.activity \
+  MIN_ANNOTATED_PCT=$(MIN_ANNOTATED_PCT) IDLE_POWER_LIMIT_PCT=$(IDLE_POWER_LIMIT_PCT) \
+  ACTIVITY_SOURCE="$(power_activity_source)"
+
+power power-negative: PNR_THREADS = $(FLAT_THREADS)
+
+power: flat-views power-activity
+	@failed=0; \
+	{ $(call flat_run,func,slow,scripts/power.tcl,$(FLAT_REPORTS)/power_slow.rpt,$(power_env) POWER_LIMIT_BINDS=1); } \
+	  || failed=1; \
+	{ $(call flat_run,func,typ,scripts/power.tcl,$(FLAT_REPORTS)/power_typ.rpt,$(power_env) POWER_LIMIT_BINDS=0); } \
+	  || failed=1; \
+	cat $(FLAT_REPORTS)/power_slow.rpt $(FLAT_REPORTS)/power_typ.rpt > $(FLAT_REPORTS)/power.rpt 2>/dev/null; \
+	[ $$failed -eq 0 ]
+
+# An idle limit of 1% lies far below the ungated trunk, control and leakage alone, so the check must
+# fail on the ratio.
+power-negative: flat-views power-activity
+	@mkdir -p $(FLAT_REPORTS)/negative; if { $(call flat_run,func,slow,scripts/power.tcl,\
+	  $(FLAT_REPORTS)/negative/power.rpt,$(power_env) IDLE_POWER_LIMIT_PCT=1 POWER_LIMIT_BINDS=1); } \
+	  > $(FLAT_REPORTS)/negative/power.log 2>&1; then \
+	  echo "the power check passed an idle limit of 1%"; exit 1; fi; \
+	grep -E '^idle / full load .* limit 1 % +FAIL' $(FLAT_REPORTS)/negative/power.rpt \
+	  && echo "the power check fails an idle limit of 1%: as expected"
+
+.PHONY: power power-negative
