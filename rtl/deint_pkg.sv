@@ -2,7 +2,7 @@
 package deint_pkg;
 
   // REORDER BUFFER
-  localparam int ROB_DEPTH = 32;
+  localparam int ROB_DEPTH = 18;                  // sized for about 76,000 placed cells in all
   localparam int ROB_LAYER_DEPTH = ROB_DEPTH / 2;
 
   // PING-PONG BUFFER LAYOUT
