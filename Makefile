@@ -61,12 +61,13 @@ synth_inputs = $(RTL_$(1)) tools/tools.mk tools/synth.tcl constraints/$(1)_func.
 common_inputs = tools/tools.mk $(PNR_HOOK) flow/common/setup.tcl flow/$(1)/setup.tcl constraints/$(1)_func.sdc \
   $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call common_inputs,$(1)) flow/common/floorplan.tcl flow/common/tracks.tcl \
-  flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl
+  flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/clock_plan.tcl)
 place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl
 cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/cts.tcl \
-  flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_modes.tcl)
+  flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_plan.tcl)
 grt_inputs = $(BUILD)/$(1)/4_cts.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/global_route.tcl
-route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/route.tcl
+route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/route.tcl \
+  $(wildcard flow/$(1)/clock_modes.tcl flow/$(1)/clock_plan.tcl)
 final_inputs = $(BUILD)/$(1)/5_2_route.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/final.tcl
 gds_inputs = $(BUILD)/$(1)/6_final.def flow/common/gds.py $(MACRO_LEFS_$(1)) $(SC_GDS) $(MACRO_GDS_$(1))
 

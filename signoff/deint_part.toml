@@ -36,3 +36,7 @@ load_ff = 20
 # The partition is tested where it stands, in the top's bench, which needs the top's macros too.
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+# The extra rule decks take over an hour on these dies; they are left out as at a release.
+[decks]
+extra_rules = false

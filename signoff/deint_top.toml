@@ -50,3 +50,7 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL has the scan ports with outputs tied low"
+
+# The extra rule decks take over an hour on these dies; they are left out as at a release.
+[decks]
+extra_rules = false

@@ -18,9 +18,46 @@ foreach clock [all_clocks] {
 if {$::env(MODE) eq "func" && !$period_found} {
   lappend failures "no clock of the constraints has the block's period of $clock_period ns"
 }
-if {![check_setup -verbose > $reports/${stage}_check_setup.rpt]} {
-  lappend failures "constraint gaps (unconstrained endpoints, unclocked registers, ports without delay), see ${stage}_check_setup.rpt"
+
+# Gaps in the constraints, by the timer's own check. The one gap allowed is an asynchronous input of
+# the block's list without an input delay, and only where every path from it ends under a
+# set_max_delay bound.
+check_setup -verbose > $reports/${stage}_check_setup.rpt
+set gap ""
+set in_file [open $reports/${stage}_check_setup.rpt]
+foreach line [split [read $in_file] \n] {
+  # The timer's own messages (such as STA-3793 on pins that a model ties) are no findings of the check.
+  if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+    continue
+  }
+  if {![string match "  *" $line]} {
+    set gap $line
+    if {![string match "*input ports missing set_input_delay*" $line]} {
+      lappend failures "constraint gap: $line"
+    }
+    continue
+  }
+  set port [string trim $line]
+  if {![string match "*input ports missing set_input_delay*" $gap]} {
+    lappend failures "constraint gap: $port"
+    continue
+  }
+  if {$port ni $asynchronous_inputs} {
+    lappend failures "input $port has no input delay and is not an asynchronous input of the block"
+    continue
+  }
+  set path_ends [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint]
+  if {![llength $path_ends]} {
+    lappend failures "asynchronous input $port has no set_max_delay bound"
+  }
+  foreach path_end $path_ends {
+    if {![$path_end is_path_delay]} {
+      lappend failures "asynchronous input $port reaches [get_full_name [$path_end pin]] without a set_max_delay bound"
+    }
+  }
 }
+close $in_file
 
 # MACROS
 # Each macro is fixed, inside the core, on the manufacturing grid and clear of every other macro.

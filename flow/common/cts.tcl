@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 # Port budgets count from the mean clock arrival of the registers once the tree stands, so the
 # constraints are read again.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_constraints
 set_propagated_clock [all_clocks]
 
 # REPAIR

@@ -79,6 +79,23 @@ global_placement -timing_driven -density $place_density
 set chained [scan_stitch_chains $scan_chains $scan_band_height $scan_avoid_last]
 utl::info FLW 20 "$chained flops in [llength $scan_chains] scan chains."
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so its load and drive are the buffer's alone. The buffers
+# are kept from later repair, which would otherwise take some of them out again.
+buffer_ports
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+    }
+  }
+}
+
 # REPAIR
 # Each tie input gets its own tie cell beside it, then slew, capacitance and fan-out are repaired,
 # which also builds the scan enable's buffer tree.

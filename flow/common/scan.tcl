@@ -34,7 +34,8 @@ proc scan_port_net {block port_name} {
 
 # SWAP
 # Every flop with a scan twin is rebuilt as the twin under the same name, with the same connections,
-# and its scan enable on the enable port. The scan data inputs stay open until the chains are stitched.
+# place and placement status, and its scan enable on the enable port. The scan data inputs stay open
+# until the chains are stitched.
 proc scan_replace_flops {enable_port} {
   set block [ord::get_db_block]
   set enable_net [scan_port_net $block $enable_port]
@@ -45,6 +46,9 @@ proc scan_replace_flops {enable_port} {
       continue
     }
     set name [$inst getName]
+    set status [$inst getPlacementStatus]
+    set location [$inst getLocation]
+    set orient [$inst getOrient]
     set connections {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -58,6 +62,11 @@ proc scan_replace_flops {enable_port} {
       [$flop findITerm $pin] connect $net
     }
     [$flop findITerm SCE] connect $enable_net
+    if {$status ni {NONE UNPLACED}} {
+      $flop setOrient $orient
+      $flop setLocation {*}$location
+      $flop setPlacementStatus $status
+    }
     incr count
   }
   utl::info FLW 1 "Replaced $count flops by scan flops."
@@ -66,11 +75,17 @@ proc scan_replace_flops {enable_port} {
 
 # STITCH
 # Map each register name to the one clock that reaches it in the constraints.
+# Macros and hardened blocks are left out: they have no scan twin, and an SRAM with two ports is
+# clocked by both of its clocks.
 proc scan_register_clocks {} {
   set clock_of {}
   foreach clock [all_clocks] {
     foreach cell [all_registers -clock $clock -cells] {
-      set name [[sta::sta_to_db_inst $cell] getName]
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set name [$inst getName]
       if {[dict exists $clock_of $name]} {
         error "register $name is clocked by both [dict get $clock_of $name] and [get_name $clock]"
       }

@@ -3,6 +3,9 @@ source $::env(BLOCK_SETUP)
 if {![info exists registers_beside_macros]} {
   set registers_beside_macros {}
 }
+if {![info exists asynchronous_inputs]} {
+  set asynchronous_inputs {}
+}
 
 # LIBRARIES
 read_lef $::env(TECH_LEF)
@@ -35,23 +38,55 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # CONSTRAINTS
-# A name in the constraints that matches nothing is kept in unmatched_constraints for the checks.
-set unmatched_constraints {}
-set constraint_getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
-foreach getter $constraint_getters {
-  rename ::$getter ::unchecked_$getter
-  proc ::$getter {args} [string map [list GETTER $getter] {
-    set found [::unchecked_GETTER {*}$args]
-    if {![llength $found] && "-quiet" ni $args} {
-      lappend ::unmatched_constraints "GETTER $args"
-    }
-    return $found
-  }]
+# A name in the constraints that matches nothing is kept in unmatched_constraints for the checks. The
+# floorplan reads them again once the scan swap has rebuilt the flops, since exceptions that name
+# registers stay with the instances that were destroyed, and the tree stage once the tree stands. With
+# both corners loaded and the tree built, the other modes of the block (other_modes) are timed beside the
+# main one, each at both corners, so that repair sees hold in scan shift too.
+if {![info exists other_modes]} {
+  set other_modes {}
 }
-read_sdc $::env(SDC_FILE)
-foreach getter $constraint_getters {
-  rename ::$getter {}
-  rename ::unchecked_$getter ::$getter
+proc read_constraints {} {
+  set ::unmatched_constraints {}
+  set getters {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
+  foreach getter $getters {
+    rename ::$getter ::unchecked_$getter
+    proc ::$getter {args} [string map [list GETTER $getter] {
+      set found [::unchecked_GETTER {*}$args]
+      if {![llength $found] && "-quiet" ni $args} {
+        lappend ::unmatched_constraints "GETTER $args"
+      }
+      return $found
+    }]
+  }
+  set failed [catch {
+    if {[info exists ::env(FAST_LIB_FILES)] && [llength $::other_modes] && [info exists ::clock_tree_built]} {
+      read_sdc -mode func $::env(SDC_FILE)
+      set scenes [lmap scene [get_scenes] { get_name $scene }]
+      foreach mode $::other_modes {
+        set_mode $mode
+        if {"${mode}_slow" ni $scenes} {
+          define_scene ${mode}_slow -mode $mode -liberty $::env(LIB_FILES)
+          define_scene ${mode}_fast -mode $mode -liberty $::env(FAST_LIB_FILES)
+        }
+        read_sdc -mode $mode constraints/$::env(LEVEL)_$mode.sdc
+      }
+      set_mode func
+    } else {
+      read_sdc $::env(SDC_FILE)
+    }
+  } message options]
+  foreach getter $getters {
+    rename ::$getter {}
+    rename ::unchecked_$getter ::$getter
+  }
+  if {$failed} {
+    return -options $options $message
+  }
+}
+read_constraints
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use_cells
@@ -135,6 +170,21 @@ proc report_clock_slacks {file_name} {
   close $out
 }
 
+# Late rising clock arrival at a pin in a scene, by default the first of the main mode (the slow
+# corner). A pin property would give the latest over every mode, the shift clock's path included.
+proc clock_arrival {pin {scene ""}} {
+  if {$scene eq ""} {
+    set scene [[lindex [sta::scenes] 0] name]
+  }
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  foreach line [split $text \n] {
+    if {[regexp {\^\) r [-0-9.]+:([-0-9.]+)} $line -> late]} {
+      return $late
+    }
+  }
+  error "no rising clock arrival at [get_full_name $pin]"
+}
+
 # Late clock arrival at the slowest corner: the spread over the registers, and each macro's clock pin
 # against the registers' mean.
 proc report_clock_arrivals {file_name} {
@@ -143,7 +193,7 @@ proc report_clock_arrivals {file_name} {
     set registers {}
     set macros {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-      set arrival [get_property $pin arrival_max_rise]
+      set arrival [clock_arrival $pin]
       if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
         lappend macros [get_full_name $pin] $arrival
       } else {
@@ -158,6 +208,18 @@ proc report_clock_arrivals {file_name} {
       [llength $registers] [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers] $mean]
     foreach {name arrival} $macros {
       puts $out [format "  %-50s %.3f ns, %+.3f ns from the mean" $name $arrival [expr {$arrival - $mean}]]
+    }
+  }
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend gates [$inst getName]
+    }
+  }
+  if {[llength $gates]} {
+    puts $out "clock gates, arrival at the clock input:"
+    foreach name [lsort $gates] {
+      puts $out [format "  %-50s %.3f ns" $name [clock_arrival [get_pins $name/CLK]]]
     }
   }
   close $out

@@ -29,8 +29,15 @@ set registers_beside_macros {RM_IHPSG13_*}
 # Hold into the banks needs margin: their input hold times reach 1.06 ns at the slow corner.
 set clock_max_skew 0.25
 set hold_margin 0.1
+set other_modes {shift}          ;# timed and repaired beside func from the tree on
 
 # ROUTING
 # The block owns Metal1 to Metal5. Metal1 holds the cell pins and rails, so signals start on Metal2.
 set min_routing_layer Metal2
 set max_routing_layer Metal5
+set global_route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# FINISH
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -83,11 +83,13 @@ foreach inst $pingpongs side {-1 1} {
 cut_rows -halo_width_x $pingpong_halo -halo_width_y $pingpong_halo
 
 # PLACEMENT BLOCKAGES
-# Standard cells go into the strip only. The bands above and below it hold the partitions and the channels,
-# which carry wires alone.
+# Logic goes into the strip only. The bands above and below it hold the partitions and the channels, which
+# carry wires and buffers alone: their blockage is soft, so that the placer keeps logic out while the port
+# buffers, repair buffers and the clock trunk can stand in the channels.
 foreach {low high} [list 0.0 $strip_bottom $strip_top $die_height] {
-    odb::dbBlockage_create $block [ord::microns_to_dbu 0.0] [ord::microns_to_dbu $low] \
-        [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $high]
+    set band [odb::dbBlockage_create $block [ord::microns_to_dbu 0.0] [ord::microns_to_dbu $low] \
+        [ord::microns_to_dbu $die_width] [ord::microns_to_dbu $high]]
+    $band setSoft
 }
 
 # Keep cells off the buffers' pin edge, so that their pins stay reachable, and out of the gap between them, which
@@ -111,3 +113,62 @@ set_io_pin_constraint -region right:$strip_pins -pin_names {layer_a_* layer_b_* 
 set_io_pin_constraint -region top:$middle_pins -pin_names {ctl_* reg_clk reg_rst_n}
 set_io_pin_constraint -region bottom:$middle_pins -pin_names {scan_mode scan_en scan_in* scan_out*}
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2
+
+# CLOCK CELLS
+# The core_clk scan clock mux, the five regional gates and the scheduler flops that drive the gate enables
+# stand where the clock plan puts them, and the eq_clk scan clock mux beside its pin. All are held there
+# through placement.
+source flow/deint_top/clock_plan.tcl
+set plan [clock_plan]
+clock_place [$block findInst u_clock_mux_core.u_cell] {*}[dict get $plan mux] FIRM
+set pin_box [[lindex [[$block findBTerm eq_clk] getBPins] 0] getBBox]
+clock_place [$block findInst u_clock_mux_eq.u_cell] [expr {6 * $site_width}] \
+    [expr {double([$pin_box yMin] + [$pin_box yMax]) / 2 / [$block getDbUnitsPerMicron]}] FIRM
+
+# The scan clock input gets its port buffer here, beside its pin: the port buffering of placement leaves
+# out inputs under case analysis, which scan_clk is in functional mode.
+set port_net [[$block findBTerm scan_clk] getNet]
+set loads [lmap iterm [$port_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+set scan_clock_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $trunk_buffer] scan_clk_input]
+set pin_box [[lindex [[$block findBTerm scan_clk] getBPins] 0] getBBox]
+clock_place $scan_clock_buffer [expr {double([$pin_box xMin] + [$pin_box xMax]) / 2 / [$block getDbUnitsPerMicron]}] \
+    $trunk_row_offset FIRM
+set buffered_net [odb::dbNet_create $block scan_clk_buffered]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+}
+[$scan_clock_buffer findITerm A] connect $port_net
+[$scan_clock_buffer findITerm X] connect $buffered_net
+foreach gate {gate_part0 gate_part1 gate_part2 gate_part3 gate_top} {
+    set inst [$block findInst u_$gate.u_cell]
+    lassign [dict get $plan $gate] x y
+    clock_place $inst $x $y FIRM
+
+    # The enable's flop, and an inverter or buffer between it and the gate.
+    set input [$inst findITerm GATE]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set driver ""
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            break
+        }
+        set inputs [lmap iterm [$driver getITerms] {
+            expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+        }]
+        if {[$driver findITerm CLK] ne "NULL"} {
+            clock_place $driver [expr {$x + 6.0}] $y FIRM
+            break
+        }
+        if {[llength $inputs] != 1} {
+            break
+        }
+        clock_place $driver [expr {$x + 6.0}] $y FIRM
+        set input [lindex $inputs 0]
+    }
+}
+

@@ -8,7 +8,7 @@ set partition_master deint_part
 set pingpong_macro RM_IHPSG13_2P_1024x32_c2_bm_bist
 set channel 40.0
 set pingpong_gap 60.0            ;# vertical routes at the die centre pass between the two buffers
-set pingpong_margin 20.0         ;# from the buffers' north edge to the north partitions
+set pingpong_margin 15.0         ;# from the buffers' north edge to the north partitions, leaving 100 um of logic below
 set pingpong_halo 10.0
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
@@ -19,6 +19,10 @@ set grid_strap_width 10.0
 set strip_strap_width 5.0         ;# TopMetal1 also carries the strip's signals
 set sram_strap_pitch 20.0
 set sram_strap_width 2.0
+
+# CHECKS
+# The reset inputs have no input delay: each is bounded by set_max_delay into its reset synchronizer.
+set asynchronous_inputs {core_rst_n eq_rst_n reg_rst_n}
 
 # SCAN
 # Four chains of the top's own flops, each inside one clock domain. The partitions keep theirs.
@@ -33,9 +37,33 @@ set scan_band_height 30.24
 set scan_avoid_last {*first_stage*}
 
 # PLACEMENT
-set place_density 0.60
+set place_density 0.45
 set registers_beside_macros {RM_IHPSG13_2P_*}  ;# read data registers under the buffers' pins
+
+# CLOCK TREE
+# Places of the trunk and the H, in um from the die and the partitions (flow/deint_top/clock_plan.tcl).
+set trunk_row_offset 15.0        ;# trunk row in the south channel
+set gate_offset 15.0             ;# regional gates from the partition's pin edge
+set tap_offset 20.0              ;# tap from the foot of the strip
+set fold_gap 20.0                ;# rows of the folded third arm
+set trunk_buffer sg13g2_buf_16
+set trunk_spacing 550.0
+set clock_max_skew 0.25
+set clock_delay_buffer sg13g2_buf_4
+set clock_delay_stages 8
+set scan_delay_cell sg13g2_dlygate4sd3_1
+set partition_clock_latency 0.90  ;# partition tree, slow corner, from its timing model (max_clock_tree_path)
+set hold_margin 0.1
+set other_modes {shift}          ;# timed and repaired beside func from the tree on
 
 # ROUTING
 set min_routing_layer Metal2
 set max_routing_layer TopMetal1
+# The top fills a tenth of its tracks, but the band under the ping-pong buffers carries the strip's
+# east-west traffic, so the lower layers are cut less than in the partition.
+set global_route_adjustments {Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_ratio_margin 30
+
+# FINISH
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
