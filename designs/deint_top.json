@@ -50,8 +50,8 @@
   },
   {
    "port": "scan_clk",
-   "period_ns": null,
-   "target_ns": null
+   "period_ns": 40.0,
+   "target_ns": 40.0
   }
  ],
  "reset": {

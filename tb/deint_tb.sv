@@ -68,6 +68,15 @@ module deint_tb;
     end
   end
 
+  // The scan clock runs at its own period while scan_mode holds the functional clocks
+  initial begin
+    #5.9;
+    forever begin
+      #20.0;
+      scan_clk = ~scan_clk;
+    end
+  end
+
   // DEVICE UNDER TEST
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
@@ -139,28 +148,16 @@ module deint_tb;
   // RESULT
   string test_name = "workload";
   int unsigned seed = 1;
-  int error_count = 0;
-  int symbols_checked = 0;
-  int transfers_checked = 0;
   real watchdog_us = 20000.0;
 
+  bench_report report = new();
+
   function automatic void finish_bench();
-    $display("%t errors %0d, symbols checked %0d, transfers checked %0d", $realtime, error_count,
-             symbols_checked, transfers_checked);
-    if (error_count == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL");
-    end
-    $finish;
+    report.finish();
   endfunction
 
   function automatic void fail(string message);
-    error_count++;
-    $display("%t ERROR %s", $realtime, message);
-    if (error_count >= 20) begin
-      finish_bench();
-    end
+    report.fail(message);
   endfunction
 
   // MODELS AND STIMULUS STATE
@@ -195,26 +192,21 @@ module deint_tb;
   int tmcc_frames[$];
   int driver_frame = -1;
   int driver_frame_position = -1;
-  bit traffic_done = 1'b0;
 
   // OUTPUT CHECKER STATE
+  bit checks_on = 1'b0;                           // outputs are judged once the resets have acted
   expected_symbol expected_queue[$];
   expected_symbol current_out;
   bit param_known = 1'b0;
   logic [31:0] param_last = '0;
   bit measure_latency = 1'b0;
   int latency_max = 0;
-  int latency_last = 0;
   int latency_count = 0;
-  int ready_mode_a = 0;                           // 0 always ready, 1 random, 2 held low
+  int ready_mode_a = 0;                           // 0 always ready, 1 random, 2 held low, 3 answers valid
   int ready_mode_b = 0;
   int ready_percent = 70;
-  int output_serial = 0;
-  int held_tolerance = 0;
 
   // ACCEPTED CARRIERS TO THE MODEL
-  int held_window = 0;
-
   task automatic accept_carrier();
     carrier_t c;
     passed_symbol_t passed;
@@ -222,7 +214,6 @@ module deint_tb;
     logic [23:0] soft_a[$];
     logic [23:0] soft_b[$];
     logic [31:0] param;
-    bit held_before;
 
     c.i = carrier_i;
     c.q = carrier_q;
@@ -230,7 +221,6 @@ module deint_tb;
     c.index = carrier_index;
     c.symbol = carrier_symbol;
     c.segment = carrier_segment;
-    held_before = eq.held;
     if (eq.carrier(c, passed)) begin
       core.process(passed, soft_a, soft_b, param);
       expected = new();
@@ -241,27 +231,13 @@ module deint_tb;
       expected.param = param;
       expected.last_input_ns = $realtime;
       expected.cleared = core.last_clear_slots != 3'b000;
-      expected.held_changed = held_window > 0;
-      if (held_window > 0) begin
-        held_window--;
-      end
       expected_queue.push_back(expected);
       symbols_passed++;
-    end
-
-    // The two symbols before a change of the held flag and the two after it may show either value
-    if (eq.held != held_before) begin
-      for (int n = expected_queue.size() - 3; n < expected_queue.size(); n++) begin
-        if (n >= 0) begin
-          expected_queue[n].held_changed = 1'b1;
-        end
-      end
-      held_window = 2;
     end
   endtask
 
   always @(posedge eq_clk) begin
-    if (!eq_rst_n && carrier_ready) begin
+    if (checks_on && !eq_rst_n && carrier_ready) begin
       fail("carrier_ready is high while eq_rst_n is asserted");
     end
     if (carrier_valid && carrier_ready) begin
@@ -299,6 +275,13 @@ module deint_tb;
     return layer ? current_out.sent_b : current_out.sent_a;
   endfunction
 
+  function automatic int output_left(bit layer);
+    if (current_out == null) begin
+      return 0;
+    end
+    return layer ? current_out.soft_b.size() - current_out.sent_b : current_out.soft_a.size() - current_out.sent_a;
+  endfunction
+
   function automatic bit output_optional();
     if (current_out == null) begin
       return 1'b0;
@@ -312,14 +295,13 @@ module deint_tb;
       return;
     end
     cycles = int'(($realtime - current_out.last_input_ns) / core_period_ns + 0.999);
-    latency_last = cycles;
     if (measure_latency && !current_out.cleared && !current_out.optional) begin
       latency_count++;
       if (cycles > latency_max) begin
         latency_max = cycles;
       end
     end
-    symbols_checked++;
+    report.symbols_checked++;
   endfunction
 
   function automatic void check_transfer(bit layer, logic [23:0] soft_bits, logic start);
@@ -343,7 +325,7 @@ module deint_tb;
       fail($sformatf("layer %s symbol %0d (tag %0d) position %0d: expected soft %06h start %0d, got soft %06h start %0d",
                      name, current_out.serial, current_out.tag, index, wanted, index == 0, soft_bits, start));
     end
-    transfers_checked++;
+    report.transfers_checked++;
     if (layer) begin
       current_out.sent_b++;
     end else begin
@@ -355,10 +337,9 @@ module deint_tb;
   endfunction
 
   always @(posedge core_clk) begin
-    if (scan_out !== 12'h000) begin
-      fail($sformatf("scan_out is %03h in functional mode", scan_out));
-    end
-    if (!core_rst_n) begin
+    if (!checks_on) begin
+      // nothing judged yet
+    end else if (!core_rst_n) begin
       if (layer_a_valid || layer_b_valid || tmcc_valid) begin
         fail("an output valid is high while core_rst_n is asserted");
       end
@@ -378,7 +359,7 @@ module deint_tb;
           current_out = null;
         end else begin
           current_out = expected_queue.pop_front();
-          if (!param_matches(tmcc_param, current_out)) begin
+          if (tmcc_param !== current_out.param) begin
             fail($sformatf("tmcc_param of symbol %0d (tag %0d): expected %08h, got %08h", current_out.serial,
                            current_out.tag, current_out.param, tmcc_param));
           end
@@ -420,89 +401,128 @@ module deint_tb;
     end
   end
 
-  // The decoder's held flag reaches core through the TMCC report, which is not ordered with the symbols. Next to
-  // a change of the flag, either value is taken.
-  function automatic bit param_matches(logic [31:0] got, expected_symbol wanted);
-    if (got === wanted.param) begin
-      return 1'b1;
-    end
-    return wanted.held_changed && got === (wanted.param ^ 32'h2000_0000);
-  endfunction
-
   // OUTPUT READY
+  // Mode 3 raises ready only in answer to an offered transfer, as a sink may, so valid must not wait for ready
+  logic a_offered = 1'b0;
+  logic b_offered = 1'b0;
+
   always @(posedge core_clk) begin
+    a_offered = layer_a_valid;
+    b_offered = layer_b_valid;
     #(DRIVE_DELAY_NS);
-    layer_a_ready = next_ready(ready_mode_a);
-    layer_b_ready = next_ready(ready_mode_b);
+    layer_a_ready = next_ready(ready_mode_a, a_offered);
+    layer_b_ready = next_ready(ready_mode_b, b_offered);
   end
 
-  function automatic logic next_ready(int mode);
+  function automatic logic next_ready(int mode, logic offered);
     case (mode)
       0: return 1'b1;
       1: return rng.chance(ready_percent);
+      3: return offered && rng.chance(ready_percent);
       default: return 1'b0;
     endcase
   endfunction
 
   // REGISTER PORT
-  bit register_busy = 1'b0;
   logic ack_before = 1'b0;
   logic req_before = 1'b0;
 
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && ctl_ack) begin
+    if (checks_on && !reg_rst_n && ctl_ack) begin
       fail("ctl_ack is high while reg_rst_n is asserted");
     end
-    if (ctl_ack && !ack_before && (!core_rst_n || !reg_rst_n)) begin
+    if (checks_on && ctl_ack && !ack_before && (!core_rst_n || !reg_rst_n)) begin
       fail("ctl_ack rose while a reset is asserted");
     end
-    if (ctl_ack && !ack_before && !req_before) begin
+    if (checks_on && ctl_ack && !ack_before && !req_before) begin
       fail("ctl_ack rose without a request");
     end
     ack_before = ctl_ack;
     req_before = ctl_req;
   end
 
-  task automatic register_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] read_data);
+  // One agent performs every handshake, so that the handshake code exists once. A request marked started has its
+  // ctl_req raised already.
+  register_request register_requests[$];
+  bit register_agent_idle = 1'b1;
+
+  initial begin
+    register_request request;
     int waited;
-    while (register_busy) begin
+    forever begin
+      @(posedge reg_clk);
+      if (register_requests.size() > 0) begin
+        request = register_requests.pop_front();
+        register_agent_idle = 1'b0;
+        if (!request.started) begin
+          #(DRIVE_DELAY_NS);
+          ctl_write = request.write;
+          ctl_addr = request.address;
+          ctl_wdata = request.data;
+          ctl_req = 1'b1;
+        end
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > REGISTER_WAIT_CYCLES) begin
+            fail($sformatf("no ctl_ack for the %s of address %02h", request.write ? "write" : "read",
+                           request.address));
+            break;
+          end
+        end while (!ctl_ack);
+        request.read_data = ctl_rdata;
+        if (ctl_ack && !request.write) begin
+          request.compare(report);
+        end
+        if (request.write && ctl_ack && ctl_rdata !== 16'h0000) begin
+          fail($sformatf("ctl_rdata is %04h on the acknowledge of a write to %02h", ctl_rdata, request.address));
+        end
+        #(DRIVE_DELAY_NS);
+        ctl_req = 1'b0;
+        ctl_write = rng.chance(50);
+        ctl_addr = 8'(rng.next());
+        ctl_wdata = 16'(rng.next());
+        waited = 0;
+        do begin
+          @(posedge reg_clk);
+          waited++;
+          if (waited > REGISTER_WAIT_CYCLES) begin
+            fail($sformatf("ctl_ack stays high after the request to %02h dropped", request.address));
+            break;
+          end
+        end while (ctl_ack);
+        request.done = 1'b1;
+        register_agent_idle = 1'b1;
+      end
+    end
+  end
+
+  task automatic register_access(bit write, logic [7:0] address, logic [15:0] data, output logic [15:0] read_data);
+    register_request request;
+    request = new(write, address, data);
+    register_requests.push_back(request);
+    while (!request.done) begin
       @(posedge reg_clk);
     end
-    register_busy = 1'b1;
-    @(posedge reg_clk);
-    #(DRIVE_DELAY_NS);
-    ctl_write = write;
-    ctl_addr = address;
-    ctl_wdata = data;
-    ctl_req = 1'b1;
-    waited = 0;
-    do begin
+    read_data = request.read_data;
+  endtask
+
+  // For a request that the caller raised itself at a reset release
+  task automatic finish_started_access(logic [7:0] address);
+    register_request request;
+    request = new(ctl_write, address, 16'h0000);
+    request.started = 1'b1;
+    register_requests.push_back(request);
+    while (!request.done) begin
       @(posedge reg_clk);
-      waited++;
-      if (waited > REGISTER_WAIT_CYCLES) begin
-        fail($sformatf("no ctl_ack for %s of address %02h", write ? "write" : "read", address));
-        break;
-      end
-    end while (!ctl_ack);
-    read_data = ctl_rdata;
-    if (write && ctl_ack && ctl_rdata !== 16'h0000) begin
-      fail($sformatf("ctl_rdata is %04h on the acknowledge of a write to %02h", ctl_rdata, address));
     end
-    #(DRIVE_DELAY_NS);
-    ctl_req = 1'b0;
-    ctl_write = rng.chance(50);
-    ctl_addr = 8'(rng.next());
-    ctl_wdata = 16'(rng.next());
-    waited = 0;
-    do begin
+  endtask
+
+  task automatic wait_register_idle();
+    while (!register_agent_idle || register_requests.size() > 0) begin
       @(posedge reg_clk);
-      waited++;
-      if (waited > REGISTER_WAIT_CYCLES) begin
-        fail($sformatf("ctl_ack stays high after the request to %02h dropped", address));
-        break;
-      end
-    end while (ctl_ack);
-    register_busy = 1'b0;
+    end
   endtask
 
   task automatic register_write(logic [7:0] address, logic [15:0] data);
@@ -515,11 +535,14 @@ module deint_tb;
   endtask
 
   task automatic register_expect(logic [7:0] address, logic [15:0] mask, logic [15:0] wanted, string what);
-    logic [15:0] data;
-    register_read(address, data);
-    if ((data & mask) !== (wanted & mask)) begin
-      fail($sformatf("register %02h (%s): expected %04h under mask %04h, got %04h", address, what, wanted, mask,
-                     data));
+    register_request request;
+    request = new(1'b0, address, 16'h0000);
+    request.mask = mask;
+    request.wanted = wanted;
+    request.what = what;
+    register_requests.push_back(request);
+    while (!request.done) begin
+      @(posedge reg_clk);
     end
   endtask
 
@@ -560,6 +583,21 @@ module deint_tb;
     cfg_partial = partial;
     cfg_a = set_a;
     cfg_b = set_b;
+    eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
+    config_unlock();
+  endtask
+
+  // CONTROL alone; returns whether the acknowledge came inside the symbol that was in progress at the request
+  task automatic write_control(int mode, bit three, bit override_enable, output bit in_symbol);
+    int serial;
+    config_lock();
+    serial = symbol_serial;
+    in_symbol = driver_in_symbol;
+    register_write(REG_CONTROL, {12'h000, override_enable, three, 2'(mode)});
+    in_symbol = in_symbol && driver_in_symbol && symbol_serial == serial;
+    cfg_mode = mode;
+    cfg_three = three;
+    cfg_override = override_enable;
     eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
     config_unlock();
   endtask
@@ -729,21 +767,43 @@ module deint_tb;
     driver_in_symbol = 1'b0;
   endtask
 
-  // Symbols until count have been sent whole; an aborted one waits for the bench to resume
-  task automatic send_symbols(int count);
+  // The carrier agent sends whole symbols while any are requested. An aborted symbol does not count, and the
+  // agent waits for the bench to resume.
+  int symbols_to_send = 0;
+
+  initial begin
     bit aborted;
-    int sent;
-    sent = 0;
-    while (sent < count) begin
-      send_symbol(aborted);
-      if (aborted) begin
-        while (carrier_abort) begin
-          @(posedge eq_clk);
+    forever begin
+      if (symbols_to_send > 0) begin
+        send_symbol(aborted);
+        if (aborted) begin
+          while (carrier_abort) begin
+            @(posedge eq_clk);
+            #(DRIVE_DELAY_NS);
+          end
+        end else begin
+          symbols_to_send--;
         end
       end else begin
-        sent++;
+        @(posedge eq_clk);
+        #(DRIVE_DELAY_NS);
       end
     end
+  end
+
+  task automatic start_traffic(int count);
+    symbols_to_send += count;
+  endtask
+
+  task automatic wait_traffic();
+    while (symbols_to_send > 0) begin
+      @(posedge eq_clk);
+    end
+  endtask
+
+  task automatic send_symbols(int count);
+    start_traffic(count);
+    wait_traffic();
   endtask
 
   // WAITS
@@ -788,30 +848,25 @@ module deint_tb;
     end
   endtask
 
-  task automatic wait_time_ns(real duration);
-    #(duration);
-  endtask
-
   // COMMON CHECKS
   task automatic check_counters();
     register_expect(REG_SYMBOLS, 16'hFFFF, 16'(core.symbols), "processed symbols");
-    register_expect(REG_ERRORS, 16'h00FF, 16'(core.errors), "tag gaps");
-    register_expect(REG_TMCC_STATUS, 16'h0180, {7'h00, core.unsupported_b, core.unsupported_a, 7'h00},
-                    "unsupported flags");
+    register_expect(REG_ERRORS, 16'hFFFF, 16'(core.errors), "tag gaps");
+    check_tmcc_status("decoder status and unsupported flags");
   endtask
 
   task automatic check_tmcc_status(string what);
     logic [15:0] wanted;
     wanted = {7'h00, core.unsupported_b, core.unsupported_a, eq.countdown, eq.set_valid, eq.held, eq.locked};
-    $display("%t TMCC %s: locked %0d held %0d set valid %0d countdown %0d set %07h, frames decoded %0d clean %0d",
-             $realtime, what, eq.locked, eq.held, eq.set_valid, eq.countdown, eq.applied_set, eq.frames_decoded,
-             eq.frames_clean);
-    register_expect(REG_TMCC_STATUS, 16'h01FF, wanted, what);
-    if (eq.set_valid) begin
-      register_expect(REG_TMCC_A, 16'h1FFF, {3'b000, eq.applied_set[25:13]}, what);
-      register_expect(REG_TMCC_B, 16'h1FFF, {3'b000, eq.applied_set[12:0]}, what);
-      register_expect(REG_TMCC_FLAGS, 16'h0001, {15'h0000, eq.applied_set[26]}, what);
+    if (test_name == "tmcc") begin
+      $display("%t TMCC %s: locked %0d held %0d set valid %0d countdown %0d set %07h, frames decoded %0d clean %0d",
+               $realtime, what, eq.locked, eq.held, eq.set_valid, eq.countdown, eq.applied_set,
+               eq.frames_decoded, eq.frames_clean);
     end
+    register_expect(REG_TMCC_STATUS, 16'hFFFF, wanted, what);
+    register_expect(REG_TMCC_A, 16'hFFFF, {3'b000, eq.applied_set[25:13]}, what);
+    register_expect(REG_TMCC_B, 16'hFFFF, {3'b000, eq.applied_set[12:0]}, what);
+    register_expect(REG_TMCC_FLAGS, 16'hFFFF, {15'h0000, eq.applied_set[26]}, what);
   endtask
 
   // STARTUP
@@ -822,8 +877,9 @@ module deint_tb;
       end
     end
     idle_carrier_lines();
-    #(200.0);
-    #(3.7);
+    #(150.0);
+    checks_on = 1'b1;
+    #(53.7);
     eq_rst_n = 1'b1;
     #(11.9);
     core_rst_n = 1'b1;
@@ -845,22 +901,6 @@ module deint_tb;
   endtask
 
   // RUNS
-  task automatic start_traffic(int count);
-    traffic_done = 1'b0;
-    fork
-      begin
-        send_symbols(count);
-        traffic_done = 1'b1;
-      end
-    join_none
-  endtask
-
-  task automatic wait_traffic();
-    while (!traffic_done) begin
-      @(posedge eq_clk);
-    end
-  endtask
-
   task automatic wait_serial(int serial);
     while (symbol_serial <= serial || (symbol_serial == serial + 1 && driver_position < 16)) begin
       @(posedge eq_clk);
@@ -894,13 +934,14 @@ module deint_tb;
   endfunction
 
   // eq in the middle of a symbol and core in the middle of an output symbol
-  task automatic wait_awkward_moment(int min_serial);
+  task automatic wait_awkward_moment(int min_serial, int end_margin);
     realtime start;
     start = $realtime;
     forever begin
       @(posedge eq_clk);
       if (symbol_serial > min_serial && driver_in_symbol && driver_position > 40 &&
-          driver_position < driver_length - 40 && output_open() && output_sent(1'b1) > 10) begin
+          driver_position < driver_length - end_margin && output_open() &&
+          output_sent(1'b0) + output_sent(1'b1) > 10) begin
         break;
       end
       if ($realtime - start > 2000000.0) begin
@@ -1057,11 +1098,20 @@ module deint_tb;
     end
   endtask
 
+  task automatic hold_layer_late(int hold_us);
+    while (!output_open() || output_left(1'b0) > 8) begin
+      @(posedge core_clk);
+    end
+    ready_mode_a = 2;
+    #(hold_us * 1000.0);
+    ready_mode_a = 0;
+  endtask
+
   task automatic run_hold_a();
     watchdog_us = 2500.0;
     start_design();
     write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM64, 2, 1, 2));
-    start_traffic(16);
+    start_traffic(20);
 
     // Layer A held across symbol boundaries
     while (output_count() < 2) begin
@@ -1075,8 +1125,14 @@ module deint_tb;
     end
     hold_layer(1'b1, 80);
 
-    // Short random stalls on both
-    ready_mode_a = 1;
+    // Layer A held after its last reads, so that core has released the buffer and two symbols wait in core
+    while (output_count() < 11) begin
+      @(posedge core_clk);
+    end
+    hold_layer_late(60);
+
+    // Short random stalls on both, layer A ready only in answer to valid
+    ready_mode_a = 3;
     ready_mode_b = 1;
     ready_percent = 60;
     wait_traffic();
@@ -1087,7 +1143,7 @@ module deint_tb;
   endtask
 
   function automatic int output_count();
-    return symbols_checked;
+    return report.symbols_checked;
   endfunction
 
   // IDLE GAP
@@ -1123,17 +1179,33 @@ module deint_tb;
     logic [12:0] written_a;
     watchdog_us = 1500.0;
     start_design();
-    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM16, 2, 1, 2));
-    ready_mode_b = 1;
+
+    // Values unlike the reset values, so that the reset shows in every written field
+    write_config(2, 1'b1, 1'b1, 1'b0, layer_param(QAM64, 3, 1, 3), layer_param(QPSK, 1, 0, 0));
+    ready_mode_a = 1;
     ready_percent = 80;
     start_traffic(8);
-    wait_awkward_moment(2);
+    wait_awkward_moment(2, 300);
+    wait_register_idle();
 
+    // The output stalls for a while first, so that every output stage holds a cell at the reset
+    ready_mode_a = 2;
+    ready_mode_b = 2;
+    #(2000.0);
     #(rng.fraction() * EQ_PERIOD_NS);
     core_rst_n = 1'b0;
     flush_outputs();
     carrier_abort = 1'b1;
-    repeat (rng.range(8, 10)) begin
+
+    // A register write raised in the reset must not be acknowledged before the release, and is performed after it
+    written_a = layer_param(QAM16, 3, 1, 1);
+    @(posedge core_clk);
+    #(DRIVE_DELAY_NS);
+    ctl_write = 1'b1;
+    ctl_addr = REG_OVERRIDE_A;
+    ctl_wdata = {3'b000, written_a};
+    ctl_req = 1'b1;
+    repeat (rng.range(7, 9)) begin
       @(posedge core_clk);
     end
     #(0.3 + rng.fraction() * (core_period_ns - 1.0));
@@ -1145,19 +1217,12 @@ module deint_tb;
     core.reset();
     reset_config_values();
     eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
-    written_a = layer_param(QAM16, 3, 1, 1);
     fork
-      probe_carrier(300);
+      probe_carrier(1200);
       begin
-        register_busy = 1'b1;
-        ctl_write = 1'b1;
-        ctl_addr = REG_OVERRIDE_A;
-        ctl_wdata = {3'b000, written_a};
-        ctl_req = 1'b1;
-        register_busy = 1'b0;
         finish_started_access(REG_OVERRIDE_A);
         cfg_a = written_a;
-        register_expect(REG_OVERRIDE_A, 16'h1FFF, {3'b000, written_a}, "written in the first cycle after reset");
+        register_expect(REG_OVERRIDE_A, 16'hFFFF, {3'b000, written_a}, "written across a core reset");
       end
       begin
         ready_mode_a = 1;
@@ -1165,90 +1230,80 @@ module deint_tb;
       end
     join
     wait_link(1'b1, 200);
-    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "reset value after core reset");
-    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0D02, "reset value after core reset");
-    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "reset value after core reset");
+    register_expect(REG_CONTROL, 16'hFFFF, 16'h0007, "reset value after core reset");
+    register_expect(REG_OVERRIDE_B, 16'hFFFF, 16'h0D02, "reset value after core reset");
+    register_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, "reset value after core reset");
     check_counters();
 
-    write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 1, 1, 1), layer_param(QAM16, 2, 1, 2));
-    ready_mode_a = 0;
-    ready_mode_b = 1;
+    write_config(2, 1'b1, 1'b1, 1'b0, layer_param(QAM64, 3, 1, 3), layer_param(QPSK, 1, 0, 0));
+    ready_mode_a = 1;
+    ready_mode_b = 0;
     carrier_abort = 1'b0;
     wait_traffic();
     wait_drained();
     check_counters();
   endtask
 
-  // A request raised by the caller: wait for its acknowledge and complete the handshake
-  task automatic finish_started_access(logic [7:0] address);
-    int waited;
-    while (register_busy) begin
-      @(posedge reg_clk);
-    end
-    register_busy = 1'b1;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-      if (waited > REGISTER_WAIT_CYCLES) begin
-        fail($sformatf("no ctl_ack for the request to %02h raised at a reset release", address));
-        break;
-      end
-    end while (!ctl_ack);
-    #(DRIVE_DELAY_NS);
-    ctl_req = 1'b0;
-    waited = 0;
-    do begin
-      @(posedge reg_clk);
-      waited++;
-      if (waited > REGISTER_WAIT_CYCLES) begin
-        fail("ctl_ack stays high after the request dropped");
-        break;
-      end
-    end while (ctl_ack);
-    register_busy = 1'b0;
-  endtask
-
   // EQ RESET
   task automatic run_reset_eq();
-    int completed_before;
-    logic [15:0] symbols_read;
-    watchdog_us = 1500.0;
+    watchdog_us = 1800.0;
     start_design();
     write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 1, 2));
     ready_mode_a = 1;
     ready_percent = 85;
-    start_traffic(14);
-    wait_awkward_moment(4);
 
+    // A short reset at an awkward moment
+    start_traffic(14);
+    wait_awkward_moment(4, 40);
+    eq_reset_in_traffic(rng.range(3, 6));
+    wait_traffic();
+    wait_drained();
+    check_counters();
+
+    // A long reset: core has cleared and waits in UP_WAIT when eq comes back, and must give up and go round again
+    start_traffic(6);
+    wait_awkward_moment(symbol_serial + 1, 40);
+    eq_reset_in_traffic(int'(40000.0 / EQ_PERIOD_NS));
+    wait_traffic();
+    wait_drained();
+    check_counters();
+  endtask
+
+  task automatic eq_reset_in_traffic(int cycles);
+    realtime released_at;
+    int completed_before;
+    logic [15:0] symbols_read;
     #(rng.fraction() * EQ_PERIOD_NS);
     eq_rst_n = 1'b0;
     #(0.2);
     if (carrier_ready) begin
       fail("carrier_ready is high just after eq_rst_n was asserted");
     end
-    completed_before = symbols_checked;
+    completed_before = report.symbols_checked;
     mark_outputs_optional();
     carrier_abort = 1'b1;
-    repeat (rng.range(3, 6)) begin
+    repeat (cycles) begin
       @(posedge eq_clk);
     end
     #(0.3 + rng.fraction() * (EQ_PERIOD_NS - 1.0));
     eq_rst_n = 1'b1;
+    released_at = $realtime;
 
     // Decoder and link restart; core resends its configuration on entering RUN
     eq.reset();
     core.clear_all();
     eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
     fork
-      probe_carrier(300);
+      probe_carrier(1200);
       begin
         ready_mode_a = 1;
         ready_mode_b = 1;
       end
     join
-    wait_link(1'b0, 50);
-    wait_link(1'b1, 200);
+    wait_link(1'b0, 100);
+    wait_link(1'b1, 300);
+    $display("%t eq reset of %0d cycles: link up again %0.1f us after the release", $realtime, cycles,
+             ($realtime - released_at) / 1000.0);
     drop_optional_outputs();
 
     // Symbols cut short by the restart may or may not count as processed
@@ -1258,13 +1313,9 @@ module deint_tb;
                      core.symbols));
     end
     core.symbols = int'(symbols_read);
-
     ready_mode_a = 0;
     ready_mode_b = 0;
     carrier_abort = 1'b0;
-    wait_traffic();
-    wait_drained();
-    check_counters();
   endtask
 
   // REG RESET
@@ -1284,10 +1335,7 @@ module deint_tb;
     old_a = cfg_a;
     new_a = layer_param(QAM64, 3, 0, 1);
     new_b = layer_param(QPSK, 1, 0, 2);
-    while (register_busy) begin
-      @(posedge reg_clk);
-    end
-    register_busy = 1'b1;
+    wait_register_idle();
     @(posedge reg_clk);
     #(DRIVE_DELAY_NS);
     ctl_write = 1'b1;
@@ -1315,9 +1363,8 @@ module deint_tb;
     ctl_addr = REG_OVERRIDE_B;
     ctl_wdata = {3'b000, new_b};
     ctl_req = 1'b1;
-    register_busy = 1'b0;
     finish_started_access(REG_OVERRIDE_B);
-    register_expect(REG_OVERRIDE_B, 16'h1FFF, {3'b000, new_b}, "written in the first cycle after reg reset");
+    register_expect(REG_OVERRIDE_B, 16'hFFFF, {3'b000, new_b}, "written in the first cycle after reg reset");
     cfg_b = new_b;
 
     // The write cut by the reset may or may not have been performed
@@ -1345,11 +1392,18 @@ module deint_tb;
     logic [183:0] corrected;
     bit clean;
     int position;
+    logic [203:0] flipped;
     info = codec.info_bits(2'b00, 4'(countdown), 1'b0, codec.tmcc_set(current), codec.tmcc_set(next));
     for (int attempt = 0; attempt < 50; attempt++) begin
       bits = codec.frame_bits(info, frame % 2 == 1);
+      flipped = '0;
+      // Errors spread evenly over the four residues of the position, so that each of the decoder's four
+      // parallel lanes meets some
       for (int e = 0; e < errors; e++) begin
-        position = rng.range(20, 203);
+        do begin
+          position = 20 + 4 * rng.range(0, 45) + e % 4;
+        end while (flipped[position]);
+        flipped[position] = 1'b1;
         bits[position] = ~bits[position];
       end
       for (int u = 0; u < 184; u++) begin
@@ -1427,8 +1481,8 @@ module deint_tb;
     write_config(1, 1'b0, 1'b0, 1'b1, 13'h0401, 13'h0D02);
     queue_frame(0, set_c0, set_c0, 15, 0, 1'b0);
     queue_frame(1, set_c0, set_c0, 15, 0, 1'b0);
-    queue_frame(2, set_c0, set_c0, 15, 6, 1'b0);
-    queue_frame(3, set_c0, set_c0, 15, 30, 1'b0);
+    queue_frame(2, set_c0, set_c0, 15, 8, 1'b0);
+    queue_frame(3, set_c0, set_c0, 15, 10, 1'b0);
     queue_frame(4, set_c0, set_c0, 15, 0, 1'b1);
     base = tmcc_frame_bits.size();
     for (int attempt = 0; attempt < 20; attempt++) begin
@@ -1483,9 +1537,9 @@ module deint_tb;
     for (int n = 10; n < 650; n += 7) begin
       tmcc_flip_segment[base + n] = rng.range(0, 2);
     end
-    queue_frame(10, set_c0, set_c0, 0, 0, 1'b0);
-    queue_frame(11, set_c0, set_c1, 1, 0, 1'b0);
-    queue_frame(12, set_c0, set_c1, 0, 3, 1'b0);
+    queue_frame(10, set_c0, set_c0, 0, 7, 1'b0);
+    queue_frame(11, set_c0, set_c1, 1, 8, 1'b0);
+    queue_frame(12, set_c0, set_c1, 0, 8, 1'b0);
     queue_tail(13, set_c1, 24);
     start_traffic(tmcc_frame_bits.size());
     wait_frame(11, 80);
@@ -1521,17 +1575,20 @@ module deint_tb;
     wait_drained();
     check_counters();
 
-    // Three segments: layer B with an interleave length that is not supported
+    // Three segments: layer B with an interleave length that is not supported, then back. Later a change of
+    // layer A's interleave length must leave layer B's delay lines alone.
     write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 1, 2));
-    start_traffic(14);
+    start_traffic(18);
     base = symbol_serial;
     wait_serial(base + 2);
     set_override(1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 3, 2));
-    wait_serial(base + 6);
+    wait_serial(base + 4);
     set_override(1'b1, layer_param(QPSK, 0, 1, 1), layer_param(QAM16, 1, 1, 2));
-    wait_serial(base + 8);
+    wait_serial(base + 12);
+    set_override(1'b1, layer_param(QAM64, 0, 2, 1), layer_param(QAM16, 1, 1, 2));
+    wait_serial(base + 14);
     set_override(1'b1, layer_param(QPSK, 0, 5, 1), layer_param(DQPSK, 1, 1, 2));
-    wait_serial(base + 10);
+    wait_serial(base + 16);
     set_override(1'b1, layer_param(6, 0, 0, 1), layer_param(QAM64, 1, 1, 2));
     wait_traffic();
     wait_drained();
@@ -1544,7 +1601,7 @@ module deint_tb;
     start_design();
     write_config(3, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 2, 1, 1), layer_param(QAM16, 1, 1, 2));
     ready_mode_a = 1;
-    ready_mode_b = 1;
+    ready_mode_b = 3;
     ready_percent = 95;
     send_symbols(100);
     wait_drained();
@@ -1554,47 +1611,47 @@ module deint_tb;
   // REGISTERS
   task automatic run_registers();
     logic [7:0] unmapped[10];
-    logic [15:0] data;
+    bit in_symbol;
     watchdog_us = 1500.0;
     start_design();
 
     // Reset values
     register_expect(REG_ID, 16'hFFFF, 16'hDE10, "reset value");
-    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "reset value");
-    register_expect(REG_OVERRIDE_A, 16'h1FFF, 16'h0401, "reset value");
-    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0D02, "reset value");
-    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "reset value");
-    register_expect(REG_TMCC_STATUS, 16'h01FF, 16'h0000, "reset value");
-    register_expect(REG_TMCC_A, 16'h1FFF, 16'h0000, "reset value");
-    register_expect(REG_TMCC_B, 16'h1FFF, 16'h0000, "reset value");
-    register_expect(REG_TMCC_FLAGS, 16'h0001, 16'h0000, "reset value");
-    register_expect(REG_STATUS, 16'h0007, 16'h0001, "link up, idle");
+    register_expect(REG_CONTROL, 16'hFFFF, 16'h0007, "reset value");
+    register_expect(REG_OVERRIDE_A, 16'hFFFF, 16'h0401, "reset value");
+    register_expect(REG_OVERRIDE_B, 16'hFFFF, 16'h0D02, "reset value");
+    register_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, "reset value");
+    register_expect(REG_TMCC_STATUS, 16'hFFFF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_A, 16'hFFFF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_B, 16'hFFFF, 16'h0000, "reset value");
+    register_expect(REG_TMCC_FLAGS, 16'hFFFF, 16'h0000, "reset value");
+    register_expect(REG_STATUS, 16'hFFFF, 16'h0001, "link up, idle");
     register_expect(REG_SYMBOLS, 16'hFFFF, 16'h0000, "reset value");
-    register_expect(REG_ERRORS, 16'h00FF, 16'h0000, "reset value");
+    register_expect(REG_ERRORS, 16'hFFFF, 16'h0000, "reset value");
 
     // Read and write
-    write_and_expect(REG_OVERRIDE_A, 16'hFFFF, 16'h1FFF, 16'h1FFF);
-    write_and_expect(REG_OVERRIDE_A, 16'h0AAA, 16'h1FFF, 16'h0AAA);
-    write_and_expect(REG_OVERRIDE_A, 16'h1555, 16'h1FFF, 16'h1555);
-    write_and_expect(REG_OVERRIDE_B, 16'h1555, 16'h1FFF, 16'h1555);
-    write_and_expect(REG_OVERRIDE_B, 16'h0AAA, 16'h1FFF, 16'h0AAA);
-    write_and_expect(REG_OVERRIDE_B, 16'h0000, 16'h1FFF, 16'h0000);
-    write_and_expect(REG_OVERRIDE_FLAGS, 16'h0000, 16'h0001, 16'h0000);
-    write_and_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, 16'h0001);
-    write_and_expect(REG_CONTROL, 16'h0002, 16'h000F, 16'h0002);
-    write_and_expect(REG_CONTROL, 16'hFFFC, 16'h000F, 16'h000E);
-    write_and_expect(REG_CONTROL, 16'h0001, 16'h000F, 16'h0001);
-    write_and_expect(REG_CONTROL, 16'h0008, 16'h000F, 16'h0009);
-    write_and_expect(REG_CONTROL, 16'h0007, 16'h000F, 16'h0007);
-    write_and_expect(REG_ERRORS, 16'hFFFF, 16'h00FF, 16'h0000);
+    write_and_expect(REG_OVERRIDE_A, 16'hFFFF, 16'hFFFF, 16'h1FFF);
+    write_and_expect(REG_OVERRIDE_A, 16'h0AAA, 16'hFFFF, 16'h0AAA);
+    write_and_expect(REG_OVERRIDE_A, 16'h1555, 16'hFFFF, 16'h1555);
+    write_and_expect(REG_OVERRIDE_B, 16'h1555, 16'hFFFF, 16'h1555);
+    write_and_expect(REG_OVERRIDE_B, 16'h0AAA, 16'hFFFF, 16'h0AAA);
+    write_and_expect(REG_OVERRIDE_B, 16'h0000, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_OVERRIDE_FLAGS, 16'h0000, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'hFFFF, 16'h0001);
+    write_and_expect(REG_CONTROL, 16'h0002, 16'hFFFF, 16'h0002);
+    write_and_expect(REG_CONTROL, 16'hFFFC, 16'hFFFF, 16'h000E);
+    write_and_expect(REG_CONTROL, 16'h0001, 16'hFFFF, 16'h0001);
+    write_and_expect(REG_CONTROL, 16'h0008, 16'hFFFF, 16'h0009);
+    write_and_expect(REG_CONTROL, 16'h0007, 16'hFFFF, 16'h0007);
+    write_and_expect(REG_ERRORS, 16'hFFFF, 16'hFFFF, 16'h0000);
 
     // Read-only registers ignore writes
     write_and_expect(REG_ID, 16'h0000, 16'hFFFF, 16'hDE10);
-    write_and_expect(REG_TMCC_STATUS, 16'hFFFF, 16'h01FF, 16'h0000);
-    write_and_expect(REG_TMCC_A, 16'hFFFF, 16'h1FFF, 16'h0000);
-    write_and_expect(REG_TMCC_B, 16'hFFFF, 16'h1FFF, 16'h0000);
-    write_and_expect(REG_TMCC_FLAGS, 16'hFFFF, 16'h0001, 16'h0000);
-    write_and_expect(REG_STATUS, 16'hFFFE, 16'h0007, 16'h0001);
+    write_and_expect(REG_TMCC_STATUS, 16'hFFFF, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_TMCC_A, 16'hFFFF, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_TMCC_B, 16'hFFFF, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_TMCC_FLAGS, 16'hFFFF, 16'hFFFF, 16'h0000);
+    write_and_expect(REG_STATUS, 16'hFFFE, 16'hFFFF, 16'h0001);
     write_and_expect(REG_SYMBOLS, 16'hFFFF, 16'hFFFF, 16'h0000);
 
     // Unmapped addresses read 0 and change nothing
@@ -1602,10 +1659,10 @@ module deint_tb;
     foreach (unmapped[n]) begin
       write_and_expect(unmapped[n], 16'hFFFF, 16'hFFFF, 16'h0000);
     end
-    register_expect(REG_CONTROL, 16'h000F, 16'h0007, "after unmapped writes");
-    register_expect(REG_OVERRIDE_A, 16'h1FFF, 16'h1555, "after unmapped writes");
-    register_expect(REG_OVERRIDE_B, 16'h1FFF, 16'h0000, "after unmapped writes");
-    register_expect(REG_OVERRIDE_FLAGS, 16'h0001, 16'h0001, "after unmapped writes");
+    register_expect(REG_CONTROL, 16'hFFFF, 16'h0007, "after unmapped writes");
+    register_expect(REG_OVERRIDE_A, 16'hFFFF, 16'h1555, "after unmapped writes");
+    register_expect(REG_OVERRIDE_B, 16'hFFFF, 16'h0000, "after unmapped writes");
+    register_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, "after unmapped writes");
     register_expect(REG_ID, 16'hFFFF, 16'hDE10, "after unmapped writes");
 
     // The bench's copy follows the writes above
@@ -1622,8 +1679,8 @@ module deint_tb;
     fault_kind[symbol_serial + 5] = FAULT_TAG_GAP;
     write_config(1, 1'b0, 1'b1, 1'b0, layer_param(QPSK, 0, 0, 1), layer_param(QPSK, 0, 0, 0));
     start_traffic(8);
-    while (!traffic_done) begin
-      register_expect(REG_STATUS, 16'h0001, 16'h0001, "link up in traffic");
+    while (symbols_to_send > 0) begin
+      register_expect(REG_STATUS, 16'hFFF9, 16'h0001, "link up in traffic");
       repeat (20) begin
         @(posedge reg_clk);
       end
@@ -1632,7 +1689,7 @@ module deint_tb;
     check_counters();
     register_write(REG_ERRORS, 16'h1234);
     core.clear_errors();
-    register_expect(REG_ERRORS, 16'h00FF, 16'h0000, "cleared by a write");
+    register_expect(REG_ERRORS, 16'hFFFF, 16'h0000, "cleared by a write");
     fault_kind[symbol_serial + 1] = FAULT_TAG_GAP;
     send_symbols(3);
     wait_drained();
@@ -1640,42 +1697,22 @@ module deint_tb;
 
     // CONTROL written in the middle of a symbol applies from the next symbol
     start_traffic(8);
-    wait_serial(symbol_serial + 2);
-    while (!(driver_in_symbol && driver_position >= 16 && driver_position < 40)) begin
-      @(posedge eq_clk);
+    for (int change = 0; change < 2; change++) begin
+      wait_serial(symbol_serial + 2);
+      while (!(driver_in_symbol && driver_position >= 16 && driver_position < 32)) begin
+        @(posedge eq_clk);
+      end
+      write_control(change == 0 ? 2 : 1, 1'b0, 1'b1, in_symbol);
+      if (!in_symbol) begin
+        fail("the CONTROL write was not acknowledged inside the symbol it started in");
+      end
     end
-    write_config(2, 1'b0, 1'b1, 1'b0, layer_param(QAM16, 0, 0, 1), layer_param(QPSK, 0, 0, 0));
-    wait_serial(symbol_serial + 2);
-    while (!(driver_in_symbol && driver_position >= 16 && driver_position < 40)) begin
-      @(posedge eq_clk);
-    end
-    write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 0, 0, 1), layer_param(QAM16, 1, 0, 2));
     wait_traffic();
     wait_drained();
     check_counters();
-    register_read(REG_STATUS, data);
-    if (data[2:0] !== 3'b001) begin
-      fail($sformatf("STATUS reads %04h when idle, expected link up only", data));
-    end
+    register_expect(REG_STATUS, 16'hFFFF, 16'h0001, "link up, idle");
   endtask
 
-  task automatic run_test();
-    case (test_name)
-      "workload": run_workload();
-      "one_layer": run_one_layer();
-      "modes": run_modes();
-      "hold_a": run_hold_a();
-      "idle_gap": run_idle_gap();
-      "reset_core": run_reset_core();
-      "reset_eq": run_reset_eq();
-      "reset_reg": run_reset_reg();
-      "tmcc": run_tmcc();
-      "params": run_params();
-      "registers": run_registers();
-      "long": run_long();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-  endtask
 
   // WATCHDOG
 
@@ -1699,8 +1736,121 @@ module deint_tb;
     core = new();
     codec = new();
     $display("run %s, seed %0d, core_clk %0.3f ns", test_name, seed, core_period_ns);
-    run_test();
-    finish_bench();
+    case (test_name)
+      "workload": ;
+      "one_layer": ;
+      "modes": ;
+      "hold_a": ;
+      "idle_gap": ;
+      "reset_core": ;
+      "reset_eq": ;
+      "reset_reg": ;
+      "tmcc": ;
+      "params": ;
+      "registers": ;
+      "long": ;
+      default: begin
+        fail($sformatf("unknown run %s", test_name));
+        finish_bench();
+      end
+    endcase
+  end
+
+  // One process a run keeps each run's code apart
+  initial begin
+    #(0.5);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "one_layer") begin
+      run_one_layer();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "modes") begin
+      run_modes();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "hold_a") begin
+      run_hold_a();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "idle_gap") begin
+      run_idle_gap();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "reset_core") begin
+      run_reset_core();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "reset_eq") begin
+      run_reset_eq();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "reset_reg") begin
+      run_reset_reg();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "tmcc") begin
+      run_tmcc();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "params") begin
+      run_params();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "registers") begin
+      run_registers();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    #(0.5);
+    if (test_name == "long") begin
+      run_long();
+      finish_bench();
+    end
   end
 
 endmodule

@@ -37,7 +37,6 @@ package deint_tb_pkg;
     logic [23:0] soft_a[$];
     logic [23:0] soft_b[$];
     logic [31:0] param;
-    bit held_changed;                             // decoder held flag differs from the previous symbol
     realtime last_input_ns;
     bit cleared;                                  // processing started with a bank clear
     bit optional;                                 // may be cut short or dropped (eq reset)
@@ -48,7 +47,6 @@ package deint_tb_pkg;
       serial = 0;
       tag = 0;
       param = 0;
-      held_changed = 0;
       last_input_ns = 0;
       cleared = 0;
       optional = 0;
@@ -58,6 +56,71 @@ package deint_tb_pkg;
 
     function bit complete();
       return sent_a == soft_a.size() && sent_b == soft_b.size();
+    endfunction
+  endclass
+
+  // RESULT
+  class bench_report;
+    int errors;
+    int symbols_checked;
+    int transfers_checked;
+
+    function new();
+      errors = 0;
+      symbols_checked = 0;
+      transfers_checked = 0;
+    endfunction
+
+    function void finish();
+      $display("%t errors %0d, symbols checked %0d, transfers checked %0d", $realtime, errors, symbols_checked,
+               transfers_checked);
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL");
+      end
+      $finish;
+    endfunction
+
+    function void fail(string message);
+      errors++;
+      $display("%t ERROR %s", $realtime, message);
+      if (errors >= 20) begin
+        finish();
+      end
+    endfunction
+  endclass
+
+  // REGISTER ACCESS
+  // A read with a non-zero mask is compared by the agent that performs it
+  class register_request;
+    bit write;
+    logic [7:0] address;
+    logic [15:0] data;
+    logic [15:0] read_data;
+    logic [15:0] mask;
+    logic [15:0] wanted;
+    string what;
+    bit started;
+    bit done;
+
+    function new(bit write_access, logic [7:0] register_address, logic [15:0] write_data);
+      write = write_access;
+      address = register_address;
+      data = write_data;
+      read_data = '0;
+      mask = '0;
+      wanted = '0;
+      what = "";
+      started = 1'b0;
+      done = 1'b0;
+    endfunction
+
+    function void compare(bench_report report);
+      if ((read_data & mask) !== (wanted & mask)) begin
+        report.fail($sformatf("register %02h (%s): expected %04h under mask %04h, got %04h", address, what, wanted,
+                              mask, read_data));
+      end
     endfunction
   endclass
 
