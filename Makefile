@@ -220,3 +220,40 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 -include tools/sim.mk
 -include scripts/scripts.mk
 -include tests/tests.mk
+
+# HAND-OFF VIEWS
+# Partition GDS, abstract, timing models, netlist and parasitics; top GDS, netlist and parasitics;
+# constraints of both modes; the trunk plan and its routed arrival report.
+HANDOFF := $(BUILD)/handoff
+
+handoff: part-views top-final clock-report
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
+	cp $(BUILD)/$(PART)/6_final.gds $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_*.lib \
+	  $(BUILD)/$(PART)/6_final.v $(BUILD)/$(PART)/6_final.spef constraints/$(PART)_*.sdc $(HANDOFF)/$(PART)/
+	cp $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(TOP)/6_final.spef constraints/$(TOP)_*.sdc \
+	  flow/$(TOP)/clock_plan.tcl $(BUILD)/reports/clock_report.rpt $(HANDOFF)/$(TOP)/
+	ls -l $(HANDOFF)/*
+
+# SIGN-OFF
+# Every level from its RTL to GDS, the sign-off command on each, then the project's own checks. Each
+# step runs even when an earlier one fails, and the target fails unless every step passes.
+SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top scan-shift-part scan-shift-top reset-x reset-x-netlist \
+  flat-timing clock-report power handoff
+
+signoff-step-layout:
+	$(MAKE) --no-print-directory part-views top-final top-picture
+
+signoff-step-signoff-%:
+	signoff run signoff/$*.toml -j 8 > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
+	  tail -n 1 $(BUILD)/signoff_$*.log | grep -q '^SIGNOFF PASS'
+
+signoff-step-%:
+	$(MAKE) --no-print-directory $*
+
+signoff:
+	@failed=""; for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; $(MAKE) --no-print-directory signoff-step-$$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: not met:$$failed"; exit 1; fi; echo "make signoff: every step passed"
+
+.PHONY: handoff signoff

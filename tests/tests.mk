@@ -5,9 +5,9 @@ CI_BUILD ?= $(BUILD)/ci
 CI_JOBS ?= 3
 CI_THREADS ?= 4
 
-# Sign-off groups that CI runs on each level. Mutants join the top's list once its testbench passes.
-CI_CHECKS_PART ?= lock,design,bench
-CI_CHECKS_TOP ?= lock,design,bench
+# Sign-off groups that CI runs on each level; mutants run since the testbench passes.
+CI_CHECKS_PART ?= lock,design,bench,mutants
+CI_CHECKS_TOP ?= lock,design,bench,mutants
 
 include tools/eqcheck.mk
 
