@@ -217,6 +217,7 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 
 .PHONY: FORCE part-synth part-floorplan part-place part-cts part-grt part-route part-final part-views part-picture ci-flow
 
+-include model/model.mk
 -include tools/sim.mk
 -include scripts/scripts.mk
 -include tests/tests.mk

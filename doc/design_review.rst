@@ -3,7 +3,7 @@ Brocken-DEINT design review
 
 The plan was reviewed twice before design work by reviewers who had no part in it. Each finding below came with a
 failing case worked through the plan. The fixes are in the specification and the interface specification. Runs
-named +test=... are testbench runs. "Planned" marks a run that does not exist yet.
+named +test=... are testbench runs, all of which pass in bench-r02. Other run names refer to the run records.
 
 First review
 ------------
@@ -39,7 +39,7 @@ First review
      - minor
      - The estimates are now about 810 cycles (split, alternate reading) and about 1,190 (one layer), both within
        1,500.
-     - +test=workload (symbol_latency_cycles), +test=one_layer
+     - +test=workload (symbol_latency_cycles 805), +test=one_layer (1,187), bench-r02
    * - R4
      - (A) ``layer_b_ready`` held across a symbol boundary lets eq overwrite a buffer core is reading. (B) An eq
        reset alone restarts eq on a buffer core still reads. (C) A core reset alone leaves ``carrier_ready`` high
@@ -62,7 +62,8 @@ First review
      - reported serious, not changed
      - The size check is one-sided and synthesis settings alone move the count by half. The planned size of about
        76,000 placed cells is held by our own cell report at each synthesis and by ROB_DEPTH within its range.
-     - cell count at each synthesis in the run table (planned)
+     - part-r01, part-r03 and rob-r01 in the run table (partition 16,078, then 14,068, then 12,412 cells at
+       ROB_DEPTH 18), and the size check of signoff-part-1
    * - R7
      - About 0.28 ns of the 0.6 ns skew goes to OCV between partitions, so an early bank clock would exceed it.
        SRAM inputs need 0.85 to 1.06 ns of hold against about 0.3 ns of flop clock-to-output.
@@ -70,7 +71,8 @@ First review
      - SRAM clock pins are balanced with their registers to 0.1 ns, and skew is the arrival spread with OCV
        charged to slack. Up to about 1,000 delay cells per partition on the shared SRAM input nets, and hold
        repair at both corners.
-     - signoff timing, hold at the slow and fast corners (planned), clock report (planned)
+     - signoff timing, hold +0.125 ns in signoff-part-1 and +0.140 ns in be-r17 over the slow and fast corners;
+       clock report clock-r01 (SRAM pins within 0.047 ns of their registers, skew 0.280 ns)
 
 Second review
 -------------
@@ -118,3 +120,61 @@ Second review
      - Such a layer is unsupported and blocked. Its cells make no bank access, its soft bits are zero and its
        flag is set in ``tmcc_param`` and TMCC_STATUS.
      - +test=params
+
+Link protocol model
+-------------------
+
+The ping-pong hand-over was model-checked before its RTL was written (the link protocol model and its notes).
+Each counterexample met while the model was brought up is a checked case below. Where the RTL keeps a point by
+timing rather than by a field or state of its own, the specification, section Symbol hand-over, gives the argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 36 20
+
+   * - failing case
+     - severity
+     - what the specification now does
+     - covered by
+   * - An eq reset while core waits in UP_WAIT leaves eq waiting for ``core_up`` low and core waiting for ``eq_up``
+       high. The same happens at power-on when ``eq_rst_n`` is released after core has reached UP_WAIT.
+     - serious
+     - Core returns to DOWN when ``eq_up`` has not risen within 4,096 core_clk cycles, and clears again.
+     - +test=reset_eq (40 us eq reset), link model
+   * - Core, reset while the done toggle is high, takes the stale level as a new symbol after the link start
+       (first review, R4 case C).
+     - serious
+     - eq sets its done toggle to 0 as it raises ``eq_up``. Core enters RUN only after two samples of ``eq_up`` and
+       adopts the done level there. The model's valid flag on the record is not built.
+     - +test=reset_core
+   * - An eq reset with a done toggle in flight makes core queue a buffer twice (second review, case 3).
+     - serious
+     - As the row above. A done edge is taken only in RUN, after the link start.
+     - +test=reset_eq
+   * - A core reset right after a release toggle returns the toggle to 0, which eq takes as a second release.
+     - serious
+     - Release toggles return to 0 only on entering DOWN, together with ``core_up`` low, and eq frees both buffers
+       at the next link start.
+     - +test=reset_core
+   * - Release toggles cleared at UP_WAIT let eq start the link with a stale release still in flight.
+     - serious
+     - Release toggles return to 0 on entering DOWN, not UP_WAIT.
+     - +test=reset_eq, link model
+   * - A clear that ends while a link level is still in flight lets core take a stale ``eq_up`` low.
+     - moderate
+     - Core stays in DOWN for the 2,048-cycle clear, far longer than a synchronizer takes.
+     - +test=reset_eq
+   * - ``done_info`` rewritten before core captured it.
+     - moderate
+     - eq writes the next record at least one symbol (108 eq_clk cycles) later, and core captures within a few
+       cycles of the edge.
+     - testbench assertion in every run
+   * - Synchronizers of the link levels resetting to 0, eq leaving DOWN without seeing ``core_up`` low, or eq
+       writing an abandoned symbol's rest after a link start.
+     - serious
+     - Kept as specified: reset value 1, eq waits for ``core_up`` low, and a symbol starts only at its first
+       carrier. Each negative run of the model fails.
+     - link model negative runs
+
+The model was run against the protocol with its valid flag and its rule that eq frees only buffers handed to core.
+The RTL keeps those two points by timing instead, and the model has not been run in that form.

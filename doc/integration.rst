@@ -1,7 +1,7 @@
 Brocken-DEINT integration notes
 ===============================
 
-Brocken-DEINT is delivered as a hard block of 6,640 um by 3,320 um in IHP SG13G2. It contains four placements of
+Brocken-DEINT is delivered as a hard block of 6,576.96 um by 3,288.48 um in IHP SG13G2. It contains four placements of
 the hardened partition ``deint_part`` and two ping-pong SRAMs. The chip team places it, brings its four clocks and
 three resets, and connects the equalizer on the west edge, the Viterbi decoder on the east edge and the host bridge
 on the north edge. The ports and registers are given in the interface specification.
@@ -20,11 +20,11 @@ Clocks
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates, insertion about 3.7 ns planned, 5.1 ns at most
+     - trunk to five regional gates, insertion 4.101 ns at the latest sink, 5.1 ns at most
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports, 2.7 ns at most
+     - local tree near the ping-pong write ports, insertion 2.278 ns, 2.7 ns at most
    * - reg_clk
      - 20 MHz
      - north edge
@@ -37,7 +37,9 @@ Clocks
 The functional clocks are asynchronous to each other, and the block synchronizes every crossing itself. The chip
 must not balance them against each other. Port budgets count from the mean clock arrival at the block's registers,
 so the chip should drive each interface's registers with a clock that arrives near the block's mean insertion of
-that clock. The block's measured insertion, skew and gate arrivals come with the routed arrival report.
+that clock. The block's measured insertion, skew and gate arrivals come with the routed arrival report. On the
+last measurement (clock-r01, be-r16 layouts) core_clk reached its registers and SRAM pins between 3.626 and
+3.906 ns and eq_clk between 2.008 and 2.170 ns. The run records give each figure with its run.
 
 Resets
 ------
@@ -51,9 +53,12 @@ to their reset values, so the host must rewrite its configuration afterwards.
 Behaviour at the ports
 ----------------------
 
-* After any reset, ``carrier_ready`` rises only when both halves of the block are up. The equalizer must honour
-  ``carrier_ready`` at all times. It is also low for a few hundred eq_clk cycles once per TMCC frame (204 symbols)
-  while the decoder runs.
+* After any reset, ``carrier_ready`` rises only when both halves of the block are up and eq has received core's
+  configuration. The equalizer must honour ``carrier_ready`` at all times. It is also low for 65 or 66 eq_clk
+  cycles once per TMCC frame (204 symbols) while the decoder runs, and for one cycle after the last carrier of
+  every symbol.
+* If ``eq_rst_n`` is asserted while core waits for eq after its clear, core gives up after 4,096 core_clk cycles
+  (about 47 us), clears its banks again and then brings the link up.
 * Carriers must come in the order of the specification. After an order error the block discards carriers until
   the first carrier of a new symbol.
 * Without the override, symbols are passed on only after the decoder has applied a set, which takes two agreeing
@@ -61,8 +66,8 @@ Behaviour at the ports
 * On the east edge each symbol is announced by one ``tmcc_valid`` pulse, followed by one transfer per carrier of
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
-* A symbol's output ends about 810 core_clk cycles after its last carrier (1,190 with all three segments in one
-  layer), within the limit of 1,500.
+* A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
+  within the limit of 1,500 (bench-r02).
 
 Scan
 ----
@@ -85,7 +90,10 @@ Scan
      - every register on ``scan_clk`` (25 MHz), all clock gates open, resets held inactive
 
 The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, two in each partition and four at the top.
-Each chain stays inside one clock domain and holds fewer than 1,500 flops. Memory access is disabled while
+Each chain stays inside one clock domain and holds fewer than 1,500 flops: 1,234 in each partition chain, 1,121
+and 1,120 in the top's core_clk chains, 952 in the eq_clk chain and 46 in the reg_clk chain (chains-r01). In
+functional mode a stitched netlist drives ``scan_out`` from the last flop of each chain, so the outputs toggle and
+must not be read. Memory access is disabled while
 ``scan_en`` is high. Capture is not a separate timed mode. The chain order and lengths come with the netlists.
 
 Power
@@ -101,12 +109,15 @@ rail inside the block (1.5% in the partitions, 1.5% at the top), so the chip's o
    * - figure
      - limit
      - value
-   * - full-load power (back-to-back mode 3 symbols, outputs always ready)
+   * - full-load power (back-to-back mode 3 symbols, outputs always ready), slow corner
      -
-     - not yet measured
-   * - idle power, standard cells, gates closed, no carriers
+     - 21.56 mW (estimate, power-r01)
+   * - idle power, standard cells, gates closed, no carriers, slow corner
      - 15% of full load
-     - not yet measured
+     - 3.14 mW, 14.55% (estimate, power-r01)
+   * - the same at the typical corner
+     - reported only
+     - 26.81 mW and 3.80 mW, 14.17% (estimate, power-r01)
    * - static IR drop, partition and top
      - 1.5% each
      - not yet measured
@@ -138,5 +149,7 @@ Hand-off views
    * - trunk plan and routed arrival report
      - core_clk trunk route, gate positions, insertion, skew and arrival at the five gates
 
-None of these views exists yet. The trunk figures, the timing at both corners and the power figures are not yet
-measured, and figures that rest on an abstract or typical-only SRAM model will be marked as estimates.
+``make handoff`` gathers these views from the last layouts (be-r17). The power figures use RTL activity, and the
+flat clock and timing figures come from the be-r16 top with the partition at ROB_DEPTH 32, so both are estimates
+until they are run again on the final netlists. The block is not signed off, and the static IR drop and the
+KLayout DRC and LVS of the top GDS are not yet measured.

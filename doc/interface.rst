@@ -282,11 +282,12 @@ TMCC parameter sideband
    * - [28]
      - partial reception
    * - [29]
-     - held, the decoder's held flag, or 0 with the override on
+     - held: the decoder's held flag when eq started the symbol, carried in the symbol's record, or 0 when the
+       symbol's set came from the override registers
    * - [30]
-     - layer A unsupported
+     - layer A unsupported (only a layer with cells in the symbol's arrangement is flagged)
    * - [31]
-     - layer B unsupported
+     - layer B unsupported (never set in one-layer and one-segment reception)
 
 The interleave codes, segments and partial flag are those of the symbol's applied set. The effective modulation and
 code rate follow the modulation delay of the specification, section Symbol processing.
@@ -414,7 +415,9 @@ these effects.
 * Core sees ``eq_up`` low, stops reading, drops pending symbols and clears all banks once the partitions and
   merges have drained. A symbol that core is reading at that moment is cut short. The cells already sent to the
   partitions still leave through the outputs and the rest of that symbol is not output.
-* The link comes up again, eq sends a TMCC report with the set invalid and core resends its configuration.
+* The link comes up again, eq sends a TMCC report with the set invalid and core resends its configuration. If the
+  eq reset strikes while core waits in UP_WAIT, core gives up after 4,096 core_clk cycles, clears the banks again
+  and brings the link up.
 * With the override on, symbols are passed again at once. Otherwise they are passed after two agreeing clean
   frames (or a countdown to 0).
 
@@ -428,7 +431,9 @@ these effects.
 No port accepts a transfer while the logic behind it is in reset, clearing or not linked:
 
 * ``carrier_ready`` is low while eq is in reset, while the link is not in RUN (which covers a core reset and the
-  clear after it), while the next buffer is still owned by core at a symbol start, and during a TMCC decode.
+  clear after it), after the link enters RUN until core's configuration has arrived, while the next buffer is still
+  owned by core at a symbol start, in the cycle after a symbol's last carrier, and for 65 or 66 eq_clk cycles
+  during each TMCC decode.
 * ``layer_x_valid`` and ``tmcc_valid`` are low while core is in reset.
 * ``ctl_ack`` never rises while the reg or core logic is in reset.
 * The partition's ``cell_ready`` is low while the partition is in reset or clearing.

@@ -14,8 +14,9 @@ partitions' output back in position order and send it to the Viterbi neighbor as
 
 The top level (``deint_top``) holds the eq_clk path, the two ping-pong SRAMs, the scheduler, distributor, merges
 and register file. The partition (``deint_part``, instances ``u_part0`` to ``u_part3``) is hardened once and placed
-four times. The block has 18 SRAMs and about 76,000 placed cells (partition about 15,000, top about 16,000 of its
-own).
+four times. The block has 18 SRAMs and about 76,000 placed cells. As built, the partition synthesizes to 12,412
+cells with 2,468 registers (signoff-part-1), and the top places about 19,000 instances of its own (rob-r01). Run
+names such as be-r17 refer to the run records.
 
 The ports, registers and the behaviour seen at them are given in the interface specification. The ISDB-T
 transmission standard (ARIB STD-B31, Transmission system for digital terrestrial television broadcasting) is the
@@ -64,8 +65,8 @@ any valid pipeline stage, a pending symbol-done or a TMCC decode in progress, so
 in the pipeline when carriers stop. The synchronizers, link state, ``carrier_ready`` and the decoder's control stay
 on the ungated clock.
 
-The path from a ping-pong read to the bank write in the farthest partition is planned at seven core_clk cycles
-without contention:
+The path from a ping-pong read to the bank write in the farthest partition takes seven core_clk cycles without
+contention, as planned:
 
 * cycle 0: the distributor issues the read on port B
 * cycle 1: the SRAM output is registered beside the macro
@@ -75,9 +76,16 @@ without contention:
 * cycle 5: bank read
 * cycle 6: masked bank write of the new cell
 
-The read data of cycle 5 is registered beside the bank, passes through the reorder buffer and the soft demapper,
-and leaves through the layer's ``soft_out`` stage. Further register slices on the strip may be added where
-timing needs them. They change latency only.
+Inside the partition, a cell that ``cell_in`` captures at edge E reads its bank at E+2 and writes it at E+3. The
+delay-line address takes one stage, and a cell whose bank queue is empty bypasses the queue. Each bank has a queue
+of four requests for contention. The first partition had four address stages and a queue stage, 11 cycles in all,
+and two chains of 1,630 flops (part-r02). The rework (part-r03) brought both within the plan, and with one cell
+offered every cycle ``cell_ready`` is low in at most 2.6% of cycles (partition 3).
+
+On the top, the distributor decides each read one cycle ahead and keeps a queue of four cells for each partition,
+which covers the three read stages and a stalled strip. The west partitions' soft outputs pass three register
+slices to the merges and the east partitions' two. The read data of cycle 5 is registered beside the bank, passes
+through the reorder buffer and the soft demapper, and leaves through the layer's ``soft_out`` stage.
 
 Carrier input
 -------------
@@ -95,7 +103,13 @@ configuration that eq applied at the symbol's start.
 
 A carrier other than the expected one is an order error. The symbol in progress is abandoned and never reaches
 core, and its TMCC bit is not used. Carriers are then consumed and discarded until one arrives that is the first
-carrier of a symbol, which starts a new symbol. An order error also drops TMCC frame lock.
+carrier of a symbol, which starts a new symbol. When the unexpected carrier is itself the first carrier of a symbol,
+it starts the new symbol at once. An order error also drops TMCC frame lock.
+
+eq takes no carrier in the cycle after a symbol's last carrier, so that a TMCC decode and the buffer hand-over are
+in place before the next symbol starts. After the link enters RUN, eq also takes no carrier until core's
+configuration has arrived, so that the first symbol never starts with a configuration from before the link went
+down.
 
 Carrier k of a segment, in a symbol with tag t, is classified as follows:
 
@@ -177,8 +191,9 @@ Lock follows these rules:
 * Two successive mismatches drop lock. A tag gap or an order error drops lock at once.
 
 At position 203 of a frame with a good sync word, the 184 bits B20 to B203 are decoded. ``carrier_ready`` is low
-while the decoder runs (a few hundred eq_clk cycles), and the next symbol after position 203 already uses the
-resulting applied set.
+while the decoder runs, and the next symbol after position 203 already uses the resulting applied set. The decoder
+settles four code positions a cycle and checks the corrected word in 16 steps, so the stall is 65 or 66 eq_clk
+cycles.
 
 The code is a stand-in for the standard's shortened (273,191) difference-set cyclic code. Its 273 parity checks
 are the cyclic shifts of the perfect difference set
@@ -233,6 +248,11 @@ A failed frame between two clean ones breaks the agreement. A changed S applies 
 starts after this frame's position 203. The held flag is set by a failed frame (bad sync word or not clean) or a
 loss of lock, and cleared by a clean frame.
 
+Besides an order error, three events restart the decoder: a symbol abandoned by a link restart, a tag gap seen at
+a symbol start, and a change of mode or reception applied at a symbol start. Each drops lock, sets the held flag if
+the decoder was locked, and leaves the next symbol without a previous-symbol reference, so its bit is 0 and 17 bits
+are needed before lock.
+
 With ``CONTROL.override`` = 1 every new symbol uses the override set from the registers instead of S. The decoder
 keeps running and reporting.
 
@@ -254,21 +274,32 @@ The core side has three states:
 
 * DOWN (after core reset, ``core_up`` = 0): clears all banks, and waits until ``eq_up`` is seen 0 and the clear is
   done.
-* UP_WAIT (``core_up`` = 1): the receiver is initialized (done reference 0, release toggles 0, no pending symbol).
-  When ``eq_up`` is seen 1 it enters RUN and sends the configuration.
+* UP_WAIT (``core_up`` = 1): no symbol is pending. When ``eq_up`` is seen 1 on two core_clk edges in a row it
+  enters RUN and sends the configuration. When ``eq_up`` has not risen within 4,096 core_clk cycles it returns to
+  DOWN and clears the banks again.
 * RUN: when ``eq_up`` is seen 0, stops reading, drops pending symbols, lets partitions and merges drain, returns
   to DOWN and clears all banks again.
 
+Core returns both release toggles to 0 on every entry to DOWN (core reset, loss of ``eq_up``, time-out), while eq
+is not in RUN and ignores them. The time-out covers an eq reset that strikes while core waits in UP_WAIT: eq then
+waits for ``core_up`` low and core for ``eq_up`` high, and without it neither would move. RUN needs two samples of
+``eq_up`` because eq sets its done toggle to 0 on the edge that raises ``eq_up``, and the two synchronizers may
+resolve that edge one cycle apart. Core takes the synchronized done level as its reference on entering RUN, so it
+queues only edges made in RUN.
+
 In RUN, eq writes a symbol into the next buffer only when that buffer is free. If it is not free when a symbol's
 first carrier arrives, ``carrier_ready`` stays low until it is released. When a symbol is complete and is passed on,
-eq writes the symbol-done record (buffer, tag, mode, three_segment, applied set, arrangement) into a holding
-register and toggles ``done_toggle`` at least one eq_clk cycle later. Core owns that buffer from then on, and the
+eq writes the symbol-done record (buffer, tag, mode, three_segment, applied set, arrangement and the held flag) into
+a holding register and toggles ``done_toggle`` at least one eq_clk cycle later. The held flag is the decoder's
+flag when eq started the symbol, or 0 when the symbol's set came from the override registers, and it becomes
+``tmcc_param[29]``. Core owns that buffer from then on, and the
 next symbol goes to the other buffer. Core takes each toggle edge as a new symbol, captures the record and queues
 it (at most two pending). After it has read every word of the symbol it toggles ``release_toggle[buffer]``, and eq
 marks the buffer free when it sees the change.
 
-``carrier_ready`` is low while eq is in reset, while eq is not in RUN, while the next buffer is not free at a
-symbol start, and during the TMCC decode. Carriers are still accepted, for TMCC, when symbols are not passed on
+``carrier_ready`` is low while eq is in reset, while eq is not in RUN or waits for core's configuration, while the
+next buffer is not free at a symbol start, in the cycle after a symbol's last carrier, and during the TMCC decode.
+It never depends on ``carrier_valid``. Carriers are still accepted, for TMCC, when symbols are not passed on
 (no valid applied set, or an unsupported arrangement).
 
 Two more records cross with a toggle and a holding register:
@@ -277,6 +308,20 @@ Two more records cross with a toggle and a holding register:
   after every frame decode or change of lock and on entering RUN.
 * Configuration, core to eq: {mode (2), three_segment, override, override set (27)}, sent on every write to
   CONTROL or OVERRIDE_* and on entering RUN. eq applies it at the next symbol start.
+
+The hand-over was model-checked before its RTL was written (the link protocol model, its notes beside the
+model). The model led to the UP_WAIT time-out and to the release toggles returning to 0 on the way down, which the
+RTL has. Four more of its points are held by timing in the RTL rather than by a field or state of their own:
+
+* eq frees a buffer on any release change. A change that only returns a toggle to 0 is made in the cycle in which
+  core drops ``core_up``, so eq leaves RUN within a cycle of seeing it, and the link start frees both buffers
+  anyway. Core then stays in DOWN for the 2,048-cycle clear.
+* ``done_info`` has no valid flag. The done toggle is set to 0 when the link starts, and core adopts the done level
+  on entering RUN, so a stale level is never taken as a symbol.
+* A done edge that reaches core in UP_WAIT is not kept. eq cannot finish a symbol in the few cycles between raising
+  ``eq_up`` and core's entry to RUN, since the shortest symbol takes 108 eq_clk cycles and eq waits for the
+  configuration first.
+* ``done_info`` stays stable until core has captured it. eq writes the next record at least one symbol later.
 
 Symbol processing
 -----------------
@@ -293,8 +338,9 @@ the registers. For each symbol it does the following.
    * otherwise, a layer's modulation or code rate changed: push {modulation, code rate, apply_at = n + 95·I} into
      that layer's queue
 
-3. Unsupported check. A layer is unsupported when its interleave code is above 3, or when it uses slot 1 or 2 and
-   its interleave code is above 2. An unsupported layer is blocked: its cells make no bank access and its soft bits
+3. Unsupported check. A layer that has cells in the symbol's arrangement is unsupported when its interleave code is
+   above 3, or when it uses slot 1 or 2 and its interleave code is above 2. A layer without cells (layer B in
+   one-layer and one-segment reception) is never flagged. An unsupported layer is blocked: its cells make no bank access and its soft bits
    are zero. A layer that goes from unsupported to supported counts as an interleave change, so its slots are
    cleared. A modulation code above 3 gives zero soft bits but does not make the layer unsupported.
 4. Run. The scheduler opens the five regional gates, runs any clear, presents ``cfg_*`` to the partitions, updates
@@ -362,8 +408,10 @@ transfers on that layer. The consumer may hold either ready low for any time, an
 its current symbol. Neither layer starts symbol n+1 before both have completed symbol n. The port rules and the
 ``tmcc_param`` fields are in the interface specification.
 
-Inside a partition the reorder buffer has ROB_DEPTH entries (``deint_pkg``, default 32, legal 16 to 64, even),
-ROB_DEPTH/2 for each layer. The distributor holds a credit counter for each partition and layer, starting at
+Inside a partition the reorder buffer has ROB_DEPTH entries (``deint_pkg``, legal 16 to 64, even), ROB_DEPTH/2 for
+each layer. ROB_DEPTH is 18. At 32 the block placed about 84,300 cells, and each entry costs about 150 placed cells,
+so 18 comes nearest the planned 76,000. The testbench measured the same latencies at 16, 18 and 32 (rob-r01), so no
+latency cost of the smaller buffer has been seen. The distributor holds a credit counter for each partition and layer, starting at
 ROB_DEPTH/2 and returned on each ``soft_a`` or ``soft_b`` transfer. It never sends a cell without a credit and goes
 on with the other layer when one has none, so a held layer never blocks the other. The layers are read from the
 ping-pong buffer alternately in proportion to their lengths. The exact interleave of the two layers is free, as
@@ -530,9 +578,56 @@ We therefore aim for a spread near 0.3 ns so that spread and OCV together stay w
 insertion and gate arrivals are measured by our own script on flat timing, because the sign-off tool counts one
 level's registers only.
 
-Each gate enable comes from its own scheduler flop, placed beside the gate with no logic after it. The flop
-launches at leaf latency (about 3.7 ns) into a gate that the trunk reaches at about 1.5 ns, so the enable path loses
-about 2.2 ns of its cycle. With a wire under 100 um it keeps about 8 ns of slack. Hold on this path is safe because
+As built (be-r09 to be-r17), the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took 0.42 ns/mm and
+left the top's leaves at 4.96 ns (be-r08). The H arms are of equal length and end at junctions at mid-strip height
+across from the partition clock pins, and the third arm is folded beside the tap for ``u_gate_top`` and the ungated
+root. The trunk reaches the gates at about 2.2 ns, later than planned, and the trees are shorter to match:
+
+* Delay stages (sg13g2_buf_4) at the roots of the ungated trees, and the same number between each partition gate
+  and its pin, bring each group's mean arrival to that of the gated datapath tree. Partition registers count at
+  the pin plus 0.90 ns.
+* Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest register of its own clock, on that
+  register's parent net.
+* In shift mode, delay stages (sg13g2_dlygate4sd3_1) ahead of the scan inputs of the eq_clk and reg_clk muxes bring
+  those domains to the core_clk arrival, balanced on the extracted wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 22 16 16
+
+   * - figure (flat timing, slow corner)
+     - measured
+     - limit
+     - run
+   * - core_clk insertion, latest sink
+     - 4.101 ns
+     - 5.1 ns
+     - clock-r01
+   * - core_clk skew over top, partitions and SRAMs
+     - 0.280 ns
+     - 0.6 ns
+     - clock-r01
+   * - arrival spread at the five gates
+     - 0.038 ns (2.206 to 2.244 ns)
+     - 0.3 ns
+     - clock-r01
+   * - SRAM clock pin against its registers
+     - 0.047 ns
+     - 0.1 ns
+     - clock-r01
+   * - eq_clk insertion and skew
+     - 2.278 ns, 0.161 ns
+     - 2.7 ns, 0.5 ns
+     - clock-r01
+
+These figures come from the be-r16 top with the ROB_DEPTH 32 partition. They have not been measured again on
+be-r17.
+
+Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
+resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
+the plan. The path meets timing (flat-r01). The flop
+launches at leaf latency (about 3.7 ns) into a gate that the trunk reaches at about 1.5 ns in the plan, so the enable
+path loses about 2.2 ns of its cycle. As built the gates are reached at about 2.2 ns and the loss is about 1.6 ns. With a wire under 100 um it keeps about 8 ns of slack. Hold on this path is safe because
 launch is later than capture.
 
 Resets
@@ -599,6 +694,34 @@ The block has 12 chains: two in each partition (8) and four at the top. Every ch
 clock domain, so no lockup latch is needed, and every chain holds fewer than 1,500 flops. The top's four chains are
 shared out by flop count between core_clk, eq_clk and reg_clk. No chain ends on the first stage of a synchronizer.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - chains
+     - clock
+     - flops at ROB_DEPTH 18 (chains-r01)
+     - flops at ROB_DEPTH 32 (scan-r01)
+   * - ``scan_in[7:0]``, two in each partition
+     - core_clk
+     - 1,234 each
+     - 1,325 each
+   * - ``scan_in[9:8]``, top
+     - core_clk
+     - 1,121 and 1,120
+     - 1,125 and 1,124
+   * - ``scan_in[10]``, top
+     - eq_clk
+     - 952
+     - 952
+   * - ``scan_in[11]``, top
+     - reg_clk
+     - 46
+     - 46
+
+The shift simulation through every chain passed at ROB_DEPTH 32 (scan-r01). The ROB_DEPTH 18 lengths are traced
+from the be-r17 databases, and the shift simulation has not been run on them.
+
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through the muxes, the
 regional and local gates are open through their test enables, and the resets are held inactive. The scan ports
 stand in the RTL with ``scan_out`` tied to 0. The flow swaps the flops for scan flops after the floorplan and
@@ -607,7 +730,7 @@ stitches the chains by location after a first global placement. ``scan_en`` gets
 Floorplan
 ---------
 
-The die is a 2:1 rectangle of 6,640 um by 3,320 um. The four partitions sit in two rows of two, 40 um from the die
+The die was planned as a 2:1 rectangle of 6,640 um by 3,320 um. The four partitions sit in two rows of two, 40 um from the die
 edges and 40 um apart, with the top's strip between the rows. In x, 40 + 3,260 + 40 + 3,260 + 40 = 6,640 um, and in
 y, 40 + 1,340 + 560 + 1,340 + 40 = 3,320 um. The 40 um channels hold only wires and buffers.
 
@@ -625,9 +748,22 @@ south-west, ``u_part1`` south-east, ``u_part2`` north-west and ``u_part3`` north
 (MX) so that their pins face the strip too. The final partition size follows from the first synthesis and becomes
 a goal on die area at RTL freeze, and the die follows from it.
 
+As built (be-r17) the partition outline is 3,228.48 um by 1,338.12 um, with a core of 3,217.92 um by 1,323.00 um at
+51.9% utilization. The die follows from two partitions and three channels in x, and from the 2:1 ratio in y:
+
+* x: 40 + 3,228.48 + 40 + 3,228.48 + 40 = 6,576.96 um
+* y: 6,576.96 / 2 = 3,288.48 um, which leaves a strip of 3,288.48 - 2 × (40 + 1,338.12) = 532.24 um
+
+The channel blockages are soft. The placer keeps logic out of the channels, but port, repair and trunk buffers may
+stand in them. With a hard blockage the south scan ports could be buffered only at the strip's edge, 1.4 mm away,
+and missed timing by 1.157 ns (be-r07).
+
 The two ping-pong macros (685.49 um by 385.37 um) stand side by side at the middle of the strip, at least 60 um
-apart, which keeps the vertical routes at the die center free. They take 1,431 um of the strip's length and leave
-about 87 um above and below them in the 560 um strip. The eq_clk region is just west of them, and the scheduler,
+apart, which keeps the vertical routes at the die center free. They take 1,431 um of the strip's length. They are
+pushed to the north side of the strip, 15 um from the north partitions, and face their pins south to a logic band
+of at least 100 um below them. The floorplan stops when the strip is lower than the macro height, the margin and
+that band together (500.37 um). The first real partition view left a strip of 502.0 um, which is why the margin is
+15 um and not 20 (be-r06). The strip of 532.24 um leaves a band of 131.87 um. The eq_clk region is just west of them, and the scheduler,
 register file and gate H are at the center. The distributor reaches the partition pin fields at the partition
 centers (x of about 1.67 mm and 4.97 mm). The merges and output registers sit toward the east end of the strip.
 
@@ -663,7 +799,8 @@ The top routes signals up to TopMetal1 and carries its power on TopMetal2, which
 pins.
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%.
+drop 1.5% and the top 1.5%. The drop is not yet measured: the sign-off drop check needs the workload on the final
+netlist, which did not run in signoff-part-1.
 
 Timing budgets
 --------------
@@ -694,6 +831,30 @@ All figures are for the slow corner (1.08 V, 125 C) with 5% OCV. Hold is also ch
 
 The masked write of the new cell never waits for the read data of the same word, so no bank path carries the
 9 ns access twice in one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - level, as measured
+     - setup slack
+     - hold slack
+     - run
+   * - partition, both modes, every corner
+     - +1.141 ns
+     - +0.125 ns
+     - signoff-part-1
+   * - top with the partition's views
+     - +1.441 ns
+     - +0.140 ns
+     - be-r17
+   * - flat, both levels
+     - +1.150 ns
+     - +0.087 ns
+     - flat-r01
+
+The partition's worst setup path is still the bank output into its register. The flat figures come from the be-r16
+top with the ROB_DEPTH 32 partition, whose parasitics are extracted with nominal rules (estimate).
 
 Port budgets
 ------------
@@ -745,6 +906,30 @@ Back-to-back mode 3 three-segment symbols arrive every 1,296 eq_clk cycles (19.9
 cycles). Even in the one-layer case core has read and released a buffer about 1,170 cycles after the symbol's
 last carrier, before eq needs that buffer again. The testbench measures the latency from a symbol's last accepted
 carrier to its last output transfer on either layer, in its workload run (split) and its one-layer run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - case
+     - estimate
+     - measured (bench-r02)
+     - limit
+   * - split, back-to-back symbols
+     - about 810
+     - 805
+     - 1,500
+   * - one layer
+     - about 1,190
+     - 1,187
+     - 1,500
+   * - one symbol after a 30 us gap
+     - about 810
+     - 801
+     - 1,500
+
+Because eq takes no carrier in the cycle after a symbol's last one, a back-to-back symbol takes 1,297 eq_clk cycles
+at the input, one more than its carriers.
 
 The target applies to symbols without a clear. A full clear adds 2,048 cycles to that symbol. With back-to-back
 input it delays the release of the buffer, so ``carrier_ready`` is low for part of the symbol after next.

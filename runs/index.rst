@@ -1,0 +1,391 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV, in ns on core_clk unless the row says otherwise. Hold is the worst of the slow and fast corners. Area
+is the design area as the layout tool reports it, macros included. Overflow counts global-route edges over the
+derated capacity. "Free tracks" means that the real tracks still cover every one of them. DRC is the router's count
+after detailed routing. A dash means that the stage did not produce the figure.
+
+Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
+commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
+activity are marked as estimates in their records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 14 10 6 9 10 5 12 12 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um²
+     - commit or state
+     - record
+   * - part-r01
+     - part
+     - synthesis
+     - +1.81 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2.24e6
+     - RTL c5d3446
+     - ``part_first.rst``
+   * - part-r02
+     - part
+     - 3_place (ideal clock)
+     - +1.273
+     - 0
+     - -
+     - -
+     - -
+     - 51.9% utilization
+     - RTL c5d3446
+     - ``part_first.rst``
+   * - part-r03
+     - part
+     - synthesis (pipeline rework)
+     - +1.36 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 403f031
+     - ``part_pipeline.rst``
+   * - rob-r01
+     - part
+     - synthesis at ROB_DEPTH 16, 32, 64
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6666881
+     - ``rob_depth.rst``
+   * - top-r01
+     - top
+     - 3_place (estimated partition view)
+     - +2.09
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 7145728
+     - ``top_first_place.rst``
+   * - be-r01
+     - top
+     - 3_place, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - before efb47f5
+     - ``be_r01_r02.rst``
+   * - be-r02
+     - top
+     - 3_place and check
+     - +1.811
+     - 0
+     - -
+     - -
+     - -
+     - 18.33e6 (estimate)
+     - before efb47f5
+     - ``be_r01_r02.rst``
+   * - be-r03
+     - part
+     - 6_final
+     - +1.188
+     - 0
+     - -0.57 (no wires read)
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r04
+     - part
+     - 6_final and views
+     - +1.152
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r05
+     - part
+     - 6_final (port buffers)
+     - +1.135
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r06
+     - top
+     - 2_floorplan, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - before efb47f5
+     - ``be_r06.rst``
+   * - be-r07
+     - top
+     - 3_place
+     - -1.157
+     - -1.555
+     - -
+     - -
+     - -
+     - 18.35e6
+     - before efb47f5
+     - ``be_r07.rst``
+   * - be-r08
+     - top
+     - 4_cts (buf_8 every 350 um)
+     - +1.103
+     - 0
+     - -
+     - -
+     - -
+     - 18.36e6
+     - before efb47f5
+     - ``be_r08_r09.rst``
+   * - be-r09
+     - top
+     - 4_cts (buf_16 every 550 um)
+     - +1.748
+     - 0
+     - +0.21
+     - -
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r08_r09.rst``
+   * - be-r10
+     - top
+     - 5_1_grt
+     - +2.300
+     - 0
+     - +0.10
+     - 169 (free tracks)
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r10_r11.rst``
+   * - be-r11
+     - top
+     - 5_1_grt
+     - +1.654
+     - 0
+     - +0.10
+     - 45 (free tracks)
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r10_r11.rst``
+   * - be-r12
+     - top
+     - 6_final
+     - +2.254
+     - 0
+     - +0.14
+     - 5 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r12_r13.rst``
+   * - be-r13
+     - top
+     - 6_final
+     - +2.037
+     - 0
+     - +0.13
+     - 5 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r12_r13.rst``, ``be_r13_r16.rst``
+   * - be-r14
+     - both
+     - 6_final
+     - top +2.417
+     - 0
+     - +0.14
+     - 104 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r13_r16.rst``
+   * - be-r15
+     - both
+     - 6_final
+     - top +2.417
+     - 0
+     - +0.14
+     - 104 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r13_r16.rst``
+   * - be-r16
+     - top
+     - 6_final
+     - +2.485
+     - 0
+     - +0.14
+     - 14 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r16_r17.rst``
+   * - be-r17
+     - both
+     - 6_final and views
+     - top +1.714, part +1.151
+     - 0
+     - top +0.15, part +0.14
+     - top 1 (free tracks), part 0
+     - 0
+     - top 18.20e6, part 2.24e6
+     - efb47f5 with RTL 6666881
+     - ``be_r16_r17.rst``
+   * - bench-r01
+     - top
+     - RTL bench, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fd3ee40
+     - ``bench.rst``
+   * - bench-r02
+     - top
+     - RTL bench, 12 of 12 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4
+     - ``bench.rst``
+   * - mut-top-r01
+     - top
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fd3ee40
+     - ``mutants.rst``
+   * - mut-top-r02
+     - top
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4
+     - ``mutants.rst``
+   * - scan-r01
+     - both
+     - scan shift and four-state reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7f60513, placed at ROB_DEPTH 32
+     - ``own_checks.rst``
+   * - flat-r01
+     - both
+     - flat timing
+     - +1.150
+     - 0
+     - +0.123
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - clock-r01
+     - both
+     - clock report on flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - power-r01
+     - both
+     - idle and full-load power (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - chains-r01
+     - both
+     - scan chain trace
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r17 layouts
+     - ``own_checks.rst``
+   * - signoff-part-1
+     - part
+     - whole sign-off, failed
+     - +1.141
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 4.32e6 die
+     - be-r17 layout, bench before c0367d4
+     - ``signoff_part_1.rst``
+   * - signoff-top-1
+     - top
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - in progress
+     - be-r17 layout
+     - in progress
