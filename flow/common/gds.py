@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -11,7 +12,8 @@ tech.load(tech_file)
 options = tech.load_layout_options
 lefdef = options.lefdef_config
 lefdef.map_file = map_file
-lefdef.lef_files = lef_files.split()
+# The reader takes a relative LEF path from the DEF's folder, so every path is made absolute.
+lefdef.lef_files = [os.path.abspath(name) for name in lef_files.split()]
 
 # DESIGN
 # Every cell and macro comes in as an empty placeholder, which the layouts below fill.

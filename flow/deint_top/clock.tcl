@@ -111,7 +111,27 @@ foreach inst [$block getInsts] {
 
 # SRAM CLOCK PINS
 # The ping-pong buffers stay off the tree while it is built and then get a leaf of their own beside the
-# nearest leaf of a register of their clock, which is found from the scan clock mux at its root.
+# nearest leaf of a register of their clock. That register must hang below the same clock gate as the
+# SRAM did in the netlist, or the SRAM would move to another gated branch.
+proc gated_clock_root {net} {
+  while {1} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm GCLK] ne "NULL" || [string match u_clock_mux_* [$driver getName]]} {
+      return $net
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return $net
+    }
+    set net [$input getNet]
+  }
+}
+
 set sram_clock_pins {}
 set sram_roots {}
 foreach inst [$block getInsts] {
@@ -122,7 +142,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
     if {[regexp {^([AB])_CLK$} $name] && [$iterm getNet] ne "NULL"} {
-      dict set sram_roots [$iterm getId] [clock_root [$iterm getNet]]
+      dict set sram_roots [$iterm getId] [gated_clock_root [$iterm getNet]]
       $iterm disconnect
       lappend sram_clock_pins $iterm
     }
