@@ -236,9 +236,29 @@ module deint_tb;
     end
   endtask
 
+  // After a core reset the link stays down until every bank has been cleared, which takes 2,048 core_clk
+  // cycles. eq needs a few cycles to see core_up fall, so the check starts five eq_clk cycles into the reset.
+  realtime core_reset_ns = 0.0;
+  realtime core_release_ns = 0.0;
+
+  always @(negedge core_rst_n) begin
+    core_reset_ns = $realtime;
+  end
+
+  always @(posedge core_rst_n) begin
+    core_release_ns = $realtime;
+  end
+
   always @(posedge eq_clk) begin
     if (checks_on && !eq_rst_n && carrier_ready) begin
       fail("carrier_ready is high while eq_rst_n is asserted");
+    end
+    if (checks_on && carrier_ready && !core_rst_n && $realtime > core_reset_ns + 5.0 * EQ_PERIOD_NS) begin
+      fail("carrier_ready is high during a core reset");
+    end
+    if (checks_on && carrier_ready && core_rst_n && $realtime < core_release_ns + 2048.0 * core_period_ns) begin
+      fail($sformatf("carrier_ready rose %0.1f ns after the core reset release, before the clear of all banks",
+                     $realtime - core_release_ns));
     end
     if (carrier_valid && carrier_ready) begin
       if (carrier_block_expected) begin
@@ -1062,6 +1082,21 @@ module deint_tb;
     send_symbols(6);
     wait_drained();
     check_counters();
+
+    // Longest interleave codes of modes 1 and 2, so that the delay-address tables meet every shift
+    write_config(1, 1'b1, 1'b1, 1'b1, layer_param(QAM16, 1, 3, 1), layer_param(QAM64, 2, 2, 2));
+    send_symbols(6);
+    wait_drained();
+    write_config(2, 1'b1, 1'b1, 1'b1, layer_param(QAM64, 1, 3, 1), layer_param(QAM16, 2, 2, 2));
+    send_symbols(4);
+    wait_drained();
+
+    // Mode 1 with I = 16 for 70 symbols. The lines with d = 16, 32, 48 and 64 symbols (95 - m from 1 to 4)
+    // deliver their first stored cells, which checks the remainder part of every line length at this shift.
+    write_config(1, 1'b0, 1'b1, 1'b0, layer_param(QAM64, 2, 3, 1), layer_param(QPSK, 0, 0, 0));
+    send_symbols(70);
+    wait_drained();
+    check_counters();
   endtask
 
   // LAYER A HELD
@@ -1558,6 +1593,11 @@ module deint_tb;
     int base;
     watchdog_us = 2500.0;
     start_design();
+
+    // Six symbols with I = 4 leave the pointers of the shortest lines in the middle of a word. The change to
+    // I = 1 clears slot 0, and a pointer left there would run past its line of one to four cells.
+    write_config(3, 1'b0, 1'b1, 1'b0, layer_param(QPSK, 0, 3, 1), layer_param(QPSK, 0, 0, 0));
+    send_symbols(6);
 
     // Modulation changes with I = 1 take effect 95 symbols later; the queue holds two
     write_config(3, 1'b0, 1'b1, 1'b0, layer_param(QPSK, 0, 1, 1), layer_param(QPSK, 0, 0, 0));
