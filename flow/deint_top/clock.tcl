@@ -149,6 +149,31 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Registers below a clock net that no further clock gate separates from it.
+proc same_gate_sinks {net} {
+  set sinks {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      set output [$inst findITerm X]
+      if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+        lappend sinks $iterm
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $sinks
+}
+
 # TREES
 # Trees are built below the gates and muxes only; the trunk and the H stay as placed.
 set tree_nets [list [$ungated_net getName] {*}$mux_roots]
@@ -172,7 +197,7 @@ foreach pin $sram_clock_pins {
   set sram [$pin getInst]
   lassign [$pin getAvgXY] found clock_x clock_y
   set registers {}
-  foreach iterm [clock_sinks [dict get $sram_roots [$pin getId]]] {
+  foreach iterm [same_gate_sinks [dict get $sram_roots [$pin getId]]] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
       lappend registers [$iterm getInst]
     }
