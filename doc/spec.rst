@@ -1,7 +1,10 @@
 Brocken-DEINT specification
 ===========================
 
-**RTL freeze: not declared.**
+**RTL freeze: declared.** The RTL is frozen as of commit 6666881 (ROB_DEPTH 18), which the first whole sign-off
+runs of both levels used. From then on an RTL change needs a reason from a report, a review or a failing test, and
+coverage runs in CI. The measured outlines that join the limits as die-area goals are the partition's 3,228.48 um by
+1,338.12 um (4,320,094 um²) and the top's 6,576.96 um by 3,288.48 um (21,628,201 um², 2:1).
 
 Brocken-DEINT is the layer demultiplexer and deinterleaver of our ISDB-T one- and three-segment receiver, built
 in IHP SG13G2. Equalized carriers arrive from the equalizer in eq_clk. The block quantizes every data carrier to a

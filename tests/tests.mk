@@ -5,9 +5,9 @@ CI_BUILD ?= $(BUILD)/ci
 CI_JOBS ?= 3
 CI_THREADS ?= 4
 
-# Sign-off groups that CI runs on each level; mutants run since the testbench passes.
-CI_CHECKS_PART ?= lock,design,bench,mutants
-CI_CHECKS_TOP ?= lock,design,bench,mutants
+# Sign-off groups that CI runs on each level: mutants since the testbench passes, coverage since RTL freeze.
+CI_CHECKS_PART ?= lock,design,bench,coverage,mutants
+CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 
 include tools/eqcheck.mk
 
