@@ -122,8 +122,9 @@ ci-step-flow:
 ci-step-flow-top:
 	@$(call ci_step,flow-top,$(CI_MAKE) top-place)
 
+# The top's configuration names the partition's timing models at every corner.
 ci-step-early-top: | ci-step-flow-top
-	@$(call ci_step,early-top,$(early_top))
+	@$(call ci_step,early-top,$(CI_MAKE) part-views && $(early_top))
 
 ci-step-floorplan-top: | ci-step-flow-top
 	@$(call ci_step,floorplan-top,$(floorplan_top))
