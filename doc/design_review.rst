@@ -63,7 +63,7 @@ First review
      - The size check is one-sided and synthesis settings alone move the count by half. The planned size of about
        76,000 placed cells is held by our own cell report at each synthesis and by ROB_DEPTH within its range.
      - part-r01, part-r03 and rob-r01 in the run table (partition 16,078, then 14,068, then 12,412 cells at
-       ROB_DEPTH 18), and the size check of signoff-part-1
+       ROB_DEPTH 18), and the size checks of signoff-part-2 (11,271 logic cells) and signoff-top-2 (14,521)
    * - R7
      - About 0.28 ns of the 0.6 ns skew goes to OCV between partitions, so an early bank clock would exceed it.
        SRAM inputs need 0.85 to 1.06 ns of hold against about 0.3 ns of flop clock-to-output.
@@ -71,8 +71,9 @@ First review
      - SRAM clock pins are balanced with their registers to 0.1 ns, and skew is the arrival spread with OCV
        charged to slack. Up to about 1,000 delay cells per partition on the shared SRAM input nets, and hold
        repair at both corners.
-     - signoff timing, hold +0.125 ns in signoff-part-1 and +0.140 ns in be-r17 over the slow and fast corners;
-       clock report clock-r01 (SRAM pins within 0.047 ns of their registers, skew 0.280 ns)
+     - signoff timing, hold +0.125 ns in signoff-part-2 and +0.139 ns in signoff-top-2 over all corners, and
+       +0.108 ns flat in own-final; clock report of own-final (SRAM pins within 0.028 ns of their registers, skew
+       0.273 ns over 12,131 sinks)
 
 Second review
 -------------

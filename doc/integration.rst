@@ -20,11 +20,11 @@ Clocks
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates, insertion 4.101 ns at the latest sink, 5.1 ns at most
+     - trunk to five regional gates, insertion 4.102 ns at the latest sink, 5.1 ns at most
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports, insertion 2.278 ns, 2.7 ns at most
+     - local tree near the ping-pong write ports, insertion 2.265 ns, 2.7 ns at most
    * - reg_clk
      - 20 MHz
      - north edge
@@ -38,8 +38,9 @@ The functional clocks are asynchronous to each other, and the block synchronizes
 must not balance them against each other. Port budgets count from the mean clock arrival at the block's registers,
 so the chip should drive each interface's registers with a clock that arrives near the block's mean insertion of
 that clock. The block's measured insertion, skew and gate arrivals come with the routed arrival report. On the
-last measurement (clock-r01, be-r16 layouts) core_clk reached its registers and SRAM pins between 3.626 and
-3.906 ns and eq_clk between 2.008 and 2.170 ns. The run records give each figure with its run.
+final layouts (own-final, slow corner) core_clk reaches its registers and SRAM pins between 3.634 and 3.907 ns,
+with the five regional gates between 2.204 and 2.233 ns, and eq_clk reaches its sinks between 1.951 and 2.157 ns.
+The run records give each figure with its run.
 
 Resets
 ------
@@ -111,19 +112,26 @@ rail inside the block (1.5% in the partitions, 1.5% at the top), so the chip's o
      - value
    * - full-load power (back-to-back mode 3 symbols, outputs always ready), slow corner
      -
-     - 21.56 mW (estimate, power-r01)
+     - 20.89 mW (estimate, own-final)
    * - idle power, standard cells, gates closed, no carriers, slow corner
      - 15% of full load
-     - 3.14 mW, 14.55% (estimate, power-r01)
+     - 3.11 mW, 14.89% (estimate, own-final)
    * - the same at the typical corner
      - reported only
-     - 26.81 mW and 3.80 mW, 14.17% (estimate, power-r01)
-   * - static IR drop, partition and top
+     - 26.03 mW and 3.77 mW, 14.48% (estimate, own-final)
+   * - whole block on its final netlists, workload, typical corner
+     - reported only
+     - 44.80 mW, of which each partition 7.80 mW (signoff-top-2, signoff-part-2)
+   * - static IR drop, partition and top, ideal supplies at the pins
      - 1.5% each
-     - not yet measured
+     - 0.014% (signoff-part-2), 0.031% (signoff-top-2)
 
 The regional gates stop the partitions and the top datapath between symbols, and the block is busy for a few
 percent of each symbol at broadcast rates. Idle power is reported at the slow corner and also at typical.
+
+The estimates use RTL register activity over the load window. The sign-off figure runs the whole workload on the
+final netlists and is 1.7 times the typical-corner estimate. The gap is not yet explained, so the chip's power
+budget should use the sign-off figure until the two agree.
 
 Hand-off views
 --------------
@@ -149,7 +157,6 @@ Hand-off views
    * - trunk plan and routed arrival report
      - core_clk trunk route, gate positions, insertion, skew and arrival at the five gates
 
-``make handoff`` gathers these views from the last layouts (be-r17). The power figures use RTL activity, and the
-flat clock and timing figures come from the be-r16 top with the partition at ROB_DEPTH 32, so both are estimates
-until they are run again on the final netlists. The block is not signed off, and the static IR drop and the
-KLayout DRC and LVS of the top GDS are not yet measured.
+``make handoff`` gathers these views from the final layouts. The flat clock and timing figures come from those
+layouts (own-final). KLayout DRC and LVS of both GDS files pass (signoff-part-2, signoff-top-2). The block is not
+signed off, because the mutant check is open at both levels.

@@ -589,8 +589,9 @@ root. The trunk reaches the gates at about 2.2 ns, later than planned, and the t
 * Delay stages (sg13g2_buf_4) at the roots of the ungated trees, and the same number between each partition gate
   and its pin, bring each group's mean arrival to that of the gated datapath tree. Partition registers count at
   the pin plus 0.90 ns.
-* Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest register of its own clock, on that
-  register's parent net.
+* Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest register of its own clock and gating level,
+  on that register's parent net. The ping-pong buffers' read ports stay behind the top datapath gate, and their
+  write ports on the ungated eq_clk branch, as in the RTL.
 * In shift mode, delay stages (sg13g2_dlygate4sd3_1) ahead of the scan inputs of the eq_clk and reg_clk muxes bring
   those domains to the core_clk arrival, balanced on the extracted wires.
 
@@ -603,32 +604,32 @@ root. The trunk reaches the gates at about 2.2 ns, later than planned, and the t
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.101 ns
+     - 4.102 ns
      - 5.1 ns
-     - clock-r01
+     - own-final
    * - core_clk skew over top, partitions and SRAMs
-     - 0.280 ns
+     - 0.273 ns
      - 0.6 ns
-     - clock-r01
+     - own-final
    * - arrival spread at the five gates
-     - 0.038 ns (2.206 to 2.244 ns)
+     - 0.029 ns (2.204 to 2.233 ns)
      - 0.3 ns
-     - clock-r01
+     - own-final
    * - SRAM clock pin against its registers
-     - 0.047 ns
+     - 0.028 ns
      - 0.1 ns
-     - clock-r01
+     - own-final
    * - eq_clk insertion and skew
-     - 2.278 ns, 0.161 ns
+     - 2.265 ns, 0.206 ns
      - 2.7 ns, 0.5 ns
-     - clock-r01
+     - own-final
 
-These figures come from the be-r16 top with the ROB_DEPTH 32 partition. They have not been measured again on
-be-r17.
+These figures come from the final layouts of both levels (top: sign-off's netlist and parasitics of signoff-top-2;
+partition: the flow's final database with nominal RC).
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
-the plan. The path meets timing (flat-r01). The flop
+the plan. The path meets timing (own-final). The flop
 launches at leaf latency (about 3.7 ns) into a gate that the trunk reaches at about 1.5 ns in the plan, so the enable
 path loses about 2.2 ns of its cycle. As built the gates are reached at about 2.2 ns and the loss is about 1.6 ns. With a wire under 100 um it keeps about 8 ns of slack. Hold on this path is safe because
 launch is later than capture.
@@ -802,8 +803,8 @@ The top routes signals up to TopMetal1 and carries its power on TopMetal2, which
 pins.
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. The drop is not yet measured: the sign-off drop check needs the workload on the final
-netlist, which did not run in signoff-part-1.
+drop 1.5% and the top 1.5%. Sign-off measures 0.014% on the partition (signoff-part-2) and 0.021% on VDD and
+0.031% on VSS at the top (signoff-top-2), each with ideal supplies at its own supply pins.
 
 Timing budgets
 --------------
@@ -846,18 +847,18 @@ The masked write of the new cell never waits for the read data of the same word,
    * - partition, both modes, every corner
      - +1.141 ns
      - +0.125 ns
-     - signoff-part-1
+     - signoff-part-2
    * - top with the partition's views
-     - +1.441 ns
-     - +0.140 ns
-     - be-r17
+     - +2.109 ns
+     - +0.139 ns
+     - signoff-top-2
    * - flat, both levels
-     - +1.150 ns
-     - +0.087 ns
-     - flat-r01
+     - +1.151 ns
+     - +0.108 ns
+     - own-final
 
-The partition's worst setup path is still the bank output into its register. The flat figures come from the be-r16
-top with the ROB_DEPTH 32 partition, whose parasitics are extracted with nominal rules (estimate).
+The partition's worst setup path is still the bank output into its register. The flat figures use the partition's
+final database with nominal RC at every corner, so they are estimates at the slow and fast corners.
 
 Port budgets
 ------------

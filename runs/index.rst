@@ -9,7 +9,8 @@ after detailed routing. A dash means that the stage did not produce the figure.
 
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
-activity are marked as estimates in their records.
+activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
+of the flat timing and clock report are kept in ``excerpts/``.
 
 .. list-table::
    :header-rows: 1
@@ -380,12 +381,100 @@ activity are marked as estimates in their records.
      - ``signoff_part_1.rst``
    * - signoff-top-1
      - top
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
-     - in progress
+     - whole sign-off, stopped after LVS, failed
+     - pass (45 of 45)
+     - 0
+     - pass
+     - -
+     - -
+     - -
      - be-r17 layout
-     - in progress
+     - ``signoff_top_1.rst``
+   * - top-fix-1
+     - top
+     - partial sign-off, failed equiv, gatesim, lvs
+     - +1.607
+     - 0
+     - +0.124
+     - -
+     - -
+     - -
+     - f97b280
+     - ``signoff_top_1.rst``
+   * - top-fix-2
+     - top
+     - partial sign-off (equiv, gatesim), passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4a5c18b
+     - ``signoff_top_1.rst``
+   * - mut-part-r02
+     - part
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4 bench
+     - ``mutants.rst``
+   * - mut-r03
+     - both
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9f562be bench
+     - ``mutants.rst``
+   * - signoff-part-2
+     - part
+     - whole sign-off, open (mutants)
+     - +1.141
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 4.32e6 die
+     - final partition layout, bench 9f562be
+     - ``signoff_part_2.rst``
+   * - signoff-top-2
+     - top
+     - whole sign-off, open (mutants, levels)
+     - +2.109
+     - 0
+     - +0.139
+     - -
+     - 0
+     - 21.63e6 die
+     - 4a5c18b, RTL 6666881
+     - ``signoff_top_2.rst``
+   * - own-final
+     - both
+     - flat timing, clock report, power (estimate)
+     - +1.151
+     - 0
+     - +0.108
+     - -
+     - -
+     - -
+     - signoff-top-2 top, final partition
+     - ``own_final.rst``
+   * - ci-r01
+     - both
+     - ``make ci`` on a clean clone, 15 of 16 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4a5c18b
+     - ``ci_r01.rst``

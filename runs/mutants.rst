@@ -1,5 +1,5 @@
-mut-top-r01, mut-top-r02: mutants through the top's testbench
-=============================================================
+mut-top-r01 to mut-r03: mutants through the top's testbench
+============================================================
 
 Sign-off draws 30 mutants over all modules (26 must be caught) and 20 more in control logic (14 must be caught).
 
@@ -44,5 +44,55 @@ The partition's own draw ran in signoff-part-1: 23 of 30 caught, with the surviv
      - 14 of 20 (70%)
      - 70%
 
-Both levels stay open on the "all" draw. The next step is directed tests for the survivors, above all the
-partition's, where a test can aim at the interleave codes and the sweep directly.
+Both levels stayed open on the "all" draw after these runs, and the partition's survivors were answered with
+directed tests first.
+
+Rounds 2 and 3
+--------------
+
+We count the testbench changes as rounds: round 1 is the bench of fd3ee40 (mut-top-r01, and the partition in
+signoff-part-1), round 2 the bench of c0367d4 (mut-top-r02 and mut-part-r02), round 3 the bench of 9f562be
+(mut-r03, repeated for the partition in signoff-part-2).
+
+mut-part-r02 caught 23 of 30 at the partition. Its report is no longer in the build area. Round 3 added every
+interleave shift in modes 1 and 2, I = 16, a clear with the pointers in mid-word and ``carrier_ready`` held low
+through a core reset's clear. The delay-address survivor that
+traffic can reach (remainder 4 at shift 4) is now caught by 70 mode 1 symbols at I = 16::
+
+   mut-r03, deint_top:  fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+   mut-r03, deint_part: fail all: 80 % (at least 85), 24 of 30 caught (1 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - level and draw
+     - round 1
+     - round 2
+     - round 3
+     - bar
+   * - top, all
+     - 21 of 30 (mut-top-r01)
+     - 23 of 30 (mut-top-r02)
+     - 23 of 30 (mut-r03, 617 s)
+     - 26 of 30
+   * - top, control
+     - 14 of 20
+     - 16 of 20
+     - 16 of 20
+     - 14 of 20
+   * - partition, all
+     - 23 of 30 (signoff-part-1)
+     - 23 of 30 (mut-part-r02)
+     - 24 of 30 (mut-r03, 317 s; signoff-part-2)
+     - 26 of 30
+   * - partition, control
+     - 14 of 20
+     - not kept
+     - 15 of 20
+     - 14 of 20
+
+The seven survivors at the top are the same in rounds 2 and 3. The six left at the partition sit in the bank-queue
+counters, the clearing sweep, a shift that only blocked codes reach, and the busy term. We traced each survivor at
+both levels through the RTL, and the testbench notes give the reason, under "Mutants that no port shows", why no
+port can show it under legal traffic. Both levels stay on the pending list. Reaching the bar needs simpler RTL in
+those places or mutants set aside with a written reason, not more stimulus.

@@ -108,7 +108,8 @@ simulation was run on them.
      - 46
      - 46
 
-Not run on be-r17: flat timing, the clock report, power and the scan shift simulation.
+Not run on be-r17: flat timing, the clock report, power and the scan shift simulation. The first three were run
+again on the final layouts in own-final.
 
 The synthesis stores each gate-enable flop, which resets to 1, as its complement with an inverter before the gate.
 The plan has no logic after the enable flop, so this stays open. The path met in flat-r01.
