@@ -734,6 +734,13 @@ stitches the chains by location after a first global placement. ``scan_en`` gets
 Floorplan
 ---------
 
+.. figure:: images/deint_part.png
+   :width: 600
+
+   The routed partition (signoff-part-2): the four banks along the far edge with their pins facing the logic,
+   and the signal pins at the middle of the edge that faces the strip.
+
+
 The die was planned as a 2:1 rectangle of 6,640 um by 3,320 um. The four partitions sit in two rows of two, 40 um from the die
 edges and 40 um apart, with the top's strip between the rows. In x, 40 + 3,260 + 40 + 3,260 + 40 = 6,640 um, and in
 y, 40 + 1,340 + 560 + 1,340 + 40 = 3,320 um. The 40 um channels hold only wires and buffers.
