@@ -137,5 +137,14 @@ The design has 736 fewer registers than in power-r01 (ROB_DEPTH 18 against 32). 
 while idle power barely moved, so the ratio rose to within 0.11 points of its limit. The sign-off power check of signoff-part-2 gives 7.80 mW for one partition on the final
 netlist at the typical corner.
 
-Not run on the final layouts: the scan shift simulation (the chains were traced in chains-r01) and the four-state
-reset check on the final netlists.
+After these, the scan shift simulation ran on the final netlists of both levels (``make scan-shift-part
+scan-shift-top SCAN_STAGE_PART=6_final SCAN_STAGE_TOP=6_final``) and passed: ``SCAN SHIFT PASS: 12 chains, 1298
+bits each``, with chains 0 to 7 of 1,234 flops, 8 and 9 of 1,121 and 1,120, 10 of 952 and 11 of 46.
+
+The four-state reset check also ran once on the two final netlists, as a one-off make rule outside the committed
+targets. Every functional control output was known after each reset, but the check failed on ``scan_out``:
+``scan_out unknown in 115497 of 115497 samples``. In the stitched netlist each scan output is the last flop of its
+chain, which here is a datapath flop without a reset, so it is unknown until data has passed through it. The
+committed check runs on the RTL and the synthesized netlists, where the scan outputs are tied low; whether a
+stitched netlist's scan outputs count as control outputs in functional mode is left open, and the final-netlist
+run stays a listed miss.
