@@ -20,3 +20,8 @@ name = "scan_clk"                  # 25 MHz on the same pin, scan shift only
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Outline at RTL freeze: 52% starting utilization gives 3,228.48 x 1,338.12 um
+[[goal]]
+figure = "die_area_um2"
+max = 4330000

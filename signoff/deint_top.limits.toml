@@ -85,3 +85,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_latency_cycles"
 max = 1500
+
+# Outline at RTL freeze: four partitions, 40 um channels and the central strip, 2:1 (6,576.96 x 3,288.48 um)
+[[goal]]
+figure = "die_area_um2"
+max = 21650000
