@@ -10,3 +10,6 @@ PNR_RUN = $(PNR) -no_init -no_splash -threads $(PNR_THREADS) -exit
 
 # Stages source this file after reading the design, for the tool's own settings.
 PNR_HOOK = tools/pnr_hook.tcl
+
+# EQUIVALENCE
+include tools/eqcheck.mk
