@@ -9,8 +9,6 @@ CI_THREADS ?= 4
 CI_CHECKS_PART ?= lock,design,bench,coverage,mutants
 CI_CHECKS_TOP ?= lock,design,bench,coverage,mutants
 
-include tools/eqcheck.mk
-
 # SIGN-OFF
 # Only FAIL (exit 1) and ERROR (exit 2) fail; PARTIAL and OPEN exit 0. A run whose last line is no
 # verdict fails too.
@@ -78,25 +76,25 @@ check-floorplan-negative: $(BUILD)/$(PART)/3_place.odb
 part_netlist = mkdir -p $(dir $(1)) && CHECK_DB=$(BUILD)/$(PART)/3_place.odb REMOVE_PORTS='scan_out*' NETLIST_OUT=$(1).v \
   $(PNR_RUN) -log $(1)_netlist.log tests/write_netlist.tcl > /dev/null
 
-eqcheck_part = $(call part_netlist,$(CI_BUILD)/eqcheck_part) && \
-  $(call eq_prepare,$(PART),$(CI_BUILD)/eqcheck_part,$(CI_BUILD)/eqcheck_part.v) && \
-  ( $(call eq_run,$(CI_BUILD)/eqcheck_part) )
-eqcheck_part_negative = $(call part_netlist,$(CI_BUILD)/eqcheck_negative) && \
-  $(call eq_prepare,$(PART),$(CI_BUILD)/eqcheck_negative,$(CI_BUILD)/eqcheck_negative.v) && \
-  $(call eq_negative,$(CI_BUILD)/eqcheck_negative,$(CI_BUILD)/eqcheck_negative.v)
+equiv_part = $(call part_netlist,$(CI_BUILD)/equiv_part) && \
+  $(call eq_prepare,$(PART),$(CI_BUILD)/equiv_part,$(CI_BUILD)/equiv_part.v) && \
+  ( $(call eq_run,$(CI_BUILD)/equiv_part) )
+equiv_part_negative = $(call part_netlist,$(CI_BUILD)/equiv_negative) && \
+  $(call eq_prepare,$(PART),$(CI_BUILD)/equiv_negative,$(CI_BUILD)/equiv_negative.v) && \
+  $(call eq_negative,$(CI_BUILD)/equiv_negative,$(CI_BUILD)/equiv_negative.v)
 
-eqcheck-part: $(BUILD)/$(PART)/3_place.odb
-	@$(eqcheck_part)
+equiv-part: $(BUILD)/$(PART)/3_place.odb
+	@$(equiv_part)
 
-eqcheck-part-negative: $(BUILD)/$(PART)/3_place.odb
-	@$(eqcheck_part_negative)
+equiv-part-negative: $(BUILD)/$(PART)/3_place.odb
+	@$(equiv_part_negative)
 
 # CI
 # Each step runs as its own target, so that one failure stops none of the others. Only the two flow
 # steps make the flow's targets. The steps that read a placed level wait for its flow step and take its
 # files as they are, since two makes that check the same stage at once can race on its .sum file.
-CI_STEPS := signoff-part signoff-top flow flow-top eqcheck-part early-part early-top floorplan-part \
-  floorplan-top floorplan-negative eqcheck-negative scan-shift-part scan-shift-top scan-shift-negative reset-x \
+CI_STEPS := signoff-part signoff-top flow flow-top equiv-part early-part early-top floorplan-part \
+  floorplan-top floorplan-negative equiv-negative scan-shift-part scan-shift-top scan-shift-negative reset-x \
   reset-x-negative
 
 # Sub-makes read this file as well until the root Makefile includes it.
@@ -129,8 +127,8 @@ ci-step-early-top: | ci-step-flow-top
 ci-step-floorplan-top: | ci-step-flow-top
 	@$(call ci_step,floorplan-top,$(floorplan_top))
 
-ci-step-eqcheck-part: | ci-step-flow
-	@$(call ci_step,eqcheck-part,$(eqcheck_part))
+ci-step-equiv-part: | ci-step-flow
+	@$(call ci_step,equiv-part,$(equiv_part))
 
 ci-step-early-part: | ci-step-flow
 	@$(call ci_step,early-part,$(early_part))
@@ -141,8 +139,8 @@ ci-step-floorplan-part: | ci-step-flow
 ci-step-floorplan-negative: | ci-step-flow
 	@$(call ci_step,floorplan-negative,$(floorplan_negative))
 
-ci-step-eqcheck-negative: | ci-step-flow
-	@$(call ci_step,eqcheck-negative,$(eqcheck_part_negative))
+ci-step-equiv-negative: | ci-step-flow
+	@$(call ci_step,equiv-negative,$(equiv_part_negative))
 
 ci-step-scan-shift-part: | ci-step-flow
 	@$(call ci_step,scan-shift-part,$(CI_MAKE) scan-shift-part)
@@ -177,4 +175,4 @@ ci:
 	  $(MAKE) --no-print-directory $(CI_MAKEFILES) ci-summary && exit $$status
 
 .PHONY: signoff-part signoff-top early-part early-top check-floorplan check-floorplan-top check-floorplan-negative \
-  eqcheck-part eqcheck-part-negative ci ci-summary $(addprefix ci-step-,$(CI_STEPS))
+  equiv-part equiv-part-negative ci ci-summary $(addprefix ci-step-,$(CI_STEPS))
