@@ -122,10 +122,34 @@ proc scan_serpentine {flops band_height} {
   return $ordered
 }
 
+# A flop without a reset has its reset pin on a tie cell, which repair may have buffered by now, also
+# through pairs of inverters.
+proc scan_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match *tie* [$master getName]]} {
+      return 1
+    }
+    if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_inv_* [$master getName]]} {
+      return [scan_tied [[[$iterm getInst] findITerm A] getNet]]
+    }
+  }
+  return 0
+}
+
+proc scan_has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  return [expr {$net ne "NULL" && ![scan_tied $net]}]
+}
+
 # Chains are given as {clock scan_in scan_out} triples. The flops of each clock are cut into as many
 # columns of equal count as that clock has chains, and each column is chained along a serpentine. A
 # chain may not end on a flop whose name matches one of the avoid patterns (a synchronizer's first
-# stage), since its output port would then read a register that can go metastable.
+# stage), since its output port would then read a register that can go metastable. It ends on a flop
+# with a reset, so that the scan output is known from reset on, as every other output is.
 proc scan_stitch_chains {chains band_height avoid_last} {
   set block [ord::get_db_block]
   set clock_of [scan_register_clocks]
@@ -168,8 +192,12 @@ proc scan_stitch_chains {chains band_height avoid_last} {
       set order [scan_serpentine $column $band_height]
 
       set last [expr {[llength $order] - 1}]
-      while {$last > 0 && [name_matches [[lindex $order $last] getName] $avoid_last]} {
+      while {$last > 0 && ([name_matches [[lindex $order $last] getName] $avoid_last]
+                           || ![scan_has_reset [lindex $order $last]])} {
         incr last -1
+      }
+      if {![scan_has_reset [lindex $order $last]]} {
+        error "scan chain $in_port -> $out_port has no flop with a reset to end on"
       }
       if {$last != [llength $order] - 1} {
         set order [concat [lrange $order 0 [expr {$last - 1}]] [lrange $order [expr {$last + 1}] end] \
@@ -187,7 +215,7 @@ proc scan_stitch_chains {chains band_height avoid_last} {
         }
       }
       scan_drive_port $block $out_port $previous
-      utl::info FLW 2 "Scan chain $in_port -> $out_port on $clock: [llength $order] flops."
+      utl::info FLW 2 "Scan chain $in_port -> $out_port on $clock: [llength $order] flops, last [[lindex $order end] getName]."
       incr total [llength $order]
     }
   }
