@@ -548,8 +548,11 @@ Regional gates and trunk
 
 The block is busy for a few percent of each symbol. Five regional gates (``deint_clock_gate``, sg13g2_slgcp_1 with
 its test enable on ``scan_en``) stop core_clk elsewhere between symbols: ``u_gate_part0`` to ``u_gate_part3`` at
-the clock pin of each partition and ``u_gate_top`` for the top's datapath. The scheduler, the register file and the
-link stay on the ungated clock.
+the clock pin of each partition and ``u_gate_top`` for the top's datapath. The scheduler's sequence, status and
+gate-enable flops, the register file and the link stay on the ungated clock. The rest of the scheduler (the symbol
+record, the history, the modulation queues, the symbol counter, the partition configuration and the TMCC sideband,
+about 360 flops) changes only outside its idle step, so a local gate ``u_scheduler.u_gate_record`` stops it between
+symbols. Its enable is any step other than idle, or reset.
 
 core_clk enters at the south-west corner. The trunk runs east along the south channel to the 40 um channel between
 the two south partitions, then north to a tap at the center of the strip. From the tap an H of equal branches

@@ -4,6 +4,7 @@ module deint_scheduler
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Link
   input  logic link_run,
@@ -322,8 +323,31 @@ module deint_scheduler
   assign current_buffer = symbol.buffer;
   assign symbol_mode = symbol.mode;
 
-  // SYMBOL RECORD
+  // RECORD CLOCK
+  // The symbol record, history, modulation queues, symbol counter, partition configuration and TMCC
+  // sideband change only outside STEP_IDLE, so their clock stops while the scheduler waits. Like the
+  // regional gates, this gate is open during reset, so that its registers see the reset at a clock edge
+  // in simulation when the reset input is low from time zero.
+  logic record_gate_open;
+  logic record_clock;
+
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      record_gate_open <= 1'b1;
+    end else begin
+      record_gate_open <= 1'b0;
+    end
+  end
+
+  deint_clock_gate u_gate_record (
+    .clock_in(clock),
+    .enable(record_gate_open | (step != STEP_IDLE)),
+    .test_enable(scan_en),
+    .clock_out(record_clock)
+  );
+
+  // SYMBOL RECORD
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       symbol <= '0;
       length_a <= 11'd0;
@@ -350,7 +374,7 @@ module deint_scheduler
 
   // HISTORY
   // The tag is compared only with a symbol processed since the last full clear on link loss.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       tag_valid <= 1'b0;
       last_tag <= 8'd0;
@@ -418,7 +442,7 @@ module deint_scheduler
   assign due_b0 = is_due(symbol_count, queue_b[0].apply_at);
   assign due_b1 = is_due(symbol_count, queue_b[1].apply_at);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       modulation_a <= 3'd0;
       code_rate_a <= 3'd0;
@@ -452,7 +476,7 @@ module deint_scheduler
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       modulation_b <= 3'd0;
       code_rate_b <= 3'd0;
@@ -487,7 +511,7 @@ module deint_scheduler
   end
 
   // SYMBOL COUNTER
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       symbol_count <= 16'd0;
     end else if (step == STEP_CLOSE && started) begin
@@ -517,6 +541,14 @@ module deint_scheduler
   // STEP_OPEN, while every partition is idle, so the partitions see them one cycle later.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      cfg_clear <= 4'b0000;
+    end else begin
+      cfg_clear <= {4{step == STEP_CLEAR}};
+    end
+  end
+
+  always_ff @(posedge record_clock or negedge reset_n) begin
+    if (!reset_n) begin
       cfg_mode <= {4{2'd3}};
       cfg_a_interleave <= '0;
       cfg_b_interleave <= '0;
@@ -524,10 +556,8 @@ module deint_scheduler
       cfg_b_modulation <= '0;
       cfg_a_block <= 4'b0000;
       cfg_b_block <= 4'b0000;
-      cfg_clear <= 4'b0000;
       cfg_clear_slots <= '0;
     end else begin
-      cfg_clear <= {4{step == STEP_CLEAR}};
       if (step == STEP_OPEN && job_symbol) begin
         cfg_mode <= {4{symbol.mode}};
         cfg_a_interleave <= {4{symbol.set.layer_a.interleave}};
@@ -562,7 +592,7 @@ module deint_scheduler
   end
 
   // TMCC SIDEBAND
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge record_clock or negedge reset_n) begin
     if (!reset_n) begin
       tmcc_param <= 32'd0;
     end else if (step == STEP_START && link_run) begin

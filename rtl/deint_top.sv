@@ -370,6 +370,7 @@ module deint_top
   deint_scheduler u_scheduler (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .link_run(link_run),
     .link_down(link_down),
     .down_ready(down_ready),
