@@ -24,11 +24,12 @@ proc clock_chain {net points prefix} {
 }
 
 # CORE CLOCK SINKS
-# Every sink comes off the scan clock mux; the five gates go to the junctions of the H and the rest to
-# the root of the ungated tree.
+# Every sink comes off the scan clock mux; the five gates go to the junctions of the H, local gates of the
+# ungated logic to their own roots and the rest to the root of the ungated tree.
 set mux [$block findInst u_clock_mux_core.u_cell]
 set root_net [[$mux findITerm X] getNet]
 set gates {}
+set local_gates {}
 set ungated {}
 foreach iterm [$root_net getITerms] {
   if {[$iterm isOutputSignal]} {
@@ -37,6 +38,8 @@ foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[regexp {^u_(gate_\w+)\.u_cell$} [$inst getName] -> gate]} {
     dict set gates $gate $iterm
+  } elseif {[$inst findITerm GCLK] ne "NULL"} {
+    lappend local_gates $iterm
   } else {
     lappend ungated $iterm
   }
@@ -64,6 +67,25 @@ foreach arm {west east top} {
 set ungated_net [clock_chain $junction(top) [list [dict get $plan ungated_root]] clock_ungated]
 foreach iterm $ungated {
   $iterm connect $ungated_net
+}
+
+# A local gate's tree would start a whole tree late if the gate hung on a leaf of the ungated tree. A chain
+# of buffers from the top arm's junction carries the clock to the gate instead, so that its tree starts
+# with the ungated one.
+set dbu [$block getDbUnitsPerMicron]
+set local_gated_nets {}
+foreach iterm $local_gates {
+  set gate [$iterm getInst]
+  lassign [$gate getLocation] x y
+  set gate_point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set start [lindex [dict get $plan arm_top] end]
+  set path [list $start [list [lindex $gate_point 0] [lindex $start 1]] $gate_point]
+  set points [clock_path_points $path $trunk_spacing]
+  if {![llength $points]} {
+    set points [list $gate_point]
+  }
+  $iterm connect [clock_chain $junction(top) $points clock_local_[regsub -all {\W+} [$gate getName] _]]
+  lappend local_gated_nets [[$gate findITerm GCLK] getNet]
 }
 
 # OTHER GATED CLOCKS
@@ -253,6 +275,9 @@ set_propagated_clock [all_clocks]
 set gated_top_net [[[$block findInst u_gate_top.u_cell] findITerm GCLK] getNet]
 clock_balance $gated_top_net [list $ungated_net] [list [[$block findInst clock_ungated_0] findITerm A]] 0.0 \
   clock_delay_ungated
+foreach net $local_gated_nets iterm $local_gates {
+  clock_balance $gated_top_net [list $net] [list $iterm] 0.0 clock_delay_local
+}
 set partition_nets {}
 set partition_pins {}
 foreach index {0 1 2 3} {
