@@ -77,6 +77,11 @@ reset-x:
 reset-x-netlist: $(BUILD)/$(PART)/1_synth.v $(BUILD)/$(TOP)/1_synth.v
 	@$(call reset_x,$(SIM_BUILD)/reset_x_netlist,$^); $(call reset_x_passed,$(SIM_BUILD)/reset_x_netlist)
 
+# The routed netlists, with their scan chains stitched: every output, scan outputs included, must be known
+# after each reset.
+reset-x-final: $(BUILD)/$(PART)/6_final.v $(BUILD)/$(TOP)/6_final.v
+	@$(call reset_x,$(SIM_BUILD)/reset_x_final,$^); $(call reset_x_passed,$(SIM_BUILD)/reset_x_final)
+
 # The negative run takes a copy of the register port whose ctl_ack flop has lost its reset, and passes
 # only when the check reports ctl_ack.
 RESET_X_BROKEN := $(SIM_BUILD)/reset_x_negative/deint_register_port.sv
@@ -87,4 +92,4 @@ reset-x-negative:
 	  if $(call reset_x_passed,$(SIM_BUILD)/reset_x_negative); then echo "the broken reset passed"; exit 1; fi; \
 	  grep -q '^ctl_ack unknown' $(SIM_BUILD)/reset_x_negative/sim.log
 
-.PHONY: scan-shift-part scan-shift-top scan-shift-negative reset-x reset-x-netlist reset-x-negative
+.PHONY: scan-shift-part scan-shift-top scan-shift-negative reset-x reset-x-netlist reset-x-final reset-x-negative
