@@ -1,6 +1,11 @@
-include = "signoff/deint_top.limits.toml"
+include = ["signoff/deint_top.limits.toml", "$power_window"]
 design = "designs/deint_top.json"
 patience = 6
+
+# The power check takes the workload run's full-load window. The idle window's file, which counts each
+# partition at its own idle figure, is written by the power target (-D power_window=FILE).
+[vars]
+power_window = "signoff/power/deint_top_load.toml"
 
 [files]
 synth = "build/deint_top/1_synth.v"
