@@ -224,29 +224,57 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 
 # HAND-OFF VIEWS
 # Partition GDS, abstract, timing models, netlist and parasitics; top GDS, netlist and parasitics;
-# constraints of both modes; the trunk plan and its routed arrival report.
+# constraints of both modes; the trunk plan, its routed arrival report and the power figures. The
+# parasitics are those that sign-off extracted and timed, so both levels' sign-off runs must have read
+# the current layouts.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
+  $(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(corner))).spef &&) true
 
-handoff: part-views top-final clock-report
+handoff: part-views top-final
+	@for level in $(PART) $(TOP); do \
+	  python3 scripts/signoff_current.py $(BUILD)/signoff/$$level/report.json $(BUILD)/$$level/6_final.def \
+	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
+	done
+	@for report in clock_report power_signoff_slow power_signoff_typ; do \
+	  [ -s $(BUILD)/reports/$$report.rpt ] || { echo "no $(BUILD)/reports/$$report.rpt"; exit 1; }; \
+	done
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
-	cp $(BUILD)/$(PART)/6_final.gds $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_*.lib \
-	  $(BUILD)/$(PART)/6_final.v $(BUILD)/$(PART)/6_final.spef constraints/$(PART)_*.sdc $(HANDOFF)/$(PART)/
-	cp $(BUILD)/$(TOP)/6_final.gds $(BUILD)/$(TOP)/6_final.v $(BUILD)/$(TOP)/6_final.spef constraints/$(TOP)_*.sdc \
-	  flow/$(TOP)/clock_plan.tcl $(BUILD)/reports/clock_report.rpt $(HANDOFF)/$(TOP)/
-	ls -l $(HANDOFF)/*
+	cp $(BUILD)/$(PART)/6_final.gds $(HANDOFF)/$(PART)/$(PART).gds
+	cp $(BUILD)/$(PART)/6_final.v $(HANDOFF)/$(PART)/$(PART).v
+	cp $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_slow.lib $(BUILD)/$(PART)/$(PART)_typ.lib \
+	  $(BUILD)/$(PART)/$(PART)_fast.lib constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc $(HANDOFF)/$(PART)/
+	$(call handoff_spef,$(PART))
+	cp $(BUILD)/$(TOP)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(BUILD)/$(TOP)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc flow/$(TOP)/clock_plan.tcl \
+	  $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt \
+	  $(HANDOFF)/$(TOP)/
+	$(call handoff_spef,$(TOP))
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
 
 # SIGN-OFF
-# Every level from its RTL to GDS, the sign-off command on each, then the project's own checks. Each
-# step runs even when an earlier one fails, and the target fails unless every step passes.
-SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top scan-shift-part scan-shift-top reset-x reset-x-netlist \
-  flat-timing clock-report power handoff
+# Every level from its RTL to GDS, the sign-off command on each, then the project's own checks on the
+# routed netlists and on sign-off's parasitics. Each step runs even when an earlier one fails, and the
+# target fails unless every step passes.
+SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top power-signoff scan-shift-part scan-shift-top reset-x \
+  reset-x-netlist reset-x-final flat-timing clock-report power handoff
+SIGNOFF_THREADS ?= 8
 
 signoff-step-layout:
 	$(MAKE) --no-print-directory part-views top-final top-picture
 
 signoff-step-signoff-%:
-	signoff run signoff/$*.toml -j 8 > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
+	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
 	  tail -n 1 $(BUILD)/signoff_$*.log | grep -q '^SIGNOFF PASS'
+
+signoff-step-scan-shift-%:
+	$(MAKE) --no-print-directory scan-shift-$* SCAN_STAGE_PART=6_final SCAN_STAGE_TOP=6_final
+
+signoff-step-flat-timing signoff-step-clock-report signoff-step-power:
+	$(MAKE) --no-print-directory $(patsubst signoff-step-%,%,$@) FLAT_VIEWS=signoff
 
 signoff-step-%:
 	$(MAKE) --no-print-directory $*

@@ -26,15 +26,17 @@ flat_libs_fast = $(SC_LIB_FAST) $(MACRO_LIBS_FAST_$(PART)) $(filter-out %/$(PART
 flat_lefs = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS_$(PART)) $(filter-out %/$(PART).lef,$(MACRO_LEFS_$(TOP)))
 
 # VIEWS
-# Each level's netlist and parasitics come from sign-off's last run when it is newer than the flow's
-# final DEF and has extracted that netlist, else from the flow's final database, else from the flow's
-# latest database with estimated parasitics. FLAT_STAGE=4_cts (or another stage) takes that stage's
-# database for both levels.
+# Each level's netlist and parasitics come from sign-off's last run when that run read the flow's final
+# DEF as it is now (by content), else from the flow's final database, else from the flow's latest
+# database with estimated parasitics. FLAT_STAGE=4_cts (or another stage) takes that stage's database for
+# both levels. FLAT_VIEWS=signoff accepts sign-off's views only, and stops without them.
 FLAT_STAGE ?=
 FLAT_STAGES := 5_2_route 5_1_grt 4_cts 3_place
+FLAT_VIEWS ?=
 
-signoff_view = $(shell test $(BUILD)/signoff/$(1)/layout/final.v -nt $(BUILD)/$(1)/6_final.def \
-  && test $(BUILD)/signoff/$(1)/parasitics/$(corner_slow).spef -nt $(BUILD)/signoff/$(1)/layout/final.v && echo newer)
+signoff_view = $(shell python3 scripts/signoff_current.py $(BUILD)/signoff/$(1)/report.json $(BUILD)/$(1)/6_final.def \
+  && test -f $(BUILD)/signoff/$(1)/layout/final.v && test -f $(BUILD)/signoff/$(1)/parasitics/$(corner_slow).spef \
+  && test -f $(BUILD)/signoff/$(1)/parasitics/$(corner_fast).spef && echo current)
 view_kind = $(if $(FLAT_STAGE),estimate,$(if $(call signoff_view,$(1)),signoff,$(if $(wildcard $(BUILD)/$(1)/6_final.spef),final,estimate)))
 view_stage = $(or $(FLAT_STAGE),$(patsubst $(BUILD)/$(1)/%.odb,%,$(firstword $(wildcard $(foreach stage,$(FLAT_STAGES),$(BUILD)/$(1)/$(stage).odb)))),none)
 
@@ -70,6 +72,8 @@ write_view = db=$(BUILD)/$(1)/$(2).odb; view=$(FLAT_DIR)/$(1)/$(2); \
   fi
 
 flat-views:
+	@$(if $(filter signoff,$(FLAT_VIEWS)),$(foreach level,$(PART) $(TOP),$(if $(filter signoff,$(call view_kind,$(level))),,\
+	  echo "$(level): no sign-off run of the current final DEF in $(BUILD)/signoff/$(level)"; exit 1;)))
 	@$(foreach level,$(PART) $(TOP),$(if $(filter estimate,$(call view_kind,$(level))),\
 	  $(call write_view,$(level),$(call view_stage,$(level)));) echo "$(call view_label,$(level),slow)";)
 
@@ -205,3 +209,38 @@ power-negative: flat-views power-activity
 	  && echo "the power check fails an idle limit of 1%: as expected"
 
 .PHONY: power power-negative
+
+# SIGN-OFF POWER
+# The whole sign-off runs give full load at the slow corner for both levels. The top's idle window at the
+# slow corner, and both windows at typical, are power runs of the sign-off command of their own, each
+# in its own folder. Each needs the whole runs of the current layouts, whose partition power the top's
+# runs count.
+POWER_SIGNOFF := $(BUILD)/power_signoff
+SIGNOFF_THREADS ?= 8
+power_signoff_runs := deint_top:deint_top_idle deint_top:deint_top_load_typ deint_top:deint_top_idle_typ \
+  deint_part:deint_part_load_typ
+
+power_signoff_run = signoff run signoff/$(1).toml -D power_window=signoff/power/$(2).toml --only power \
+  -j $(SIGNOFF_THREADS) --out $(POWER_SIGNOFF)/$(2) > $(POWER_SIGNOFF)/$(2).log 2>&1; \
+  grep -E '^(PASS|FAIL|ERROR|OPEN) +power' $(POWER_SIGNOFF)/$(2).log; grep -q '^PASS  power' $(POWER_SIGNOFF)/$(2).log
+
+power_figures = python3 scripts/power_figures.py --corner $(1) --top-load $(2)/report.json --top-idle $(3)/report.json \
+  --part-load $(4)/report.json --part-instances $(4)/power/instances.tsv \
+  --limit-pct $(IDLE_POWER_LIMIT_PCT) --binds $(5) --out $(6)
+
+power-signoff:
+	@for level in $(PART) $(TOP); do \
+	  python3 scripts/signoff_current.py $(BUILD)/signoff/$$level/report.json $(BUILD)/$$level/6_final.def \
+	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
+	done
+	@rm -rf $(POWER_SIGNOFF) && mkdir -p $(POWER_SIGNOFF) $(FLAT_REPORTS); failed=0; \
+	$(foreach run,$(power_signoff_runs),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))); } || failed=1;) \
+	[ $$failed -eq 0 ] || exit 1; \
+	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP),$(POWER_SIGNOFF)/deint_top_idle,$(BUILD)/signoff/$(PART),1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
+	  || failed=1; echo; \
+	$(call power_figures,typ_1p20V_25C,$(POWER_SIGNOFF)/deint_top_load_typ,$(POWER_SIGNOFF)/deint_top_idle_typ,$(POWER_SIGNOFF)/deint_part_load_typ,0,$(FLAT_REPORTS)/power_signoff_typ.rpt) \
+	  || failed=1; \
+	[ $$failed -eq 0 ]
+
+.PHONY: power-signoff
+
