@@ -219,7 +219,7 @@ Register port
      - out
      - 16
      - reg_clk
-     - read data, valid while ``ctl_ack`` is high (0 for a write)
+     - read data, loaded as ``ctl_ack`` rises (0 for a write) and held until the next rise
 
 The timing budgets of these ports (6.9 ns for the carrier input, 4.6 ns for the streams and sideband, 25 ns for the
 register port, counted from the mean clock arrival) are derived in the specification, section Port budgets.
@@ -233,13 +233,16 @@ holds for the carrier input and both soft-bit streams.
 * ``carrier_ready`` does not depend on ``carrier_valid`` in the same cycle, and the source need not hold a carrier
   that has not been accepted.
 * ``layer_x_valid``, ``layer_x_soft`` and ``layer_x_start`` come from flops. Once valid is high it stays high with
-  the same data until the transfer, except at a core reset.
+  the same data until the transfer, except at a core reset. While valid is low, ``layer_x_soft`` and
+  ``layer_x_start`` keep the values of the last transfer offered, and they are 0 from a core reset until the first
+  one after it.
 * ``layer_x_ready`` may be held low for any time. Each layer carries exactly its layer length of transfers per
   symbol (Nd or 2·Nd or 3·Nd, or none), in layer position order.
 * The two layers are independent. A held layer never stops the other from completing its current symbol, and
   neither layer starts symbol n+1 before both have completed symbol n.
 * ``tmcc_valid`` pulses for one cycle before the first transfer of each output symbol on either layer.
-  ``tmcc_param`` holds that symbol's parameters from the pulse until both layers have finished the symbol.
+  ``tmcc_param`` holds that symbol's parameters from the pulse until the next pulse. It is 0 from a core reset until
+  the first pulse after it.
 
 The register port is a four-phase handshake:
 
@@ -249,8 +252,20 @@ The register port is a four-phase handshake:
 3. The host drops ``ctl_req``.
 4. The block drops ``ctl_ack``. The host may raise the next request once ``ctl_ack`` is low.
 
-Every access is acknowledged, including one to an unmapped address. A register access takes a few reg_clk cycles
-because the request and the acknowledge each pass a two-flop synchronizer.
+Every access is acknowledged, including one to an unmapped address. The request and the acknowledge each pass a
+two-flop synchronizer, which gives this timing in rising clock edges:
+
+* The front end takes a request on the first reg_clk edge at which ``ctl_req`` is high, ``ctl_ack`` is low and
+  core's acknowledge of the previous request is seen low.
+* Core sees the request on the second core_clk edge after that, and it performs the access and raises its
+  acknowledge on the third.
+* The front end sees the acknowledge on the second reg_clk edge after that, and it raises ``ctl_ack`` and loads
+  ``ctl_rdata`` on the third.
+* ``ctl_ack`` falls on the first reg_clk edge at which ``ctl_req`` is low. Core drops its acknowledge on the third
+  core_clk edge after that, and the front end sees it low from the second reg_clk edge after that.
+
+At the nominal clocks the three core_clk edges fit into one reg_clk cycle, so ``ctl_ack`` rises on the third
+reg_clk edge after the request is taken.
 
 TMCC parameter sideband
 -----------------------
@@ -392,8 +407,9 @@ and change with ``tmcc_param``.
 Resets
 ------
 
-Each reset asserts asynchronously and releases synchronously in its own domain. A reset of one domain alone has
-these effects.
+Each reset asserts asynchronously and releases synchronously in its own domain: the domain's logic leaves reset
+on the second rising edge of its clock after the reset input has risen. A reset of one domain alone has these
+effects.
 
 ``core_rst_n`` alone:
 
@@ -423,7 +439,7 @@ these effects.
 
 ``reg_rst_n`` alone:
 
-* The front end returns to idle and drops ``ctl_ack``.
+* The front end returns to idle and drops ``ctl_ack``, and ``ctl_rdata`` is 0.
 * A request in flight may or may not have been performed. The register file is in core and keeps its values.
 * The front end takes a new request only after it has seen core's acknowledge low, so a request made at once is
   delayed, not lost.

@@ -279,6 +279,11 @@ module deint_tb;
   logic b_ready_before = 1'b0;
   logic [23:0] b_soft_before = '0;
   logic b_start_before = 1'b0;
+  logic tmcc_valid_before = 1'b0;
+  logic [23:0] a_soft_shown = '0;
+  logic a_start_shown = 1'b0;
+  logic [23:0] b_soft_shown = '0;
+  logic b_start_shown = 1'b0;
 
   // A method call on a null handle is not short-circuited by every simulator, so these test the handle first
   function automatic bit output_open();
@@ -363,11 +368,26 @@ module deint_tb;
       if (layer_a_valid || layer_b_valid || tmcc_valid) begin
         fail("an output valid is high while core_rst_n is asserted");
       end
-      param_known = 1'b0;
+      if (layer_a_soft !== '0 || layer_a_start !== 1'b0 || layer_b_soft !== '0 || layer_b_start !== 1'b0 ||
+          tmcc_param !== '0) begin
+        fail($sformatf("stream or sideband data not 0 in a core reset (A %06h %0d, B %06h %0d, param %08h)",
+                       layer_a_soft, layer_a_start, layer_b_soft, layer_b_start, tmcc_param));
+      end
+      param_known = 1'b1;
+      param_last = '0;
+      tmcc_valid_before = 1'b0;
       a_valid_before = 1'b0;
       b_valid_before = 1'b0;
+      a_soft_shown = '0;
+      a_start_shown = 1'b0;
+      b_soft_shown = '0;
+      b_start_shown = 1'b0;
     end else begin
       // tmcc_param announces each symbol
+      if (tmcc_valid && tmcc_valid_before) begin
+        fail("tmcc_valid is high for more than one cycle");
+      end
+      tmcc_valid_before = tmcc_valid;
       if (tmcc_valid) begin
         if (output_open() && !output_optional()) begin
           fail($sformatf("tmcc_valid before symbol %0d (tag %0d) finished: layer A %0d of %0d, layer B %0d of %0d",
@@ -392,6 +412,26 @@ module deint_tb;
       end else if (param_known && tmcc_param !== param_last) begin
         fail($sformatf("tmcc_param changed from %08h to %08h without tmcc_valid", param_last, tmcc_param));
         param_last = tmcc_param;
+      end
+
+      // Data stays at the last transfer offered while valid is low
+      if (layer_a_valid) begin
+        a_soft_shown = layer_a_soft;
+        a_start_shown = layer_a_start;
+      end else if (layer_a_soft !== a_soft_shown || layer_a_start !== a_start_shown) begin
+        fail($sformatf("layer A data changed to %06h start %0d while valid is low (last offered %06h start %0d)",
+                       layer_a_soft, layer_a_start, a_soft_shown, a_start_shown));
+        a_soft_shown = layer_a_soft;
+        a_start_shown = layer_a_start;
+      end
+      if (layer_b_valid) begin
+        b_soft_shown = layer_b_soft;
+        b_start_shown = layer_b_start;
+      end else if (layer_b_soft !== b_soft_shown || layer_b_start !== b_start_shown) begin
+        fail($sformatf("layer B data changed to %06h start %0d while valid is low (last offered %06h start %0d)",
+                       layer_b_soft, layer_b_start, b_soft_shown, b_start_shown));
+        b_soft_shown = layer_b_soft;
+        b_start_shown = layer_b_start;
       end
 
       // held data
@@ -444,21 +484,110 @@ module deint_tb;
   endfunction
 
   // REGISTER PORT
-  logic ack_before = 1'b0;
-  logic req_before = 1'b0;
+  // Flop-level model of the handshake timing in the interface specification. ctl_ack and ctl_rdata are compared
+  // with it in the middle of every reg_clk cycle, away from either clock's edges.
+  localparam logic [1:0] PORT_IDLE = 2'd0;
+  localparam logic [1:0] PORT_WAIT = 2'd1;
+  localparam logic [1:0] PORT_HOLD = 2'd2;
 
-  always @(posedge reg_clk) begin
-    if (checks_on && !reg_rst_n && ctl_ack) begin
-      fail("ctl_ack is high while reg_rst_n is asserted");
+  logic port_reg_stage = 1'b0;
+  logic port_reg_live = 1'b0;                     // reg logic out of reset
+  logic port_core_stage = 1'b0;
+  logic port_core_live = 1'b0;                    // core logic out of reset
+  logic [1:0] port_state = PORT_IDLE;
+  logic port_request = 1'b0;
+  logic port_ack = 1'b0;
+  logic [1:0] port_ack_sync = 2'b11;
+  logic [1:0] port_request_sync = 2'b00;
+  logic port_core_ack = 1'b0;
+
+  always @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      port_reg_stage <= 1'b0;
+      port_reg_live <= 1'b0;
+    end else begin
+      port_reg_stage <= 1'b1;
+      port_reg_live <= port_reg_stage;
     end
-    if (checks_on && ctl_ack && !ack_before && (!core_rst_n || !reg_rst_n)) begin
-      fail("ctl_ack rose while a reset is asserted");
+  end
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      port_core_stage <= 1'b0;
+      port_core_live <= 1'b0;
+    end else begin
+      port_core_stage <= 1'b1;
+      port_core_live <= port_core_stage;
     end
-    if (checks_on && ctl_ack && !ack_before && !req_before) begin
-      fail("ctl_ack rose without a request");
+  end
+
+  always @(posedge reg_clk or negedge port_reg_live) begin
+    if (!port_reg_live) begin
+      port_state <= PORT_IDLE;
+      port_request <= 1'b0;
+      port_ack <= 1'b0;
+      port_ack_sync <= 2'b11;
+    end else begin
+      port_ack_sync <= {port_ack_sync[0], port_core_ack};
+      case (port_state)
+        PORT_IDLE: begin
+          if (ctl_req && !port_ack_sync[1]) begin
+            port_state <= PORT_WAIT;
+            port_request <= 1'b1;
+          end
+        end
+        PORT_WAIT: begin
+          if (port_ack_sync[1]) begin
+            port_state <= PORT_HOLD;
+            port_ack <= 1'b1;
+          end
+        end
+        default: begin
+          if (!ctl_req) begin
+            port_state <= PORT_IDLE;
+            port_request <= 1'b0;
+            port_ack <= 1'b0;
+          end
+        end
+      endcase
     end
-    ack_before = ctl_ack;
-    req_before = ctl_req;
+  end
+
+  always @(posedge core_clk or negedge port_core_live) begin
+    if (!port_core_live) begin
+      port_request_sync <= 2'b00;
+      port_core_ack <= 1'b0;
+    end else begin
+      port_request_sync <= {port_request_sync[0], port_request};
+      if (port_request_sync[1] && !port_core_ack) begin
+        port_core_ack <= 1'b1;
+      end else if (!port_request_sync[1]) begin
+        port_core_ack <= 1'b0;
+      end
+    end
+  end
+
+  // ctl_rdata is loaded on the edge that raises ctl_ack and held until the next one
+  logic port_ack_before = 1'b0;
+  logic [15:0] rdata_held = '0;
+
+  always @(negedge reg_clk) begin
+    if (checks_on) begin
+      if (ctl_ack !== port_ack) begin
+        fail($sformatf("ctl_ack is %0d, expected %0d (request %0d, ctl_req %0d)", ctl_ack, port_ack, port_request,
+                       ctl_req));
+      end
+      if (!port_reg_live) begin
+        rdata_held = '0;
+      end else if (port_ack && !port_ack_before) begin
+        rdata_held = ctl_rdata;
+      end
+      if (ctl_rdata !== rdata_held) begin
+        fail($sformatf("ctl_rdata changed from %04h to %04h without a rising ctl_ack", rdata_held, ctl_rdata));
+        rdata_held = ctl_rdata;
+      end
+    end
+    port_ack_before = port_ack;
   end
 
   // One agent performs every handshake, so that the handshake code exists once. A request marked started has its
@@ -931,7 +1060,6 @@ module deint_tb;
   function automatic void flush_outputs();
     expected_queue.delete();
     current_out = null;
-    param_known = 1'b0;
   endfunction
 
   // After an eq reset, symbols already handed over may be cut short or dropped by core
@@ -1210,6 +1338,21 @@ module deint_tb;
   endtask
 
   // CORE RESET
+  realtime reg_rise_ns = 0.0;
+
+  always @(posedge reg_clk) begin
+    reg_rise_ns = $realtime;
+  end
+
+  function automatic bit reg_edge_between(realtime from_ns, realtime to_ns);
+    realtime edge_ns;
+    edge_ns = reg_rise_ns;
+    while (edge_ns <= from_ns + 0.5) begin
+      edge_ns += REG_PERIOD_NS;
+    end
+    return edge_ns < to_ns - 0.5;
+  endfunction
+
   task automatic run_reset_core();
     logic [12:0] written_a;
     watchdog_us = 1500.0;
@@ -1241,6 +1384,12 @@ module deint_tb;
     ctl_wdata = {3'b000, written_a};
     ctl_req = 1'b1;
     repeat (rng.range(7, 9)) begin
+      @(posedge core_clk);
+    end
+
+    // Released after a core_clk edge whose fourth and fifth successors have a reg_clk edge between them. Core
+    // performs the pending write on the fifth, so a release one core_clk edge early or late moves ctl_ack.
+    while (!reg_edge_between($realtime + 4.0 * core_period_ns, $realtime + 5.0 * core_period_ns)) begin
       @(posedge core_clk);
     end
     #(0.3 + rng.fraction() * (core_period_ns - 1.0));
