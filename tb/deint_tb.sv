@@ -871,7 +871,7 @@ module deint_tb;
     driver_position = 0;
     mode = cfg_mode;
     three = cfg_three;
-    per_segment = carriers_per_segment(mode);
+    per_segment = deint_tb_pkg::carriers_per_segment(mode);
     segment_count = three ? 3 : 1;
     segments = '{1, 0, 2};
     if (!three) begin
