@@ -16,6 +16,10 @@ SIM_MODELS := \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v
 
+# WORKLOAD ACTIVITY
+# The testbench's workload run with a second top level that dumps the design. $(1) files, $(2) VCD file.
+sim_power = $(SIM_RUN) --timescale 1ns/1ps -DFUNCTIONAL --top deint_tb --top power_dump $(1) +vcd_arrays +test=workload +power_vcd=$(2)
+
 # SCAN SHIFT
 # Each level's chains are traced in its database, which gives their lengths, and the netlist written
 # from the same database is shifted. The top takes the partition's netlist and chain lengths from
