@@ -153,18 +153,11 @@ POWER_MODELS = $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
   scripts/power_cells.sv
 POWER_BENCH = model/deint_model_pkg.sv tb/deint_tb_pkg.sv tb/deint_tb.sv scripts/power_dump.sv
 
-# The dump module is a second top level beside the testbench. Arrays up to 1,024 entries are traced,
-# so that register files and pointer tables count, and the SRAM contents do not.
-$(POWER_DIR)/sim/sim: $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH)
+# The dump module is a second top level beside the testbench. The simulator writes the whole design from the
+# start of the measured load.
+$(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.log &: $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH)
 	@mkdir -p $(POWER_DIR)
-	verilator --binary --timing --timescale 1ns/1ps --trace --trace-max-array 1024 --trace-max-width 1024 \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  -DFUNCTIONAL -j $(FLAT_THREADS) --prefix Vpower_bench -Mdir $(POWER_DIR)/sim -o sim \
-	  $(POWER_MODELS) $(POWER_RTL) $(POWER_BENCH) > $(POWER_DIR)/sim_build.log 2>&1 \
-	  || { tail -n 30 $(POWER_DIR)/sim_build.log; exit 1; }
-
-$(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.log &: $(POWER_DIR)/sim/sim
-	$< +test=workload +power_vcd=$(POWER_DIR)/workload.vcd > $(POWER_DIR)/workload.log 2>&1 \
+	$(call sim_power,$^,$(POWER_DIR)/workload.vcd) > $(POWER_DIR)/workload.log 2>&1 \
 	  || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_DIR)/workload.log || { tail -n 20 $(POWER_DIR)/workload.log; exit 1; }
 
