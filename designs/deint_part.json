@@ -25,49 +25,29 @@
   "sync": false
  },
  "bench": {
-  "top": "deint_tb",
+  "top": "deint_part_tb",
   "files": [
-   "rtl/deint_sync.sv",
-   "rtl/deint_sync_set.sv",
-   "rtl/deint_reset_sync.sv",
-   "rtl/deint_clock_gate.sv",
-   "rtl/deint_clock_mux.sv",
-   "rtl/deint_carrier_in.sv",
-   "rtl/deint_tmcc_majority.sv",
-   "rtl/deint_tmcc_decoder.sv",
-   "rtl/deint_freq_deinterleave.sv",
-   "rtl/deint_link_eq.sv",
-   "rtl/deint_eq_path.sv",
-   "rtl/deint_sram_pingpong.sv",
-   "rtl/deint_register_slice.sv",
-   "rtl/deint_link_core.sv",
-   "rtl/deint_scheduler.sv",
-   "rtl/deint_distributor.sv",
-   "rtl/deint_merge.sv",
-   "rtl/deint_registers.sv",
-   "rtl/deint_register_port.sv",
-   "rtl/deint_top.sv",
    "model/deint_model_pkg.sv",
    "tb/deint_tb_pkg.sv",
-   "tb/deint_tb.sv"
+   "tb/deint_part_tb_pkg.sv",
+   "tb/deint_part_tb.sv"
   ],
   "inc": [],
   "data": [],
   "seconds": 40,
-  "instance": "dut.u_part0",
   "plusargs": [
    "+test=workload",
-   "+test=one_layer",
-   "+test=modes",
+   "+test=codes +mode=1",
+   "+test=codes +mode=2",
+   "+test=codes +mode=3",
+   "+test=blocked",
    "+test=hold_a",
-   "+test=idle_gap",
-   "+test=reset_core",
-   "+test=reset_eq",
-   "+test=reset_reg",
-   "+test=tmcc",
-   "+test=params",
-   "+test=registers",
-   "+test=long"
+   "+test=hold_b",
+   "+test=clears",
+   "+test=reset",
+   "+test=long",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/spec.rst",
