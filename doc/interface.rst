@@ -619,3 +619,34 @@ The partition follows these rules:
   partition and layer that returns a credit on each ``soft_a`` or ``soft_b`` transfer. Within that limit the
   partition accepts and completes the cells of one layer while the other layer's output is held. ``cell_ready``
   drops only for a clear and for short bank contention that resolves by itself.
+* A partition receives only carriers i = k (mod 4) for its own fixed k, and in each symbol every such carrier of
+  each slot that a layer uses, in increasing i within the slot.
+* A slot's delay lines hold only for the mode and interleave code they were filled with. A change of either for a
+  layer that is not blocked and has a non-zero code needs a clear of that layer's slots first, and after
+  ``core_rst_n`` every slot must be cleared before it is used. A blocked layer keeps its lines and pointers, so
+  unblocking it with the same mode and code continues them.
+* A cell accepted at the edge that samples ``cfg_clear`` is processed before the clear: its soft bits come from the
+  line as it was, and the clear removes its write. A ``cfg_clear`` with ``cfg_clear_slots`` = 0 clears nothing and
+  leaves ``stat_clearing`` low.
+
+These bounds hold for the partition as built and are checked by its testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - output
+     - bound
+   * - ``stat_busy``
+     - high from the edge that accepts a cell until that cell's soft transfer, and while ``stat_clearing`` is high;
+       falls at most one cycle after the last of these
+   * - ``stat_clearing``
+     - rises within two cycles of ``cfg_clear`` and stays high for the sweep (1,024 cycles for slot 0, 512 each for
+       slots 1 and 2) plus at most 8 cycles
+   * - ``cell_ready``
+     - low in the first cycle after ``core_rst_n`` is released and in the cycle after ``cfg_clear``; outside a clear
+       low for at most two consecutive cycles; high whenever the partition is empty and no clear is requested or
+       running
+   * - ``soft_a_valid``, ``soft_b_valid``
+     - for an isolated cell, high at most 7 cycles after the edge that accepts it, or 4 cycles when it makes no bank
+       access
