@@ -204,17 +204,20 @@ power-negative: flat-views power-activity
 .PHONY: power power-negative
 
 # SIGN-OFF POWER
-# The whole sign-off runs give full load at the slow corner for both levels. The top's idle window at the
-# slow corner, and both windows at typical, are power runs of the sign-off command of their own, each
-# in its own folder. Each needs the whole runs of the current layouts, whose partition power the top's
-# runs count.
+# The whole sign-off run of the top gives its full load at the slow corner. The top's idle window, the
+# typical corner, and the partition where it stands in the top's workload run are power runs of the
+# sign-off command of their own, each in its own folder. The partition's whole run takes its own bench's
+# full-rate cells, which the block never reaches, so the block's figures take the partition in the top's
+# run instead.
 POWER_SIGNOFF := $(BUILD)/power_signoff
 SIGNOFF_THREADS ?= 8
-power_signoff_runs := deint_top:deint_top_idle deint_top:deint_top_load_typ deint_top:deint_top_idle_typ \
-  deint_part:deint_part_load_typ
+PART_IN_TOP := -D part_design=deint_part_in_top
+power_signoff_runs := deint_top:deint_top_idle: deint_top:deint_top_load_typ: deint_top:deint_top_idle_typ: \
+  deint_part:deint_part_in_top_load:part_in_top deint_part:deint_part_in_top_load_typ:part_in_top
 
-power_signoff_run = signoff run signoff/$(1).toml -D power_window=signoff/power/$(2).toml --only power \
-  -j $(SIGNOFF_THREADS) --out $(POWER_SIGNOFF)/$(2) > $(POWER_SIGNOFF)/$(2).log 2>&1; \
+# $(1) level, $(2) window file and run folder, $(3) part_in_top for the partition in the top's run.
+power_signoff_run = signoff run signoff/$(1).toml $(if $(3),$(PART_IN_TOP)) -D power_window=signoff/power/$(2).toml \
+  --only power -j $(SIGNOFF_THREADS) --out $(POWER_SIGNOFF)/$(2) > $(POWER_SIGNOFF)/$(2).log 2>&1; \
   grep -E '^(PASS|FAIL|ERROR|OPEN) +power' $(POWER_SIGNOFF)/$(2).log; grep -q '^PASS  power' $(POWER_SIGNOFF)/$(2).log
 
 power_figures = python3 scripts/power_figures.py --corner $(1) --top-load $(2)/report.json --top-idle $(3)/report.json \
@@ -227,11 +230,11 @@ power-signoff:
 	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
 	done
 	@rm -rf $(POWER_SIGNOFF) && mkdir -p $(POWER_SIGNOFF) $(FLAT_REPORTS); failed=0; \
-	$(foreach run,$(power_signoff_runs),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run)))); } || failed=1;) \
+	$(foreach run,$(power_signoff_runs),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))); } || failed=1;) \
 	[ $$failed -eq 0 ] || exit 1; \
-	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP),$(POWER_SIGNOFF)/deint_top_idle,$(BUILD)/signoff/$(PART),1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
+	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP),$(POWER_SIGNOFF)/deint_top_idle,$(POWER_SIGNOFF)/deint_part_in_top_load,1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
 	  || failed=1; echo; \
-	$(call power_figures,typ_1p20V_25C,$(POWER_SIGNOFF)/deint_top_load_typ,$(POWER_SIGNOFF)/deint_top_idle_typ,$(POWER_SIGNOFF)/deint_part_load_typ,0,$(FLAT_REPORTS)/power_signoff_typ.rpt) \
+	$(call power_figures,typ_1p20V_25C,$(POWER_SIGNOFF)/deint_top_load_typ,$(POWER_SIGNOFF)/deint_top_idle_typ,$(POWER_SIGNOFF)/deint_part_in_top_load_typ,0,$(FLAT_REPORTS)/power_signoff_typ.rpt) \
 	  || failed=1; \
 	[ $$failed -eq 0 ]
 

@@ -1,6 +1,12 @@
-include = "signoff/deint_part.limits.toml"
-design = "designs/deint_part.json"
+include = ["signoff/deint_part.limits.toml", "$power_window"]
+design = "designs/$part_design.json"
 patience = 3
+
+# The partition's own testbench is its bench. The power figures of the block take the partition where it
+# stands, in the top's workload run (-D part_design=deint_part_in_top, with that design's power window).
+[vars]
+part_design = "deint_part"
+power_window = "signoff/power/deint_part_load.toml"
 
 [files]
 synth = "build/deint_part/1_synth.v"
@@ -32,10 +38,6 @@ input_pct = [0.0, 60.0]
 output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
-
-# The partition is tested where it stands, in the top's bench, which needs the top's macros too.
-[[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
 # The extra rule decks take over an hour on these dies; they are left out as at a release.
 [decks]

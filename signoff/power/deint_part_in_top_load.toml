@@ -1,0 +1,9 @@
+# The partition in the top's workload run, over its full-load window at the slow corner. The top's
+# bench needs the ping-pong buffers' model too.
+[power]
+corner = "slow_1p08V_125C"
+from_ns = "load_start_ns"
+to_ns = "load_end_ns"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
