@@ -80,6 +80,8 @@ proc cell_power {} {
   }
   lappend cells [expr {[lindex [dict get $groups Clock] 3] * 1e3}]
   lappend cells [expr {[lindex [dict get $groups Macro] 3] * 1e3}]
+  lappend cells [expr {[lindex [dict get $groups Sequential] 3] * 1e3}]
+  lappend cells [expr {[lindex [dict get $groups Combinational] 3] * 1e3}]
   return $cells
 }
 
@@ -96,14 +98,20 @@ foreach window {load idle} {
   if {$share < $::env(MIN_ANNOTATED_PCT)} {
     error [format "the %s activity names only %d of %d registers (%.1f%%)" $window $matched [llength $registers] $share]
   }
-  lassign [cell_power] internal switching leakage total clock macros
+  lassign [cell_power] internal switching leakage total clock macros sequential combinational
   dict set totals $window $total
+  dict set groups $window [format "%-6s sequential %.3f mW, combinational %.3f mW, clock %.3f mW" $window \
+    $sequential $combinational $clock]
   lappend lines [format "%-6s %10.3f %10.3f %10.3f %10.3f %10.3f %10.3f  %d of %d registers, %d of %d inputs" \
     $window $internal $switching $leakage $total $clock $macros $matched [llength $registers] $ports [llength $inputs]]
 }
 
 foreach window {load idle} {
   lappend lines "  $::activity_windows($window)"
+}
+lappend lines "" "by group:"
+foreach window {load idle} {
+  lappend lines "  [dict get $groups $window]"
 }
 
 # RATIO
