@@ -96,3 +96,62 @@ counters, the clearing sweep, a shift that only blocked codes reach, and the bus
 both levels through the RTL, and the testbench notes give the reason, under "Mutants that no port shows", why no
 port can show it under legal traffic. Both levels stay on the pending list. Reaching the bar needs simpler RTL in
 those places or mutants set aside with a written reason, not more stimulus.
+
+Round 4: a bench of the partition's own, and every output of the top in every cycle
+-----------------------------------------------------------------------------------
+
+The top's traffic never puts more than one request in a bank queue, never starts a clear on a busy partition and
+never reads the status outputs as values of their own, so the partition's survivors could not be answered from the
+top. The partition now has its own testbench (the partition testbench notes), written from the partition contract
+in the interface specification and checked against a partition-level reference built on the model. It is the
+partition configuration's bench, so it counts at a release. so-part-tb (``--only design,bench,coverage,mutants``)::
+
+   bench 12 of 12, lines 306 of 306, branches 135 of 135
+   all: 27 of 30 caught (1 others proved equivalent); control: 18 of 20
+
+The first version caught 26 and 17. Runs of the interleave codes long enough that every remainder of (95 - m)
+mod 5 delivers a stored cell caught the delay address's shift bit, and longer runs caught the pointer cells that
+a clear must reset. The three survivors need a queue of four together with a request in the address stage, a shift
+that only blocked codes reach, or a cleared cell whose CSI class makes it demap like the zero cell.
+
+At the top, the bench now checks every output in every cycle as the interface fixes it, and the interface was
+settled first where it left a value open: soft data and start hold while valid is low and are 0 from a core reset to
+the first transfer, ``tmcc_param`` is 0 from a core reset to the first pulse, and ``ctl_ack`` and ``ctl_rdata`` follow
+the four-phase handshake to the edge, which a flop-level model of the handshake checks in every reg_clk cycle.
+so-top-tb, on the RTL with the scheduler's local gate::
+
+   all: 24 of 30 caught (0 others proved equivalent, 1 set aside); control: 16 of 20
+
+The new catch is the lost reset of the core reset synchronizer's first stage: the core reset run releases the
+reset so that a core side leaving reset one edge early shows on ``ctl_ack`` of a write that waits across it. The six
+survivors are traced in the testbench notes. This was the fourth attempt at the top's bar, so the top's row stays
+on the pending list with 24 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - round 3
+     - round 4
+     - bar
+   * - top, all
+     - 23 of 30
+     - 24 of 30 (so-top-tb)
+     - 26 of 30
+   * - top, control
+     - 16 of 20
+     - 16 of 20
+     - 14 of 20
+   * - partition, all
+     - 24 of 30 (top's bench)
+     - 27 of 30 (so-part-tb, own bench)
+     - 26 of 30
+   * - partition, control
+     - 15 of 20
+     - 18 of 20
+     - 14 of 20
+
+Each new check was seen to fail: sign-off's own command for the partition's mutant 30 ends in ``BENCH FAIL`` (clear
+not finished), and scratch copies of both benches with one wrong expectation each (a late ``ctl_rdata``, untracked
+data while valid is high, a wrong ``tmcc_param`` after reset, an early ``tmcc_valid``, one flipped soft bit) failed.
+None of those copies was kept.
