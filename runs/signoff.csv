@@ -1,11 +1,7 @@
 name,figure,value
-deint_part,bench_idle_end_ns,306631
-deint_part,bench_idle_gap_latency_cycles,801
-deint_part,bench_idle_start_ns,286631
-deint_part,bench_load_end_ns,284631
-deint_part,bench_load_start_ns,75739
-deint_part,bench_one_layer_latency_cycles,1187
-deint_part,bench_symbol_latency_cycles,805
+deint_part,bench_cycles,7089
+deint_part,bench_load_end_ns,104492
+deint_part,bench_load_start_ns,23490
 deint_part,cell_area_um2,270173
 deint_part,core_area_um2,2.16515e+06
 deint_part,die_area_um2,4.32009e+06
@@ -13,7 +9,7 @@ deint_part,excepted_endpoints,0
 deint_part,exceptions,2
 deint_part,hold_slack_ns,0.125027
 deint_part,period_ns,11.428
-deint_part,power_mw,7.79959
+deint_part,power_mw,25.1557
 deint_part,setup_slack_ns,1.14068
 deint_part,synth_cells,12412
 deint_part,timed_endpoints,12600
