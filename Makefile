@@ -189,6 +189,13 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	DEF_FILE=$< IMAGE=$@ MACRO_LEFS="$(MACRO_LEFS_$(call picture_level,$@))" QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) flow/common/picture.tcl > $(basename $@)_picture.log 2>&1
 
+# The small pictures in doc/images, from the final pictures of both levels.
+doc-pictures: $(BUILD)/$(PART)/6_final.png $(BUILD)/$(TOP)/6_final.png
+	convert $(BUILD)/$(PART)/6_final.png -resize 700x -colors 64 doc/images/$(PART).png
+	convert $(BUILD)/$(TOP)/6_final.png -resize 700x -colors 64 doc/images/$(TOP).png
+
+.PHONY: doc-pictures
+
 # CHECKS
 # The database through placement must have every endpoint constrained, every constraint matching
 # something, legal macros and every supply pin on its net.
