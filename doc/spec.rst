@@ -699,7 +699,8 @@ Scan
 
 The block has 12 chains: two in each partition (8) and four at the top. Every chain stays inside one functional
 clock domain, so no lockup latch is needed, and every chain holds fewer than 1,500 flops. The top's four chains are
-shared out by flop count between core_clk, eq_clk and reg_clk. No chain ends on the first stage of a synchronizer.
+shared out by flop count between core_clk, eq_clk and reg_clk. No chain ends on the first stage of a synchronizer
+or on a flop without a reset.
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +727,9 @@ shared out by flop count between core_clk, eq_clk and reg_clk. No chain ends on 
      - 46
      - 46
 
-The shift simulation through every chain passed at ROB_DEPTH 32 (scan-r01). The ROB_DEPTH 18 lengths are traced
-from the be-r17 databases, and the shift simulation has not been run on them.
+Each chain ends on a flop with a reset, so every scan output is known from reset on. The shift simulation through
+every chain passed at ROB_DEPTH 32 (scan-r01), and passes at ROB_DEPTH 18 on the routed netlists of both levels
+(release-1).
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through the muxes, the
 regional and local gates are open through their test enables, and the resets are held inactive. The scan ports
