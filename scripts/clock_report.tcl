@@ -164,6 +164,40 @@ lassign [spread $eq_sinks] earliest latest
 figure "eq_clk skew over [llength $eq_sinks] sinks" [expr {$latest - $earliest}] $::env(EQ_SKEW_LIMIT) \
   [format "%.3f to %.3f ns" $earliest $latest]
 
+# REG_CLK, REPORTED ONLY
+set reg_sinks [clock_sinks reg_clk]
+lassign [spread $reg_sinks] earliest latest
+lappend lines [format "%-44s %8.3f ns  %s" "reg_clk insertion, latest sink" [late_arrival [worst_pin $reg_sinks]] \
+  [get_full_name [worst_pin $reg_sinks]]]
+lappend lines [format "%-44s %8.3f ns  %.3f to %.3f ns" "reg_clk skew over [llength $reg_sinks] sinks" \
+  [expr {$latest - $earliest}] $earliest $latest]
+
+# CLOCK GATE ENABLES
+# The worst setup path into each gate's enable, with the flop that launches it.
+lappend lines "" "clock gate enables, worst setup path into each"
+set worst_enable ""
+foreach gate [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *] {
+  set pin [get_pins [get_full_name $gate]/GATE]
+  set path [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1] 0]
+  if {$path eq ""} {
+    error "no timed path into [get_full_name $pin]"
+  }
+  set slack [get_property $path slack]
+  lappend lines [format "  %-42s slack %7.3f ns  from %s" [get_full_name $gate] $slack \
+    [get_full_name [get_property $path startpoint]]]
+  if {$worst_enable eq "" || $slack < $worst_enable} {
+    set worst_enable $slack
+  }
+}
+if {$worst_enable eq ""} {
+  error "no clock gate found"
+}
+set verdict [expr {$worst_enable >= 0.0 ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr missed
+}
+lappend lines [format "%-44s %8.3f ns  limit  0.000 ns  %s" "worst clock gate enable slack" $worst_enable $verdict]
+
 # ARRIVAL AT EVERY SINK
 set table [open [file rootname $::env(REPORT)]_sinks.tsv w]
 puts $table "clock\tpin\tlate_ns\tmid_ns"
