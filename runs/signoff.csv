@@ -29,7 +29,7 @@ deint_top,exceptions,40
 deint_top,hold_slack_ns,0.138861
 deint_top,max_delays_ns,116.808
 deint_top,period_ns,11.428
-deint_top,power_mw,44.8002
+deint_top,power_mw,111.886
 deint_top,setup_slack_ns,2.10912
 deint_top,synth_cells,15748
 deint_top,timed_endpoints,15052
