@@ -1,5 +1,5 @@
 be-r18 to be-r20: chains that end on reset flops, and the scheduler's local gate
-===============================================================================
+================================================================================
 
 be-r18: scan chains end on a flop with a reset
 ----------------------------------------------

@@ -10,7 +10,7 @@ after detailed routing. A dash means that the stage did not produce the figure.
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
-of the flat timing and clock report are kept in ``excerpts/``.
+of the flat timing and clock report are kept in ``excerpts/``, written from the release run by ``make excerpts``.
 
 .. list-table::
    :header-rows: 1
@@ -478,3 +478,91 @@ of the flat timing and clock report are kept in ``excerpts/``.
      - -
      - 4a5c18b
      - ``ci_r01.rst``
+   * - be-r18
+     - part
+     - 6_final (chains end on reset flops)
+     - +1.155
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 4.32e6 die
+     - c81c3c8
+     - ``be_r18_r20.rst``
+   * - be-r19
+     - top
+     - 6_final (scheduler's local gate on a leaf)
+     - +2.232
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 21.63e6 die
+     - 5b573e6
+     - ``be_r18_r20.rst``
+   * - be-r20
+     - top
+     - 6_final (local gate rooted beside the ungated tree)
+     - +2.560
+     - 0
+     - +0.14
+     - -
+     - 0
+     - 21.63e6 die
+     - ecc8e04
+     - ``be_r18_r20.rst``
+   * - power-r01 to r03
+     - both
+     - sign-off power runs over the load and idle windows, slow corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - so-top-power, so-top-idle, so-top-power2, so-top-idle2, so-part-ctx2, so-part-own
+     - ``power_idle.rst``
+   * - mut-r04
+     - both
+     - mutants with the partition's own bench and the top's fourth round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - so-part-tb, so-top-tb
+     - ``mutants.rst``
+   * - ci-r02
+     - both
+     - ``make ci`` on a clean clone, 16 of 16 passed in 811 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 412e4da
+     - -
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout; part FAIL, top FAIL on recorded figures
+     - +1.145 (part)
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 21.63e6 die
+     - 0ab1b7d
+     - ``release.rst``
+   * - release-2
+     - both
+     - ``make signoff`` from a clean checkout; part PASS, top OPEN (mutants)
+     - +1.145 (part), +2.133 (top), +1.143 (flat)
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 21.63e6 die
+     - c63b346
+     - ``release.rst``

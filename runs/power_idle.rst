@@ -140,8 +140,14 @@ flops differ. We did not trace it further. The block's figures are sign-off's.
 power-r04: the release figures
 ------------------------------
 
-The release run gives the figures with ``make power-signoff`` (``build/reports/power_signoff_slow.rpt`` and
-``_typ.rpt``); the release record lists them.
+release-2 gives the figures with ``make power-signoff`` (``runs/excerpts/power_signoff.txt``)::
+
+   standard cells, whole block               27.146      2.784      (slow: full load, idle, mW)
+   idle / full load, standard cells: 10.26 %  limit 15 %  PASS
+   standard cells, whole block               33.694      3.367      (typical)
+   idle / full load, standard cells: 9.99 %  limit 15 %  REPORTED
+
+The own estimate in the same run gives 20.82 and 2.20 mW at slow (10.55%), now on sign-off's parasitics.
 
 Not run or not checked
 ----------------------

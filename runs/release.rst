@@ -1,0 +1,148 @@
+release-1 and release-2: make signoff from a clean checkout
+===========================================================
+
+Each run cloned the repository into an empty folder, made an empty build folder and ran, in one piece::
+
+   make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
+
+release-1 (commit 0ab1b7d)
+--------------------------
+
+release-1 took 76 minutes, from 21:42 to 22:58. Both levels were laid out in four minutes, and both final DEF
+files were identical to those of be-r18 and be-r20, which had been laid out from the same inputs in the working
+build. Every project step passed, and both sign-off steps failed on their recorded figures::
+
+   FAIL  record       11 of 16 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_cycles
+           fail measured: 5 recorded figures were not measured: bench_idle_end_ns, bench_idle_gap_latency_cycles, ...
+           fail power_mw: 25.156, recorded as 7.7996 (within 0.156)
+   SIGNOFF FAIL deint_part (not signed off): 28 passed; failed: record; ...
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail deint_part: build/signoff/deint_part/report.json says FAIL
+   FAIL  record       21 of 22 items passed, 0 s
+           fail power_mw: 111.89, recorded as 44.8 (within 0.896)
+   SIGNOFF FAIL deint_top (not signed off): 27 passed; failed: levels, record; open: mutants; ...
+
+The partition's recorded figures were those of the top's bench in the partition, and both power figures were of
+the whole workload at the typical corner. We renewed them with ``--only bench,power --record`` on the partition
+(so-part-rec) and ``--only power --record`` on the top (so-top-rec), and took out the five figures that the
+partition's own bench does not print. Every other figure lay within its 2%.
+
+release-2 (commit c63b346)
+--------------------------
+
+release-2 took 79 minutes, from 22:59 to 00:18, and ended with::
+
+   make signoff: not met: signoff-deint_top
+
+Every other step passed. The layouts were again identical to be-r18 and be-r20. The verdicts and the lines that
+decide them (all in ``runs/excerpts/``, written by ``make excerpts``)::
+
+   SIGNOFF PASS deint_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN deint_top (not signed off): 29 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable in a checkout that has no locked limits beside it. In the working tree it passes at both
+levels (so-lock-deint_part, so-lock-deint_top: ``PASS  lock  2 of 2 items passed``).
+
+The project's steps::
+
+   SCAN SHIFT PASS: 2 chains, 1298 bits each                                  (partition, routed netlist)
+   SCAN SHIFT PASS: 12 chains, 1298 bits each                                 (top, routed netlists)
+   RESET X PASS: 115497 samples over four resets, 2500 core cycles idle after each   (RTL, synthesis, routed)
+   idle / full load, standard cells: 10.26 %  limit 15 %  PASS                (sign-off power, slow)
+   idle / full load 10.55 %  limit 15 %  PASS                                 (own estimate, slow)
+   core_clk skew over 12132 sinks                  0.203 ns  limit  0.600 ns  PASS
+   worst clock gate enable slack                   4.987 ns  limit  0.000 ns  PASS
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - first full pass
+     - release-2
+   * - partition verdict
+     - OPEN (mutants 24 of 30)
+     - PASS
+   * - top verdict
+     - OPEN (mutants 23 of 30, levels)
+     - OPEN (mutants 24 of 30)
+   * - partition setup, hold (ns)
+     - +1.141, +0.125
+     - +1.145, +0.127
+   * - top setup, hold (ns)
+     - +2.109, +0.139
+     - +2.133, +0.108
+   * - flat setup, hold (ns)
+     - +1.151, +0.108 (partition nominal)
+     - +1.143, +0.108
+   * - core_clk insertion, skew (ns)
+     - 4.102, 0.273
+     - 4.321, 0.203
+   * - idle over full load, slow
+     - 14.89% (estimate)
+     - 10.26% (sign-off), 10.55% (estimate)
+   * - four-state reset on the routed netlists
+     - scan_out unknown in every sample
+     - pass
+   * - IR drop, partition and top
+     - 0.014%, 0.031%
+     - 0.034%, 0.026%
+
+The IR drop figures rose at the partition because its power is now that of its own bench's full-rate run.
+
+Flat timing on sign-off's parasitics
+------------------------------------
+
+own-final timed the partition with the flow's final database and its nominal extraction at every corner.
+``make signoff`` now runs flat timing, the clock report and the power estimate with ``FLAT_VIEWS=signoff``: both
+levels take sign-off's netlist and its extraction of the corner, and the target stops unless each level's sign-off
+report read the current final DEF (compared by content). On the working build, whose partition sign-off was of an
+older layout, it stopped with ``deint_part: no sign-off run of the current final DEF``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - flat timing
+     - own-final (partition nominal)
+     - release-1 (both sign-off)
+   * - func slow setup core, eq, reg (ns)
+     - +1.151, +2.541, +7.784
+     - +1.143, +2.372, +7.630
+   * - func slow hold core, eq, reg (ns)
+     - +0.369, +0.424, +0.506
+     - +0.388, +0.473, +0.498
+   * - func fast hold core, eq, reg (ns)
+     - +0.120, +0.150, +0.176
+     - +0.124, +0.121, +0.173
+   * - shift slow setup, hold (ns)
+     - +18.756, +0.425
+     - +16.111, +0.400
+   * - shift fast hold (ns)
+     - +0.108
+     - +0.108
+
+The layouts differ between the two columns (be-r17 against be-r18 and be-r20), so the columns compare the
+method and the design together.
+
+Outline goals
+-------------
+
+The locked limits now carry the outline at RTL freeze as goals. Both levels keep them (release-1)::
+
+   die_area_um2=4.3201e+06    (goal at most 4,330,000)
+   die_area_um2=2.1628e+07    (goal at most 21,650,000)
+
+Tools named only in tools/
+--------------------------
+
+The project's checks named the equivalence tool in their targets and variables. The targets are now
+``equiv-part`` and ``equiv-negative``, and the tool's make include is read from ``tools/tools.mk``. The workload
+activity run for the power estimate moved from a second simulator to the project's simulator, with its options
+in ``tools/sim.mk`` (power record, power-r03). A search of the repository outside tools/ for the four tools' names
+finds none.
