@@ -3,7 +3,8 @@ Brocken-DEINT design review
 
 The plan was reviewed twice before design work by reviewers who had no part in it. Each finding below came with a
 failing case worked through the plan. The fixes are in the specification and the interface specification. Runs
-named +test=... are testbench runs, all of which pass in bench-r02. Other run names refer to the run records.
+named +test=... are runs of the top's testbench, all of which pass in the bench check of release-2. Other run names
+refer to the run records.
 
 First review
 ------------
@@ -39,7 +40,7 @@ First review
      - minor
      - The estimates are now about 810 cycles (split, alternate reading) and about 1,190 (one layer), both within
        1,500.
-     - +test=workload (symbol_latency_cycles 805), +test=one_layer (1,187), bench-r02
+     - +test=workload (symbol_latency_cycles 805), +test=one_layer (1,187), release-2
    * - R4
      - (A) ``layer_b_ready`` held across a symbol boundary lets eq overwrite a buffer core is reading. (B) An eq
        reset alone restarts eq on a buffer core still reads. (C) A core reset alone leaves ``carrier_ready`` high
@@ -63,7 +64,7 @@ First review
      - The size check is one-sided and synthesis settings alone move the count by half. The planned size of about
        76,000 placed cells is held by our own cell report at each synthesis and by ROB_DEPTH within its range.
      - part-r01, part-r03 and rob-r01 in the run table (partition 16,078, then 14,068, then 12,412 cells at
-       ROB_DEPTH 18), and the size checks of signoff-part-2 (11,271 logic cells) and signoff-top-2 (14,521)
+       ROB_DEPTH 18), and the size checks of release-2 (11,271 logic cells in the partition, 14,525 at the top)
    * - R7
      - About 0.28 ns of the 0.6 ns skew goes to OCV between partitions, so an early bank clock would exceed it.
        SRAM inputs need 0.85 to 1.06 ns of hold against about 0.3 ns of flop clock-to-output.
@@ -71,9 +72,9 @@ First review
      - SRAM clock pins are balanced with their registers to 0.1 ns, and skew is the arrival spread with OCV
        charged to slack. Up to about 1,000 delay cells per partition on the shared SRAM input nets, and hold
        repair at both corners.
-     - signoff timing, hold +0.125 ns in signoff-part-2 and +0.139 ns in signoff-top-2 over all corners, and
-       +0.108 ns flat in own-final; clock report of own-final (SRAM pins within 0.028 ns of their registers, skew
-       0.273 ns over 12,131 sinks)
+     - sign-off timing of release-2, hold +0.127 ns in the partition and +0.108 ns at the top over all corners,
+       and +0.108 ns flat; clock report of release-2 (SRAM pins within 0.051 ns of their registers, skew 0.203 ns
+       over 12,132 sinks)
 
 Second review
 -------------

@@ -1,55 +1,103 @@
 Brocken-DEINT integration notes
 ===============================
 
-Brocken-DEINT is delivered as a hard block of 6,576.96 um by 3,288.48 um in IHP SG13G2. It contains four placements of
-the hardened partition ``deint_part`` and two ping-pong SRAMs. The chip team places it, brings its four clocks and
-three resets, and connects the equalizer on the west edge, the Viterbi decoder on the east edge and the host bridge
-on the north edge. The ports and registers are given in the interface specification.
+Brocken-DEINT is delivered as a hard block of 6,576.96 um by 3,288.48 um in IHP SG13G2, four placements of the
+hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip of logic. The chip team places it,
+brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
+edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
+edge. The ports and registers are given in the interface specification. Figures below name the run that made
+them, and release-1 is the ``make signoff`` run from a clean checkout (run records).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - value
+   * - die
+     - 6,576.96 x 3,288.48 um (21,628,201 um2), origin at the south-west corner
+   * - partitions
+     - 3,228.48 x 1,338.12 um each, south pair in R0, north pair mirrored (MX), 40 um channels
+   * - routing
+     - signals up to TopMetal1, supply on TopMetal2; the partitions use Metal1 to Metal5 and TopMetal1
+   * - pin layers
+     - Metal3 on the west and east edges, Metal4 on the north and south edges
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - edge
+     - pins
+     - place
+   * - west
+     - ``eq_clk``, ``eq_rst_n``, ``carrier_*``
+     - within the strip's height
+   * - east
+     - ``layer_a_*``, ``layer_b_*``, ``tmcc_*``
+     - within the strip's height
+   * - north
+     - ``ctl_*``, ``reg_clk``, ``reg_rst_n``
+     - within 200 um of the die's vertical center line
+   * - south
+     - ``core_clk``, ``scan_clk``, ``core_rst_n``
+     - 5 to 38 um from the south-west corner
+   * - south
+     - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - within 200 um of the die's vertical center line
 
 Clocks
 ------
 
+The functional clocks are asynchronous to each other, and the block synchronizes every crossing itself, so the
+chip must not balance them against each other. Port budgets count from the mean clock arrival at the block's
+registers. The chip should therefore clock each interface's registers with an insertion close to the block's mean
+arrival for that clock, given below with its spread, or take the difference from the port budget.
+
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 24 42
+   :widths: 12 14 20 54
 
    * - clock
      - frequency
      - enters
-     - inside the block
+     - inside the block (release-2, flat timing, slow corner)
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates, insertion 4.102 ns at the latest sink, 5.1 ns at most
+     - trunk to five regional gates at 2.207 to 2.245 ns; registers and SRAM pins at 3.912 to 4.115 ns
+       (4.321 ns at the latest with the late derate), at most 5.1 ns
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports, insertion 2.265 ns, 2.7 ns at most
+     - local tree near the ping-pong write ports; sinks at 2.060 to 2.168 ns (2.276 ns at the latest with the
+       late derate), at most 2.7 ns
    * - reg_clk
      - 20 MHz
      - north edge
-     - register port front end only
+     - register port front end only; sinks at 1.401 to 1.439 ns (1.511 ns at the latest)
    * - scan_clk
      - 25 MHz
      - south-west corner
      - every register in shift mode, through a mux at each functional clock root
 
-The functional clocks are asynchronous to each other, and the block synchronizes every crossing itself. The chip
-must not balance them against each other. Port budgets count from the mean clock arrival at the block's registers,
-so the chip should drive each interface's registers with a clock that arrives near the block's mean insertion of
-that clock. The block's measured insertion, skew and gate arrivals come with the routed arrival report. On the
-final layouts (own-final, slow corner) core_clk reaches its registers and SRAM pins between 3.634 and 3.907 ns,
-with the five regional gates between 2.204 and 2.233 ns, and eq_clk reaches its sinks between 1.951 and 2.157 ns.
-The run records give each figure with its run.
+The trunk plan (``clock_plan.tcl``) and its routed arrival report (``clock_report.rpt``) come with the hand-off
+views. The specification, section Regional gates and trunk, gives the plan and the figures of the report.
 
 Resets
 ------
 
-``core_rst_n``, ``eq_rst_n`` and ``reg_rst_n`` are asynchronous and active low, one for each clock domain. Each
-is synchronized inside the block, so it may be asserted and released at any time, but its clock must run for the
-release to take effect. They may be used together or one at a time. After ``core_rst_n`` the block clears its
-banks for 2,048 core_clk cycles (about 23 us) before it accepts carriers. A core reset also returns the registers
-to their reset values, so the host must rewrite its configuration afterwards.
+``core_rst_n``, ``eq_rst_n`` and ``reg_rst_n`` are asynchronous and active low, one for each clock domain. Each is
+synchronized inside the block and may be asserted and released at any time, in any order, but its clock must run
+for the release to take effect: a domain leaves reset on the second rising edge of its clock after its reset input
+has risen. After ``core_rst_n`` the block clears its banks for 2,048 core_clk cycles (about 23 us) before it accepts
+carriers. A core reset also returns the registers to their reset values, so the host must rewrite its
+configuration afterwards. The resets may be released in any order. If ``eq_rst_n`` is still asserted about 47 us
+after core has finished its clear, core gives up waiting and clears once more, which costs another 23 us and
+nothing else.
 
 Behaviour at the ports
 ----------------------
@@ -58,105 +106,270 @@ Behaviour at the ports
   configuration. The equalizer must honour ``carrier_ready`` at all times. It is also low for 65 or 66 eq_clk
   cycles once per TMCC frame (204 symbols) while the decoder runs, and for one cycle after the last carrier of
   every symbol.
-* If ``eq_rst_n`` is asserted while core waits for eq after its clear, core gives up after 4,096 core_clk cycles
-  (about 47 us), clears its banks again and then brings the link up.
 * Carriers must come in the order of the specification. After an order error the block discards carriers until
   the first carrier of a new symbol.
 * Without the override, symbols are passed on only after the decoder has applied a set, which takes two agreeing
-  clean TMCC frames (up to about 600 symbols after the first carrier) or a countdown to 0. With the override on, they are passed on at once.
+  clean TMCC frames (up to about 600 symbols after the first carrier) or a countdown to 0. With the override on,
+  they are passed on at once.
 * On the east edge each symbol is announced by one ``tmcc_valid`` pulse, followed by one transfer per carrier of
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
 * A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
-  within the limit of 1,500 (bench-r02).
+  within the limit of 1,500 (release-1, bench check).
 
-Scan
-----
+Port budgets
+------------
+
+Every input is timed as driven by an sg13g2_buf_4 and every output as loaded with 20 fF. The budget is the time
+that the chip's side of the path may use, counted from the mean clock arrival at the block's registers, in both
+directions of each interface.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 16 16 50
+   :widths: 28 14 20 38
+
+   * - interface
+     - clock
+     - outside, -max / -min
+     - ports
+   * - carrier input
+     - eq_clk
+     - 6.9 / 0.0 ns
+     - ``carrier_*`` in, ``carrier_ready`` out
+   * - soft-bit streams, sideband
+     - core_clk
+     - 4.6 / 0.0 ns
+     - ``layer_*_ready`` in, ``layer_*``, ``tmcc_*`` out
+   * - register port
+     - reg_clk
+     - 25.0 / 0.0 ns
+     - ``ctl_req``, ``ctl_write``, ``ctl_addr``, ``ctl_wdata`` in, ``ctl_ack``, ``ctl_rdata`` out
+   * - scan, functional mode
+     - the chain's clock
+     - half its period
+     - ``scan_in``, ``scan_out``
+   * - every port, shift mode
+     - scan_clk
+     - 30% of 40 ns
+     - all
+
+The resets have no port budget. Each is bounded by ``set_max_delay`` into its reset synchronizer.
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
 
    * - mode
      - ``scan_mode``
      - ``scan_en``
-     - behaviour
+     - constraints
    * - ``func``
      - 0
      - 0
-     - normal operation on core_clk, eq_clk and reg_clk
+     - ``deint_top_func.sdc``: core_clk 11.428 ns, eq_clk 15.38 ns, reg_clk 50 ns, the port budgets above,
+       crossings bounded by ``set_max_delay -ignore_clock_latency``, 5% early and late derates
    * - ``shift``
      - 1
      - 1
-     - every register on ``scan_clk`` (25 MHz), all clock gates open, resets held inactive
+     - ``deint_top_shift.sdc``: scan_clk 40 ns on every register, all clock gates open, resets held inactive
 
-The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``, two in each partition and four at the top.
-Each chain stays inside one clock domain and holds fewer than 1,500 flops: 1,234 in each partition chain, 1,121
-and 1,120 in the top's core_clk chains, 952 in the eq_clk chain and 46 in the reg_clk chain (chains-r01). In
-functional mode a stitched netlist drives ``scan_out`` from the last flop of each chain, so the outputs toggle and
-must not be read. Memory access is disabled while
-``scan_en`` is high. Capture is not a separate timed mode. The chain order and lengths come with the netlists.
+The partition's own constraints (``deint_part_func.sdc``, ``deint_part_shift.sdc``) come with its views for a chip
+team that times it alone. Capture is not a separate timed mode.
+
+Supply
+------
+
+The block's grid ends in upright TopMetal2 straps, 10 um wide at an 80 um pitch, which are its supply pins for VDD
+and VSS. The chip's grid meets them from above. Inside the block the straps feed
+TopMetal1 straps over the strip and the channels, the partitions' TopMetal1 supply pins, and Metal5 straps over
+the ping-pong SRAMs.
+
+The static IR drop limit of 3% per rail is shared: 1.5% for each partition and 1.5% for the top, each measured with
+ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pins comes on top of the block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - static IR drop, ideal supplies at the pins
+     - limit
+     - measured
+     - run
+   * - partition
+     - 1.5%
+     - 0.034%
+     - release-1
+   * - top
+     - 1.5%
+     - 0.026%
+     - release-1
 
 Power
 -----
 
-The block's own grid is on TopMetal2, and the chip connects to it there. Its static IR drop is budgeted at 3% per
-rail inside the block (1.5% in the partitions, 1.5% at the top), so the chip's own drop comes on top of that.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure (release-2)
+     - slow corner
+     - typical corner
+     - rests on
+   * - standard cells, full load
+     - 27.15 mW
+     - 33.69 mW
+     - A
+   * - standard cells, idle
+     - 2.78 mW
+     - 3.37 mW
+     - A, B
+   * - idle over full load (limit 15% at slow)
+     - 10.26%
+     - 9.99%
+     - A, B
+   * - of which the top's cells, full load and idle
+     - 9.94, 2.73 mW
+     - 12.27, 3.35 mW
+     - A
+   * - of which each partition's cells, full load and idle
+     - 4.30, 0.014 mW
+     - 5.36, 0.003 mW
+     - A, B
+   * - SRAM macros, full load and idle (shown apart)
+     - 6.60, 0.18 mW
+     - 8.04, 0.03 mW
+     - A, B
+
+A: the final netlists of both levels with sign-off's extraction, and the activity of the sign-off command's run
+of the testbench's workload on those netlists, over the full-load window (75,739 to 284,631 ns) or the idle
+window (286,631 to 306,631 ns). The partition's full-load figure comes from the same workload run with the
+partition as the design under test. B: a partition's idle figure is the leakage of its cells and SRAMs, taken from
+that run, because its regional gate stops its clock; the top's idle run shows no activity on the partition clock
+pins. The figures are in ``build/reports/power_signoff_slow.rpt`` and ``_typ.rpt``.
+
+Scan
+----
+
+The block has 12 chains on ``scan_in[11:0]`` and ``scan_out[11:0]``. Each chain stays inside one clock domain and
+ends on a flop with a reset, so every ``scan_out`` is known from reset on. In functional mode ``scan_out`` follows the
+last flop of its chain and must not be read. Memory access is disabled while ``scan_en`` is high.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 24 14 16 46
 
-   * - figure
-     - limit
-     - value
-   * - full-load power (back-to-back mode 3 symbols, outputs always ready), slow corner
-     -
-     - 20.89 mW (estimate, own-final)
-   * - idle power, standard cells, gates closed, no carriers, slow corner
-     - 15% of full load
-     - 3.11 mW, 14.89% (estimate, own-final)
-   * - the same at the typical corner
-     - reported only
-     - 26.03 mW and 3.77 mW, 14.48% (estimate, own-final)
-   * - whole block on its final netlists, workload, typical corner
-     - reported only
-     - 44.80 mW, of which each partition 7.80 mW (signoff-top-2, signoff-part-2)
-   * - static IR drop, partition and top, ideal supplies at the pins
-     - 1.5% each
-     - 0.014% (signoff-part-2), 0.031% (signoff-top-2)
+   * - ports
+     - clock
+     - flops
+     - place
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - core_clk
+     - 1,234 each
+     - ``u_part0``
+   * - ``scan_in[3:2]`` to ``scan_in[7:6]``
+     - core_clk
+     - 1,234 each
+     - ``u_part1`` to ``u_part3``, two each
+   * - ``scan_in[9:8]``
+     - core_clk
+     - 1,121 and 1,120
+     - top
+   * - ``scan_in[10]``
+     - eq_clk
+     - 952
+     - top
+   * - ``scan_in[11]``
+     - reg_clk
+     - 46
+     - top
 
-The regional gates stop the partitions and the top datapath between symbols, and the block is busy for a few
-percent of each symbol at broadcast rates. Idle power is reported at the slow corner and also at typical.
-
-The estimates use RTL register activity over the load window. The sign-off figure runs the whole workload on the
-final netlists and is 1.7 times the typical-corner estimate. The gap is not yet explained, so the chip's power
-budget should use the sign-off figure until the two agree.
+The shift simulation through all 12 chains passes on the routed netlists of both levels (release-1).
 
 Hand-off views
 --------------
 
+``make handoff`` gathers the views into ``build/handoff`` with a ``MANIFEST`` of their sums, once the layouts,
+both sign-off runs, the clock report and the power figures are done. ``make signoff`` runs it last. No view is
+committed.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 26 30 14 30
 
-   * - view
-     - content
-   * - partition GDS and LEF
-     - ``deint_part``, placed four times in the top
-   * - top GDS
-     - ``deint_top`` with the partitions merged
-   * - Liberty
-     - partition timing views at the slow and fast corners
-   * - netlists
-     - partition and top, with scan chains stitched
-   * - SPEF
-     - partition and top, extracted from the routed layouts
-   * - SDC
-     - ``func`` and ``shift`` modes for the top and the partition
-   * - trunk plan and routed arrival report
-     - core_clk trunk route, gate positions, insertion, skew and arrival at the five gates
+   * - file
+     - made by
+     - corner, mode
+     - used or checked by (release-1)
+   * - ``deint_part/deint_part.gds``
+     - GDS merge of the partition's final DEF with the kit's cells and SRAMs
+     - -
+     - the partition's sign-off DRC and LVS; merged into the top's GDS
+   * - ``deint_part/deint_part.lef``
+     - abstract of the routed partition
+     - -
+     - the top's floorplan and routing, and the top's sign-off
+   * - ``deint_part/deint_part_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - timing model of the routed partition, one session a corner, from the functional SDC without its driving
+       cell
+     - slow, typical, fast; func
+     - the top's flow and the top's sign-off timing, which times the partition through them
+   * - ``deint_part/deint_part.v``
+     - netlist of the routed partition, scan chains stitched
+     - -
+     - scan shift, four-state reset and flat timing
+   * - ``deint_part/deint_part_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of the final partition
+     - slow, typical, fast
+     - the partition's sign-off timing, and flat timing at slow and fast
+   * - ``deint_part/deint_part_func.sdc``, ``_shift.sdc``
+     - committed constraints
+     - func, shift
+     - the partition's flow and sign-off
+   * - ``deint_top/deint_top.gds``
+     - GDS merge of the top's final DEF with the kit's cells, the SRAMs and the partition's GDS
+     - -
+     - the top's sign-off DRC and LVS, with the partition as a black box checked in its own run
+   * - ``deint_top/deint_top.v``
+     - netlist of the routed top, scan chains stitched
+     - -
+     - scan shift, four-state reset and flat timing
+   * - ``deint_top/deint_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - sign-off's extraction of the final top
+     - slow, typical, fast
+     - the top's sign-off timing, flat timing, clock report
+   * - ``deint_top/deint_top_func.sdc``, ``_shift.sdc``
+     - committed constraints
+     - func, shift
+     - the top's flow, sign-off and flat timing
+   * - ``deint_top/clock_plan.tcl``
+     - committed trunk plan
+     - -
+     - the top's floorplan and clock stages
+   * - ``deint_top/clock_report.rpt``
+     - routed arrival report, flat timing of both levels
+     - slow; func
+     - -
+   * - ``deint_top/power_signoff_slow.rpt``, ``_typ.rpt``
+     - power figures from the sign-off power runs
+     - slow, typical; func
+     - -
 
-``make handoff`` gathers these views from the final layouts. The flat clock and timing figures come from those
-layouts (own-final). KLayout DRC and LVS of both GDS files pass (signoff-part-2, signoff-top-2). The block is not
-signed off, because the mutant check is open at both levels.
+The kit has one extraction rule set. Sign-off derives the slow and fast SPEF from the same extraction by their
+capacitance unit (1.12 pF and 0.88 pF in place of 1 pF) and keeps the resistances. The netlists and SPEF files are written from the same final
+database, so their net names agree.
+
+Open items
+----------
+
+* The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). Every other
+  check of both levels passes, and the partition says SIGNOFF PASS.
+* The kit's extra DRC rules and its density check were not run at either level, and neither was the stricter
+  antenna deck for the nets into the partitions. The chip's own DRC run should include them.
+* The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
+  extraction rule set.
+* Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).
+* The ISDB-T tables listed under Open items in the specification are stand-ins and must be replaced before the
+  block is used on air.

@@ -584,7 +584,7 @@ We therefore aim for a spread near 0.3 ns so that spread and OCV together stay w
 insertion and gate arrivals are measured by our own script on flat timing, because the sign-off tool counts one
 level's registers only.
 
-As built (be-r09 to be-r17), the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took 0.42 ns/mm and
+As built (be-r09 to be-r20), the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took 0.42 ns/mm and
 left the top's leaves at 4.96 ns (be-r08). The H arms are of equal length and end at junctions at mid-strip height
 across from the partition clock pins, and the third arm is folded beside the tap for ``u_gate_top`` and the ungated
 root. The trunk reaches the gates at about 2.2 ns, later than planned, and the trees are shorter to match:
@@ -592,50 +592,68 @@ root. The trunk reaches the gates at about 2.2 ns, later than planned, and the t
 * Delay stages (sg13g2_buf_4) at the roots of the ungated trees, and the same number between each partition gate
   and its pin, bring each group's mean arrival to that of the gated datapath tree. Partition registers count at
   the pin plus 0.90 ns.
+* The scheduler's local gate hangs on a buffer chain of its own from the top arm's junction, beside the ungated
+  root, and its tree is brought to the gated datapath tree in the same way. On a leaf of the ungated tree it put
+  its registers 0.7 ns late (be-r19).
 * Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest register of its own clock and gating level,
   on that register's parent net. The ping-pong buffers' read ports stay behind the top datapath gate, and their
   write ports on the ungated eq_clk branch, as in the RTL.
 * In shift mode, delay stages (sg13g2_dlygate4sd3_1) ahead of the scan inputs of the eq_clk and reg_clk muxes bring
   those domains to the core_clk arrival, balanced on the extracted wires.
 
+The routed arrival report (``make clock-report``, kept in ``runs/excerpts/clock_report.txt``) times both levels
+flat, with sign-off's netlists and parasitics of the final layouts, at the slow corner:
+
 .. list-table::
    :header-rows: 1
    :widths: 46 22 16 16
 
-   * - figure (flat timing, slow corner)
+   * - figure (release-2)
      - measured
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.102 ns
+     - 4.321 ns
      - 5.1 ns
-     - own-final
-   * - core_clk skew over top, partitions and SRAMs
-     - 0.273 ns
+     - release-2
+   * - core_clk skew over top, partitions and SRAMs (12,132 sinks)
+     - 0.203 ns (3.912 to 4.115 ns)
      - 0.6 ns
-     - own-final
-   * - arrival spread at the five gates
-     - 0.029 ns (2.204 to 2.233 ns)
+     - release-2
+   * - top registers, each partition's registers
+     - 3.912 to 4.115 ns; 3.930 to 4.079 ns
+     - -
+     - release-2
+   * - arrival at the five gates
+     - 2.207 to 2.245 ns, spread 0.038 ns
      - 0.3 ns
-     - own-final
+     - release-2
    * - SRAM clock pin against its registers
-     - 0.028 ns
+     - 0.051 ns (``u_pingpong1``); banks within 0.026 ns
      - 0.1 ns
-     - own-final
-   * - eq_clk insertion and skew
-     - 2.265 ns, 0.206 ns
+     - release-2
+   * - eq_clk insertion and skew (954 sinks)
+     - 2.276 ns, 0.108 ns
      - 2.7 ns, 0.5 ns
-     - own-final
-
-These figures come from the final layouts of both levels (top: sign-off's netlist and parasitics of signoff-top-2;
-partition: the flow's final database with nominal RC).
+     - release-2
+   * - reg_clk insertion and skew (46 sinks)
+     - 1.511 ns, 0.038 ns
+     - -
+     - release-2
+   * - worst regional gate enable, from its scheduler flop
+     - 8.239 ns (``u_gate_part1``), the others up to 8.558 ns
+     - 0 ns
+     - release-2
+   * - scheduler's local gate enable, eq_clk gate enable
+     - 7.195 ns; 4.987 ns from ``carrier_valid``
+     - 0 ns
+     - release-2
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
-the plan. The path meets timing (own-final). The flop
-launches at leaf latency (about 3.7 ns) into a gate that the trunk reaches at about 1.5 ns in the plan, so the enable
-path loses about 2.2 ns of its cycle. As built the gates are reached at about 2.2 ns and the loss is about 1.6 ns. With a wire under 100 um it keeps about 8 ns of slack. Hold on this path is safe because
-launch is later than capture.
+the plan. The flop launches at leaf latency (about 4 ns) into a gate that the trunk reaches at about 2.2 ns, so the
+enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 8 ns of
+slack. Hold on this path is safe because launch is later than capture.
 
 Resets
 ------
@@ -742,7 +760,7 @@ Floorplan
 .. figure:: images/deint_part.png
    :width: 600
 
-   The routed partition (signoff-part-2): the four banks along the far edge with their pins facing the logic,
+   The routed partition (be-r18): the four banks along the far edge with their pins facing the logic,
    and the signal pins at the middle of the edge that faces the strip.
 
 
@@ -815,8 +833,8 @@ The top routes signals up to TopMetal1 and carries its power on TopMetal2, which
 pins.
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. Sign-off measures 0.014% on the partition (signoff-part-2) and 0.021% on VDD and
-0.031% on VSS at the top (signoff-top-2), each with ideal supplies at its own supply pins.
+drop 1.5% and the top 1.5%. Sign-off measures 0.034% on the partition and 0.026% at the top (release-2), each
+with ideal supplies at its own supply pins and the partitions' power at their own full-rate figure.
 
 Timing budgets
 --------------
@@ -857,20 +875,20 @@ The masked write of the new cell never waits for the read data of the same word,
      - hold slack
      - run
    * - partition, both modes, every corner
-     - +1.141 ns
-     - +0.125 ns
-     - signoff-part-2
+     - +1.145 ns
+     - +0.127 ns
+     - release-2
    * - top with the partition's views
-     - +2.109 ns
-     - +0.139 ns
-     - signoff-top-2
-   * - flat, both levels
-     - +1.151 ns
+     - +2.133 ns
      - +0.108 ns
-     - own-final
+     - release-2
+   * - flat, both levels, both modes
+     - +1.143 ns
+     - +0.108 ns
+     - release-2
 
-The partition's worst setup path is still the bank output into its register. The flat figures use the partition's
-final database with nominal RC at every corner, so they are estimates at the slow and fast corners.
+The partition's worst setup path is still the bank output into its register. The flat figures time both levels
+with sign-off's netlists and parasitics, setup at the slow corner and hold at the slow and fast corners.
 
 Port budgets
 ------------
@@ -929,7 +947,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
 
    * - case
      - estimate
-     - measured (bench-r02)
+     - measured (release-2)
      - limit
    * - split, back-to-back symbols
      - about 810
