@@ -566,3 +566,14 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - 21.63e6 die
      - c63b346
      - ``release.rst``
+   * - ci-r03
+     - both
+     - ``make ci`` on a clean clone, 16 of 16 passed in 911 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ca87ce4
+     - -
