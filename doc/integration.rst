@@ -6,7 +6,7 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them, and release-1 is the ``make signoff`` run from a clean checkout (run records).
+them, and release-2 is the ``make signoff`` run of release 1.0 from a clean checkout (run records).
 
 Outline and pins
 ----------------
@@ -115,7 +115,7 @@ Behaviour at the ports
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
 * A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
-  within the limit of 1,500 (release-1, bench check).
+  within the limit of 1,500 (release-2, bench check).
 
 Port budgets
 ------------
@@ -201,11 +201,11 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
    * - partition
      - 1.5%
      - 0.034%
-     - release-1
+     - release-2
    * - top
      - 1.5%
      - 0.026%
-     - release-1
+     - release-2
 
 Power
 -----
@@ -286,7 +286,7 @@ last flop of its chain and must not be read. Memory access is disabled while ``s
      - 46
      - top
 
-The shift simulation through all 12 chains passes on the routed netlists of both levels (release-1).
+The shift simulation through all 12 chains passes on the routed netlists of both levels (release-2).
 
 Hand-off views
 --------------
@@ -302,7 +302,7 @@ committed.
    * - file
      - made by
      - corner, mode
-     - used or checked by (release-1)
+     - used or checked by (release-2)
    * - ``deint_part/deint_part.gds``
      - GDS merge of the partition's final DEF with the kit's cells and SRAMs
      - -

@@ -747,7 +747,7 @@ or on a flop without a reset.
 
 Each chain ends on a flop with a reset, so every scan output is known from reset on. The shift simulation through
 every chain passed at ROB_DEPTH 32 (scan-r01), and passes at ROB_DEPTH 18 on the routed netlists of both levels
-(release-1).
+(release-2).
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through the muxes, the
 regional and local gates are open through their test enables, and the resets are held inactive. The scan ports
