@@ -366,7 +366,10 @@ Open items
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). Every other
   check of both levels passes, and the partition says SIGNOFF PASS.
-* The kit's extra DRC rules and its density check were not run at either level, and neither was the stricter
+* The block carries no fill. The kit's density rules fail on the partition (global Activ, Metal1 to Metal5 and
+  TopMetal minimums, and the 800 um window coverage, drc-r01), so the chip's fill step must cover the block, or
+  the block needs its own fill. The top was not run.
+* The kit's extra DRC rules were not run to their end at either level (drc-r02), and neither was the stricter
   antenna deck for the nets into the partitions. The chip's own DRC run should include them.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.

@@ -577,3 +577,14 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - ca87ce4
      - -
+   * - drc-r01, drc-r02
+     - part
+     - the kit's density and full decks on release-2's GDS, outside sign-off
+     - -
+     - -
+     - -
+     - -
+     - density fails; 37 of 38 tables clean
+     - -
+     - c63b346
+     - ``drc_kit.rst``
