@@ -80,7 +80,8 @@ Clock report on flat timing (flow final views of both levels, slow corner)::
 
 Partial sign-off of be-r20 (so-top-check: structure, crossings, equiv, rtl, electrical, slack, constrained, clocks,
 sdc, exceptions) passed every check; setup +2.133 ns and hold +0.108 ns with the partition's views. The release run
-rebuilt the same layouts from a clean checkout, and both final DEF files were identical to these.
+rebuilt the same layouts from a clean checkout, and both final DEF files were identical to these. Gate-level
+simulation of the top with the gated scheduler (so-top-gs, ``--only gatesim``) passed 24 of 24 before the release.
 
 Not run or not checked
 ----------------------
