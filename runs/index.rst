@@ -588,3 +588,14 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - c63b346
      - ``drc_kit.rst``
+   * - ci-r04
+     - both
+     - ``.ci/run`` on a clean clone with an empty environment, 16 of 16 passed in 874 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4c31179
+     - -
