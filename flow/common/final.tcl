@@ -4,7 +4,7 @@ source flow/common/setup.tcl
 set reports $::env(REPORT_DIR)
 
 # FILLERS
-# Plain fillers only: decap cells break the Metal1 spacing rule (M1.b) of the kit.
+# Plain fillers in the gaps that the decap cells left.
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -44,6 +44,18 @@ if {[check_antennas -report_file $reports/5_2_route_antennas.rpt]} {
   check_antennas -report_file $reports/5_2_route_antennas.rpt
 }
 
+# DECAPS
+# Decap cells take the row gaps that repair and the diodes left, and every net is routed once more
+# around their Metal1 plates: placed after the last route, they break the kit's M1.b. They also
+# bring the Activ and Metal1 density of the sparse rows up to the kit's global minimums.
+if {[llength $decap_cells] > 0} {
+  filler_placement $decap_cells
+  global_connect
+  check_placement -verbose
+  route_in_detail
+  check_antennas -report_file $reports/5_2_route_antennas.rpt
+}
+
 write_db $::env(RESULTS_DIR)/5_2_route.odb
 write_def $::env(RESULTS_DIR)/5_2_route.def
 

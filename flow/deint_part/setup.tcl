@@ -41,3 +41,4 @@ set antenna_ratio_margin 30
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}   ;# gaps under four sites take plain fillers

@@ -15,7 +15,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $strip_strap_width -pitch $grid_strap_pitch -offset 20.0
-add_pdn_stripe -grid top -layer TopMetal2 -width $grid_strap_width -pitch $grid_strap_pitch -offset 5.0
+add_pdn_stripe -grid top -layer TopMetal2 -width $grid_strap_width -pitch $grid_strap_pitch -offset $grid_strap_offset
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 

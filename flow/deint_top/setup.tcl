@@ -16,6 +16,9 @@ set pin_layer_vertical Metal4
 # POWER
 set grid_strap_pitch 80.0         ;# the partition edges fall between the TopMetal2 straps
 set grid_strap_width 10.0
+# The TopMetal2 straps cross each partition at the same height in the partition's own frame, upright or
+# mirrored, so that every partition keeps its TopMetal2 fill to the same bands between them.
+set grid_strap_offset 20.46
 set strip_strap_width 5.0         ;# TopMetal1 also carries the strip's signals
 set sram_strap_pitch 20.0
 set sram_strap_width 2.0
@@ -67,3 +70,4 @@ set antenna_ratio_margin 30
 
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}   ;# gaps under four sites take plain fillers
