@@ -52,6 +52,7 @@ MACRO_LIBS_FAST_deint_part := $(call kit_lib,RM_IHPSG13_1P_2048x64_c2_bm_bist,fa
 MACRO_GDS_deint_part := $(call kit_gds,RM_IHPSG13_1P_2048x64_c2_bm_bist)
 
 -include flow/deint_top/top.mk
+include flow/common/fill.mk
 
 # STAGE INPUTS
 # A stage runs again when the content of one of its inputs changes. Each stage keeps the sums of its
@@ -79,6 +80,11 @@ endef
 
 FORCE:
 
+# Each level's .sum files are named in static pattern rules. Make takes a file that only pattern rules name
+# for an intermediate one and judges it by its own prerequisites, FORCE among them, which ran a stage again.
+LEVELS = $(PART) $(TOP)
+stage_sums = $(foreach level,$(LEVELS),$(BUILD)/$(level)/$(1).sum)
+
 # A layout step keeps its log in logs/, and shows the end of it when it fails.
 pnr_step = $(PNR_RUN) -log $(@D)/logs/$(1).log $(2) > /dev/null || { tail -n 30 $(@D)/logs/$(1).log; exit 1; }
 
@@ -92,7 +98,7 @@ stage_env = $(call stage_env_of,$*)
 corner_env = FAST_LIB_FILES="$(SC_LIB_FAST) $(MACRO_LIBS_FAST_$*)"
 
 # SYNTHESIS
-$(BUILD)/%/1_synth.sum: $$(call synth_inputs,$$*) FORCE
+$(call stage_sums,1_synth): $(BUILD)/%/1_synth.sum: $$(call synth_inputs,$$*) FORCE
 	$(call update_sum,$(call synth_inputs,$*))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum
@@ -102,7 +108,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.sum
 
 # FLOORPLAN
 # Macros, pins, rows, scan flops and the power grid.
-$(BUILD)/%/2_floorplan.sum: $$(call floorplan_inputs,$$*) FORCE
+$(call stage_sums,2_floorplan): $(BUILD)/%/2_floorplan.sum: $$(call floorplan_inputs,$$*) FORCE
 	$(call update_sum,$(call floorplan_inputs,$*))
 
 $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.sum
@@ -111,7 +117,7 @@ $(BUILD)/%/2_floorplan.odb $(BUILD)/%/2_floorplan.def: $(BUILD)/%/2_floorplan.su
 
 # PLACEMENT
 # Global placement, scan chains stitched by location, repair of slew and fan-out, legalization.
-$(BUILD)/%/3_place.sum: $$(call place_inputs,$$*) FORCE
+$(call stage_sums,3_place): $(BUILD)/%/3_place.sum: $$(call place_inputs,$$*) FORCE
 	$(call update_sum,$(call place_inputs,$*))
 
 $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sum
@@ -121,7 +127,7 @@ $(BUILD)/%/3_place.odb $(BUILD)/%/3_place.def: $(BUILD)/%/3_place.sum
 # CLOCK TREE
 # The tree, the port budgets against its mean arrival, and setup and hold repair at the slow and fast
 # corners.
-$(BUILD)/%/4_cts.sum: $$(call cts_inputs,$$*) FORCE
+$(call stage_sums,4_cts): $(BUILD)/%/4_cts.sum: $$(call cts_inputs,$$*) FORCE
 	$(call update_sum,$(call cts_inputs,$*))
 
 $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.sum
@@ -130,7 +136,7 @@ $(BUILD)/%/4_cts.odb $(BUILD)/%/4_cts.def: $(BUILD)/%/4_cts.sum
 
 # GLOBAL ROUTE
 # Routes on the gcell grid, repair on its parasitics, antenna diodes.
-$(BUILD)/%/5_1_grt.sum: $$(call grt_inputs,$$*) FORCE
+$(call stage_sums,5_1_grt): $(BUILD)/%/5_1_grt.sum: $$(call grt_inputs,$$*) FORCE
 	$(call update_sum,$(call grt_inputs,$*))
 
 $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.sum
@@ -138,7 +144,7 @@ $(BUILD)/%/5_1_grt.odb $(BUILD)/%/5_1_grt.def: $(BUILD)/%/5_1_grt.sum
 	$(stage_env) $(corner_env) $(call pnr_step,5_1_grt,flow/common/global_route.tcl)
 
 # DETAILED ROUTE
-$(BUILD)/%/5_2_route.sum: $$(call route_inputs,$$*) FORCE
+$(call stage_sums,5_2_route): $(BUILD)/%/5_2_route.sum: $$(call route_inputs,$$*) FORCE
 	$(call update_sum,$(call route_inputs,$*))
 
 $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.sum
@@ -147,7 +153,7 @@ $(BUILD)/%/5_2_route.odb $(BUILD)/%/5_2_route.def: $(BUILD)/%/5_2_route.sum
 
 # FINISH
 # Fillers, the final database, netlist, parasitics and reports.
-$(BUILD)/%/6_final.sum: $$(call final_inputs,$$*) FORCE
+$(call stage_sums,6_final): $(BUILD)/%/6_final.sum: $$(call final_inputs,$$*) FORCE
 	$(call update_sum,$(call final_inputs,$*))
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v $(BUILD)/%/6_final.spef: $(BUILD)/%/6_final.sum
@@ -231,29 +237,40 @@ ci-flow: $(BUILD)/$(PART)/3_place.checked
 
 # HAND-OFF VIEWS
 # Partition GDS, abstract, timing models, netlist and parasitics; top GDS, netlist and parasitics;
-# constraints of both modes; the trunk plan, its routed arrival report and the power figures. The
-# parasitics are those that sign-off extracted and timed, so both levels' sign-off runs must have read
-# the current layouts.
+# constraints of both modes; the trunk plan, its routed arrival report and the power figures. The files
+# are taken as they are and no layout step runs here. Each file must be the one that sign-off read, or
+# for the parasitics wrote, and must not have been written again since that run. Sign-off does not read
+# the netlist, which must have been written with the DEF that it read.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_GDS := 6_filled.gds
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
   $(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(corner))).spef &&) true
 
-handoff: part-views top-final
-	@for level in $(PART) $(TOP); do \
-	  python3 scripts/signoff_current.py $(BUILD)/signoff/$$level/report.json $(BUILD)/$$level/6_final.def \
-	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
-	done
+# CHECK
+# The top's sign-off reads the partition's abstract and timing models.
+handoff_report = $(BUILD)/signoff/$(1)/report.json
+handoff_part_views = $(BUILD)/$(PART)/$(PART).lef $(foreach corner,slow typ fast,$(BUILD)/$(PART)/$(PART)_$(corner).lib)
+handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
+handoff_check = python3 scripts/handoff_check.py --build $(BUILD) \
+  --read $(call handoff_report,$(PART)) $(BUILD)/$(PART)/$(HANDOFF_GDS) constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc \
+  --read $(call handoff_report,$(TOP)) $(BUILD)/$(TOP)/$(HANDOFF_GDS) $(handoff_part_views) \
+    constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
+  $(foreach level,$(PART) $(TOP),--netlist $(call handoff_report,$(level)) $(BUILD)/$(level)/6_final.def \
+    $(BUILD)/$(level)/6_final.v --parasitics $(call handoff_report,$(level)) $(call handoff_spefs,$(level)))
+
+handoff:
+	rm -rf $(HANDOFF)
+	@$(handoff_check)
 	@for report in clock_report power_signoff_slow power_signoff_typ; do \
 	  [ -s $(BUILD)/reports/$$report.rpt ] || { echo "no $(BUILD)/reports/$$report.rpt"; exit 1; }; \
 	done
-	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
-	cp $(BUILD)/$(PART)/6_final.gds $(HANDOFF)/$(PART)/$(PART).gds
+	mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
+	cp $(BUILD)/$(PART)/$(HANDOFF_GDS) $(HANDOFF)/$(PART)/$(PART).gds
 	cp $(BUILD)/$(PART)/6_final.v $(HANDOFF)/$(PART)/$(PART).v
-	cp $(BUILD)/$(PART)/$(PART).lef $(BUILD)/$(PART)/$(PART)_slow.lib $(BUILD)/$(PART)/$(PART)_typ.lib \
-	  $(BUILD)/$(PART)/$(PART)_fast.lib constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc $(HANDOFF)/$(PART)/
+	cp $(handoff_part_views) constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc $(HANDOFF)/$(PART)/
 	$(call handoff_spef,$(PART))
-	cp $(BUILD)/$(TOP)/6_final.gds $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(BUILD)/$(TOP)/$(HANDOFF_GDS) $(HANDOFF)/$(TOP)/$(TOP).gds
 	cp $(BUILD)/$(TOP)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc flow/$(TOP)/clock_plan.tcl \
 	  $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt \
@@ -271,7 +288,8 @@ SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top power-signoff scan-
 SIGNOFF_THREADS ?= 8
 
 signoff-step-layout:
-	$(MAKE) --no-print-directory part-views top-final top-picture
+	$(MAKE) --no-print-directory part-views top-final top-picture $(BUILD)/$(PART)/$(HANDOFF_GDS) \
+	  $(BUILD)/$(TOP)/$(HANDOFF_GDS)
 
 signoff-step-signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
@@ -293,3 +311,18 @@ signoff:
 	if [ -n "$$failed" ]; then echo "make signoff: not met:$$failed"; exit 1; fi; echo "make signoff: every step passed"
 
 .PHONY: handoff signoff
+
+# KIT'S EXTRA RULES
+# The extra rule decks take hours on these dies, so the daily sign-off leaves them out. This runs the
+# level's own configuration with them on, DRC alone, in a folder of its own, and passes only when the
+# DRC check does.
+EXTRA_RULES := $(BUILD)/extra_rules
+EXTRA_RULES_THREADS ?= 8
+
+extra-rules-%:
+	@mkdir -p $(EXTRA_RULES)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' signoff/$*.toml > $(EXTRA_RULES)/$*.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_RULES)/$*.toml
+	signoff run $(EXTRA_RULES)/$*.toml --only drc -j $(EXTRA_RULES_THREADS) --out $(EXTRA_RULES)/$* \
+	  > $(EXTRA_RULES)/$*.log 2>&1; grep -E '^(PASS|FAIL|ERROR|OPEN) +drc ' $(EXTRA_RULES)/$*.log; \
+	  grep -qE '^PASS +drc ' $(EXTRA_RULES)/$*.log

@@ -599,3 +599,14 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - 4c31179
      - -
+   * - handoff-r01
+     - both
+     - steps after sign-off replayed with stand-in tools, no stage ran again, and the hand-off check failed a changed model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - working tree on ebef60c
+     - ``handoff_check.rst``

@@ -11,7 +11,7 @@ power_window = "signoff/power/deint_part_load.toml"
 [files]
 synth = "build/deint_part/1_synth.v"
 def = "build/deint_part/6_final.def"
-gds = "build/deint_part/6_final.gds"
+gds = "build/deint_part/6_filled.gds"
 
 [[mode]]
 name = "func"
@@ -39,6 +39,8 @@ output_pct = [0.0, 60.0]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# The extra rule decks take over an hour on these dies; they are left out as at a release.
+# The GDS carries the fill, so the kit's density rules run too. The extra rule decks take hours on these
+# dies and are left out as at a release; their own run on the filled GDS is named in the run records.
 [decks]
+density = true
 extra_rules = false

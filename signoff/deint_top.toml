@@ -10,7 +10,7 @@ power_window = "signoff/power/deint_top_load.toml"
 [files]
 synth = "build/deint_top/1_synth.v"
 def = "build/deint_top/6_final.def"
-gds = "build/deint_top/6_final.gds"
+gds = "build/deint_top/6_filled.gds"
 
 [[mode]]
 name = "func"
@@ -47,7 +47,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 [[macro]]
 name = "deint_part"
 lef = "build/deint_part/deint_part.lef"
-gds = "build/deint_part/6_final.gds"
+gds = "build/deint_part/6_filled.gds"
 lib = { slow = "build/deint_part/deint_part_slow.lib", typical = "build/deint_part/deint_part_typ.lib", fast = "build/deint_part/deint_part_fast.lib" }
 
 [[inserted]]
@@ -56,8 +56,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL has the scan ports with outputs tied low"
 
-# The extra rule decks take over an hour on these dies; they are left out as at a release.
+# The GDS carries the fill, so the kit's density rules run too. The extra rule decks take hours on these
+# dies and are left out as at a release; their own run on the filled GDS is named in the run records.
 [decks]
+density = true
 extra_rules = false
 
 # STRUCTURE

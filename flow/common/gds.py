@@ -44,9 +44,11 @@ if missing:
     sys.exit(f"gds: no layout for {len(missing)} cells: {' '.join(sorted(missing)[:20])}")
 
 # OUTPUT
-# Only the design's own hierarchy, without the unused cells of the libraries.
+# Only the design's own hierarchy, without the unused cells of the libraries, and no time stamps, so that
+# the same layout gives the same file.
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 save_options.select_cell(top.cell_index())
 layout.write(gds_file, save_options)
 print(f"gds: wrote {gds_file}, top cell {top.name}, {len(top.called_cells())} cells below it")

@@ -42,7 +42,7 @@ MACRO_LIBS_TYP_deint_top := $(call kit_lib,RM_IHPSG13_2P_1024x32_c2_bm_bist,typ_
   $(PART_VIEWS)/deint_part_typ.lib
 MACRO_LIBS_FAST_deint_top := $(call kit_lib,RM_IHPSG13_2P_1024x32_c2_bm_bist,fast_1p32V_m55C) \
   $(PART_VIEWS)/deint_part_fast.lib
-MACRO_GDS_deint_top := $(call kit_gds,RM_IHPSG13_2P_1024x32_c2_bm_bist) $(BUILD)/$(PART)/6_final.gds
+MACRO_GDS_deint_top := $(call kit_gds,RM_IHPSG13_2P_1024x32_c2_bm_bist) $(BUILD)/$(PART)/6_filled.gds
 
 # TOP TARGETS
 top-synth: $(BUILD)/$(TOP)/1_synth.v

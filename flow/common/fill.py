@@ -1,0 +1,279 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import multiprocessing
+import re
+import sys
+import time
+
+import klayout.db as db
+
+# RULES
+# Fill shapes go on datatype 22 of each layer. clearance is the space to drawn shapes of the same layer,
+# space the space between fill shapes and edge the distance from the level's outline. Sizes are tried
+# largest first, each on what the larger ones left. Metal fill keeps 1.0 um from wiring and 1.2 um
+# between its own shapes, as the platform's fill settings do, which leaves every layer well below the
+# kit's 60% maximum. TopMetal keeps 3.5 um from the outline, because a level above may run its own
+# straps right beside it.
+FILL = 22
+NOFILL = 23
+METAL_SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.2, 1.2)]
+TOP_METAL_SIZES = [(10.0, 10.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)]
+LAYERS = {
+    "Activ": dict(number=1, clearance=0.42, space=0.42, edge=2.0,
+                  sizes=[(4.8, 4.8), (4.8, 2.4), (2.4, 4.8), (2.4, 2.4), (1.2, 1.2)]),
+    "Metal1": dict(number=8, clearance=0.6, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal2": dict(number=10, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal3": dict(number=30, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal4": dict(number=50, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal5": dict(number=67, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "TopMetal1": dict(number=126, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
+    "TopMetal2": dict(number=134, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
+}
+MEASURED = {"GatPoly": 5, **{name: rule["number"] for name, rule in LAYERS.items()}}
+
+# Activ fill keeps 1.1 um from gates and contacts and 1.0 um from well edges. Inside the rows every
+# cell carries gates, so the outlines of the cells that draw any of these layers are the keep-out there.
+FRONT_END = (1, 5, 6, 26, 31, 32, 46)
+TRANS = 26
+
+layout = None
+top = None
+keep_indexes = []
+keep_boxes = []
+lanes = []
+
+
+def um(value):
+    return int(round(value / layout.dbu))
+
+
+def datatypes(number):
+    return [info.datatype for info in (layout.get_info(index) for index in layout.layer_indexes())
+            if info.layer == number]
+
+
+def shapes(number, keep=lambda datatype: datatype not in (FILL, NOFILL), cell=None):
+    """One layer's shapes below cell (the level's top cell), without the keep cells' contents."""
+    region = db.Region()
+    for datatype in datatypes(number):
+        if keep(datatype):
+            iterator = (cell or top).begin_shapes_rec(layout.layer(number, datatype))
+            if keep_indexes:
+                iterator.unselect_cells(keep_indexes)
+            region.insert(iterator)
+    return region
+
+
+def placed(number):
+    """One layer's shapes in the level's top cell, and the extent of that layer in each cell placed there.
+    The extent covers a via's pad exactly and all of a standard cell's Metal1, whose gaps are too narrow
+    for fill anyway; it spares the merge of a million cell shapes."""
+    region = db.Region()
+    extents = {}
+    for datatype in datatypes(number):
+        if datatype in (FILL, NOFILL):
+            continue
+        layer = layout.layer(number, datatype)
+        region.insert(top.shapes(layer))
+        for instance in top.each_inst():
+            index = instance.cell.cell_index()
+            if index in keep_indexes:
+                continue
+            key = (index, layer)
+            if key not in extents:
+                extents[key] = instance.cell.bbox_per_layer(layer)
+            if not extents[key].empty():
+                for trans in instance.cell_inst.each_cplx_trans():
+                    region.insert(extents[key].transformed(trans))
+    return region
+
+
+def draws(cell, number):
+    return any(not cell.bbox_per_layer(layout.layer(number, datatype)).empty() for datatype in datatypes(number))
+
+
+def obstacles(name, rule):
+    number, space = rule["number"], rule["space"]
+    blocked = db.Region()
+    for cell, box in keep_boxes:
+        if draws(cell, number):
+            blocked.insert(box.enlarged(um(rule["clearance"]), um(rule["clearance"])))
+    blocked += shapes(number, lambda datatype: datatype == NOFILL)
+    if name == "Activ":
+        outlines = db.Region()
+        front_end = {}
+        for instance in top.each_inst():
+            cell = instance.cell
+            if cell.cell_index() in keep_indexes:
+                continue
+            if cell.cell_index() not in front_end:
+                front_end[cell.cell_index()] = any(draws(cell, layer) for layer in FRONT_END)
+            if front_end[cell.cell_index()]:
+                outlines.insert(instance.bbox())
+        blocked += outlines.merged().sized(um(1.1 - space / 2))
+        own = db.Region()
+        for layer in FRONT_END:
+            for datatype in datatypes(layer):
+                if datatype not in (FILL, NOFILL):
+                    own.insert(top.shapes(layout.layer(layer, datatype)))
+        blocked += own.sized(um(1.5 - space / 2))
+        return blocked
+    blocked += placed(number).sized(um(rule["clearance"] - space / 2))
+    blocked += shapes(TRANS).sized(um((4.9 if number >= 126 else 1.0) - space / 2))
+    if name == "TopMetal2" and lanes:
+        pitch, centre, half_width = lanes
+        band = half_width + rule["clearance"] - space / 2
+        outline = top.dbbox()
+        for index in range(-1, int(outline.top / pitch) + 2):
+            middle = centre + index * pitch
+            blocked.insert(db.Box(um(outline.left), um(middle - band), um(outline.right), um(middle + band)))
+    return blocked
+
+
+def tiles(region, pitch_x, pitch_y):
+    """The region cut at multiples of the fill pitch, about 400 um apart, in strips and then in tiles.
+    Every place of the pattern lies inside one tile, so the fill is the same as on the whole region, and
+    the filler's time no longer grows with the extent of each polygon."""
+    step_x = pitch_x * max(1, round(um(400.0) / pitch_x))
+    step_y = pitch_y * max(1, round(um(400.0) / pitch_y))
+    extent = region.bbox()
+    for row in range(extent.bottom // step_y, extent.top // step_y + 1):
+        strip = region & db.Region(db.Box(extent.left, row * step_y, extent.right, (row + 1) * step_y))
+        if strip.is_empty():
+            continue
+        for column in range(extent.left // step_x, extent.right // step_x + 1):
+            piece = strip & db.Region(db.Box(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y))
+            if not piece.is_empty():
+                yield piece
+
+
+def fill_layer(name):
+    """Fill boxes of one layer, in database units."""
+    started = time.time()
+    rule = LAYERS[name]
+    work = layout.create_cell(f"fill_work_{name}")
+    inset = um(rule["edge"] - rule["space"] / 2)
+    remaining = db.Region(top.bbox().enlarged(-inset, -inset)) - obstacles(name, rule)
+    half = um(rule["space"] / 2)
+    layer = layout.layer(rule["number"], FILL)
+    for width, height in rule["sizes"]:
+        shape = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
+        shape.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
+        footprint = db.Box(-half, -half, um(width) + half, um(height) + half)
+        if rule["number"] >= 126:
+            # Few, long lanes: each gets its own origin at its lower left corner, which lies on the grid.
+            left = db.Region()
+            for polygon in remaining.each():
+                corner = polygon.bbox().p1
+                work.fill_region(db.Region(polygon), shape.cell_index(), footprint, corner, left, db.Vector(0, 0), None)
+        else:
+            left = db.Region()
+            for piece in tiles(remaining, footprint.width(), footprint.height()):
+                work.fill_region(piece, shape.cell_index(), footprint, db.Point(0, 0), left, db.Vector(0, 0), None)
+        remaining = left
+    print(f"fill:       {name} done in {time.time() - started:.0f} s", flush=True)
+    work.flatten(True)
+    boxes = [(box.left, box.bottom, box.right, box.top) for box in (shape.bbox() for shape in work.shapes(layer).each())]
+    return name, boxes
+
+
+def merged_area(cell, number, skip=()):
+    region = db.Region()
+    for datatype in datatypes(number):
+        if datatype != NOFILL:
+            iterator = cell.begin_shapes_rec(layout.layer(number, datatype))
+            if skip:
+                iterator.unselect_cells(list(skip))
+            region.insert(iterator)
+    return region.merged().area()
+
+
+def measure_layer(name):
+    """Merged area of one layer in the level's own shapes, and in each kind of keep cell."""
+    number = MEASURED[name]
+    own = merged_area(top, number, keep_indexes)
+    kept = {}
+    for cell, _ in keep_boxes:
+        if cell.name not in kept:
+            kept[cell.name] = merged_area(cell, number)
+    return name, own, kept
+
+
+def main():
+    global layout, top, keep_indexes, keep_boxes, lanes
+    parser = argparse.ArgumentParser()
+    parser.add_argument("gds_in")
+    parser.add_argument("gds_out")
+    parser.add_argument("--report", required=True, help="areas and densities per layer (JSON)")
+    parser.add_argument("--keep", default="", help="cells whose outline is a keep-out on each layer that they draw")
+    parser.add_argument("--blocks", nargs="*", default=[], help="fill reports of keep cells, for their areas")
+    parser.add_argument("--topmetal2-lanes", default="", help="pitch, centre and half-width (um) of straps above")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+    started = time.time()
+
+    def log(message):
+        print(f"fill: {time.time() - started:5.0f} s  {message}", flush=True)
+
+    layout = db.Layout()
+    layout.read(args.gds_in)
+    top = layout.top_cell()
+    dbu = layout.dbu
+    pattern = re.compile(args.keep) if args.keep else None
+    keep_indexes = [cell.cell_index() for cell in layout.each_cell() if pattern and pattern.fullmatch(cell.name)]
+    keep_boxes = [(instance.cell, instance.bbox()) for instance in top.each_inst() if instance.cell.cell_index() in keep_indexes]
+    lanes = [float(value) for value in args.topmetal2_lanes.split()]
+    outline_area = top.bbox().area() * dbu * dbu
+    log(f"{top.name}: {top.dbbox()}, {len(keep_boxes)} keep cells")
+
+    # FILL
+    # One process per layer; each reads the layout that was loaded before it started.
+    context = multiprocessing.get_context("fork")
+    with context.Pool(args.threads) as pool:
+        filled = pool.map(fill_layer, LAYERS, chunksize=1)
+        measured = pool.map(measure_layer, MEASURED, chunksize=1)
+    report = {"cell": top.name, "outline_um2": outline_area, "layers": {}}
+    for name, boxes in filled:
+        layer = layout.layer(LAYERS[name]["number"], FILL)
+        area = 0
+        for box in boxes:
+            top.shapes(layer).insert(db.Box(*box))
+            area += (box[2] - box[0]) * (box[3] - box[1])
+        log(f"{name}: {len(boxes)} shapes")
+        report["layers"][name] = {"fill_um2": area * dbu * dbu, "fill_shapes": len(boxes)}
+
+    # DENSITY
+    # Over the outline, as the kit's deck measures a die without a boundary shape. A keep cell with a
+    # fill report of its own counts at that report's area, else at its drawn area.
+    blocks = {}
+    for path in args.blocks:
+        with open(path) as handle:
+            block = json.load(handle)
+        blocks[block["cell"]] = block
+    for name, own, kept in measured:
+        entry = report["layers"].setdefault(name, {"fill_um2": 0.0, "fill_shapes": 0})
+        total = own * dbu * dbu + entry["fill_um2"]
+        for cell, _ in keep_boxes:
+            total += blocks[cell.name]["layers"][name]["total_um2"] if cell.name in blocks else kept[cell.name] * dbu * dbu
+        entry["total_um2"] = total
+        entry["density_pct"] = round(100 * total / outline_area, 2)
+        entry["fill_pct"] = round(100 * entry["fill_um2"] / outline_area, 2)
+        log(f"{name}: density {entry['density_pct']:.2f}% ({entry['fill_pct']:.2f}% fill)")
+
+    # OUTPUT
+    for cell in list(layout.each_cell()):
+        if cell.name.startswith("fill_"):
+            layout.delete_cell(cell.cell_index())
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    options.select_cell(top.cell_index())
+    layout.write(args.gds_out, options)
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1)
+    log(f"wrote {args.gds_out}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
