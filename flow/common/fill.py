@@ -13,8 +13,9 @@ import klayout.db as db
 # space the space between fill shapes and edge the distance from the level's outline. Sizes are tried
 # largest first, each on what the larger ones left. Metal fill keeps 1.0 um from wiring and 1.2 um
 # between its own shapes, as the platform's fill settings do, which leaves every layer well below the
-# kit's 60% maximum. TopMetal keeps 3.5 um from the outline, because a level above may run its own
-# straps right beside it.
+# kit's 60% maximum. Metal2 carries most of the pin access, and at 1.0 um its fill left an 800 um
+# window at the partition's pin field at 23.5%, under the kit's 25%: it keeps 0.6 um. TopMetal keeps
+# 3.5 um from the outline, because a level above may run its own straps right beside it.
 FILL = 22
 NOFILL = 23
 METAL_SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.2, 1.2)]
@@ -23,7 +24,7 @@ LAYERS = {
     "Activ": dict(number=1, clearance=0.42, space=0.42, edge=2.0,
                   sizes=[(4.8, 4.8), (4.8, 2.4), (2.4, 4.8), (2.4, 2.4), (1.2, 1.2)]),
     "Metal1": dict(number=8, clearance=0.6, space=1.2, edge=2.0, sizes=METAL_SIZES),
-    "Metal2": dict(number=10, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal2": dict(number=10, clearance=0.6, space=0.6, edge=2.0, sizes=METAL_SIZES),
     "Metal3": dict(number=30, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal4": dict(number=50, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal5": dict(number=67, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
@@ -31,6 +32,7 @@ LAYERS = {
     "TopMetal2": dict(number=134, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
 }
 MEASURED = {"GatPoly": 5, **{name: rule["number"] for name, rule in LAYERS.items()}}
+WINDOWED = ("Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 # Activ fill keeps 1.1 um from gates and contacts and 1.0 um from well edges. Inside the rows every
 # cell carries gates, so the outlines of the cells that draw any of these layers are the keep-out there.
@@ -39,6 +41,7 @@ TRANS = 26
 
 layout = None
 top = None
+blocks = {}
 keep_indexes = []
 keep_boxes = []
 lanes = []
@@ -178,7 +181,7 @@ def fill_layer(name):
     return name, boxes
 
 
-def merged_area(cell, number, skip=()):
+def merged(cell, number, skip=()):
     region = db.Region()
     for datatype in datatypes(number):
         if datatype != NOFILL:
@@ -186,18 +189,41 @@ def merged_area(cell, number, skip=()):
             if skip:
                 iterator.unselect_cells(list(skip))
             region.insert(iterator)
-    return region.merged().area()
+    return region.merged()
+
+
+def windows():
+    """The kit's density windows: 800 um squares every 400 um from the lower left corner, and a row and a
+    column more against the upper and right edges."""
+    outline, size, step = top.bbox(), um(800.0), um(400.0)
+
+    def starts(low, high):
+        if high - low <= size:
+            return [low]
+        found = list(range(low, high - size + 1, step))
+        return found + ([high - size] if found[-1] != high - size else [])
+
+    return [db.Box(x, y, min(x + size, outline.right), min(y + size, outline.top))
+            for x in starts(outline.left, outline.right) for y in starts(outline.bottom, outline.top)]
 
 
 def measure_layer(name):
-    """Merged area of one layer in the level's own shapes, and in each kind of keep cell."""
+    """Merged area of one layer in the level's own shapes and fill, and in each kind of keep cell; and the
+    lowest and highest cover of a density window where every keep cell's shapes are at hand."""
     number = MEASURED[name]
-    own = merged_area(top, number, keep_indexes)
-    kept = {}
+    own = merged(top, number, keep_indexes)
+    kept, whole = {}, own.dup()
     for cell, _ in keep_boxes:
         if cell.name not in kept:
-            kept[cell.name] = merged_area(cell, number)
-    return name, own, kept
+            kept[cell.name] = merged(cell, number)
+    cover = []
+    if name in WINDOWED and not blocks:
+        for instance in top.each_inst():
+            if instance.cell.cell_index() in keep_indexes:
+                for trans in instance.cell_inst.each_cplx_trans():
+                    whole += kept[instance.cell.name].transformed(trans)
+        cover = [(whole & db.Region(box)).area() / box.area() for box in windows()]
+    return name, own.area(), {cell: region.area() for cell, region in kept.items()}, cover
 
 
 def main():
@@ -228,11 +254,10 @@ def main():
     log(f"{top.name}: {top.dbbox()}, {len(keep_boxes)} keep cells")
 
     # FILL
-    # One process per layer; each reads the layout that was loaded before it started.
+    # One process per layer; each reads the layout as it was when the processes started.
     context = multiprocessing.get_context("fork")
     with context.Pool(args.threads) as pool:
         filled = pool.map(fill_layer, LAYERS, chunksize=1)
-        measured = pool.map(measure_layer, MEASURED, chunksize=1)
     report = {"cell": top.name, "outline_um2": outline_area, "layers": {}}
     for name, boxes in filled:
         layer = layout.layer(LAYERS[name]["number"], FILL)
@@ -245,21 +270,28 @@ def main():
 
     # DENSITY
     # Over the outline, as the kit's deck measures a die without a boundary shape. A keep cell with a
-    # fill report of its own counts at that report's area, else at its drawn area.
-    blocks = {}
+    # fill report of its own counts at that report's area, else at its drawn area. Windows are measured
+    # only where no keep cell comes with a report, since only then are all their shapes at hand.
     for path in args.blocks:
         with open(path) as handle:
             block = json.load(handle)
         blocks[block["cell"]] = block
-    for name, own, kept in measured:
+    with context.Pool(args.threads) as pool:
+        measured = pool.map(measure_layer, MEASURED, chunksize=1)
+    for name, own, kept, cover in measured:
         entry = report["layers"].setdefault(name, {"fill_um2": 0.0, "fill_shapes": 0})
-        total = own * dbu * dbu + entry["fill_um2"]
+        total = own * dbu * dbu
         for cell, _ in keep_boxes:
             total += blocks[cell.name]["layers"][name]["total_um2"] if cell.name in blocks else kept[cell.name] * dbu * dbu
         entry["total_um2"] = total
         entry["density_pct"] = round(100 * total / outline_area, 2)
         entry["fill_pct"] = round(100 * entry["fill_um2"] / outline_area, 2)
-        log(f"{name}: density {entry['density_pct']:.2f}% ({entry['fill_pct']:.2f}% fill)")
+        windowed = ""
+        if cover:
+            entry["window_min_pct"] = round(100 * min(cover), 2)
+            entry["window_max_pct"] = round(100 * max(cover), 2)
+            windowed = f", windows {entry['window_min_pct']:.2f}% to {entry['window_max_pct']:.2f}%"
+        log(f"{name}: density {entry['density_pct']:.2f}% ({entry['fill_pct']:.2f}% fill){windowed}")
 
     # OUTPUT
     for cell in list(layout.each_cell()):
