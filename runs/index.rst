@@ -610,3 +610,15 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - working tree on ebef60c
      - ``handoff_check.rst``
+   * - fill-timing-r01
+     - both
+     - final databases extracted without and with the metal fill of 6_filled.gds, each level timed in both modes; all
+       slack positive after fill
+     - +1.125 (part), +1.200 (top), after fill
+     - 0
+     - +0.127 (fast)
+     - -
+     - -
+     - -
+     - working tree on ebef60c
+     - ``fill_timing.rst``

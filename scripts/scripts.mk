@@ -140,6 +140,67 @@ clock-report-negative: flat-views
 
 .PHONY: flat-views flat-timing flat-timing-negative clock-report clock-report-negative
 
+# TIMING WITH FILL
+# Each level's routed database is extracted twice with sign-off's rules, cut resistances and corner
+# scales, as routed and with the metal fill of its filled GDS on the ground net, and both are timed at the
+# level: setup at the slow corner and hold at the fast one, in both modes, each in a session of its own.
+# The database, DEF and filled GDS are copied first, so that a rebuild during the run cannot mix two
+# layouts. The target fails on any failed step, missing figure, or slack after fill below
+# FILL_TIMING_SLACK_LIMIT.
+FILL_TIMING_DIR ?= $(BUILD)/fill_timing
+FILL_TIMING_REPORT ?= $(FLAT_REPORTS)/fill_timing.rpt
+FILL_TIMING_THREADS ?= 4
+FILL_TIMING_SLACK_LIMIT ?= 0.0
+FILL_TIMING_GDS_$(PART) ?= $(BUILD)/$(PART)/6_filled.gds
+FILL_TIMING_GDS_$(TOP) ?= $(BUILD)/$(TOP)/6_filled.gds
+FILL_TIMING_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_TIMING_CUT_RESISTANCES := Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2
+FILL_TIMING_CAP_SCALES := $(corner_slow) 1.12 $(corner_fast) 0.88
+fill_timing_libs_slow = $(SC_LIB_SLOW) $(MACRO_LIBS_$(1))
+fill_timing_libs_fast = $(SC_LIB_FAST) $(MACRO_LIBS_FAST_$(1))
+fill_timing_runs := func:slow:setup func:fast:hold shift:slow:setup shift:fast:hold
+fill_timing_env = RULES_FILE=$(FILL_TIMING_RULES) CUT_RESISTANCES="$(FILL_TIMING_CUT_RESISTANCES)" \
+  CORNER_SCALES="$(FILL_TIMING_CAP_SCALES)"
+
+# $(1) level.
+fill_timing_extract = dir=$(FILL_TIMING_DIR)/$(1); mkdir -p $$dir/logs \
+  && cp -p $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.def $$dir/ \
+  && cp -p $(FILL_TIMING_GDS_$(1)) $$dir/6_filled.gds \
+  && { [ $$dir/6_filled.gds -nt $$dir/6_final.def ] \
+    || { echo "$(1): $(FILL_TIMING_GDS_$(1)) is older than the final DEF"; false; }; } \
+  && { klayout -zz -r scripts/fill_shapes.py -rd gds_file=$$dir/6_filled.gds -rd cell=$(1) \
+    -rd shapes_file=$$dir/fill_shapes.txt > $$dir/logs/fill_shapes.log 2>&1 \
+    || { tail -n 5 $$dir/logs/fill_shapes.log; false; }; } \
+  && { $(fill_timing_env) DESIGN_DB=$$dir/6_final.odb FILL_SHAPES=$$dir/fill_shapes.txt NOFILL_SPEF=$$dir/nofill.spef \
+    FILL_SPEF=$$dir/filled.spef REPORT=$$dir/extract.rpt $(PNR_RUN) -log $$dir/logs/extract.log \
+    scripts/fill_extract.tcl > /dev/null || { grep -E '^(Error|\[ERROR)' $$dir/logs/extract.log; false; }; }
+
+# $(1) level, $(2) the words mode, corner, check, before or after, and extraction.
+fill_timing_session = $(call fill_timing_session_of,$(1),$(word 1,$(2)),$(word 2,$(2)),$(word 3,$(2)),$(word 4,$(2)),$(word 5,$(2)))
+fill_timing_session_of = dir=$(FILL_TIMING_DIR)/$(1); log=$$dir/logs/$(2)_$(corner_$(3))_$(5).log; \
+  LEVEL=$(1) LIB_FILES="$(call fill_timing_libs_$(3),$(1))" DESIGN_DB=$$dir/6_final.odb \
+  SPEF=$$dir/$(6)_$(corner_$(3)).spef SDC_FILE=constraints/$(1)_$(2).sdc MODE=$(2) CORNER=$(corner_$(3)) \
+  CHECK=$(4) STATE="$(5) fill ($(6))" \
+  $(if $(filter $(TOP),$(1)),PARTITIONS="$(PARTITIONS)" REGIONAL_GATES="$(REGIONAL_GATES)") \
+  REPORT=$$dir/$(2)_$(corner_$(3))_$(5).rpt $(PNR_RUN) -log $$log scripts/fill_timing.tcl > /dev/null \
+  || { grep -E '^(Error|\[ERROR)' $$log; false; }
+
+fill-timing: PNR_THREADS = $(FILL_TIMING_THREADS)
+
+fill-timing:
+	@rm -rf $(FILL_TIMING_REPORT) $(addprefix $(FILL_TIMING_DIR)/,probe $(PART) $(TOP)); mkdir -p $(FILL_TIMING_DIR)/probe; \
+	failed=0; \
+	PROBE_DIR=$(FILL_TIMING_DIR)/probe TECH_LEF=$(TECH_LEF) $(fill_timing_env) REPORT=$(FILL_TIMING_DIR)/probe/probe.rpt \
+	  $(PNR_RUN) -log $(FILL_TIMING_DIR)/probe/probe.log scripts/fill_probe.tcl > /dev/null || failed=1; \
+	$(foreach level,$(PART) $(TOP),{ $(call fill_timing_extract,$(level)); } || failed=1; \
+	  $(foreach run,$(fill_timing_runs),$(foreach state,before:nofill after:filled,\
+	    { $(call fill_timing_session,$(level),$(subst :, ,$(run)) $(subst :, ,$(state))); } || failed=1;))) \
+	python3 scripts/fill_report.py --dir $(FILL_TIMING_DIR) --levels $(PART) $(TOP) --top $(TOP) \
+	  --limit $(FILL_TIMING_SLACK_LIMIT) --out $(FILL_TIMING_REPORT) || failed=1; \
+	[ $$failed -eq 0 ]
+
+.PHONY: fill-timing
+
 # ACTIVITY
 # The testbench's workload run on the RTL, dumped from the start of its measured load to its end. The run
 # prints the windows of sustained load and of idle (gates closed, no carriers), and each window's
