@@ -12,14 +12,16 @@ FILL_OPTIONS_deint_part := --topmetal2-lanes "40 24.24 5"
 FILL_OPTIONS_deint_top := --blocks $(BUILD)/$(PART)/6_filled.json
 FILL_INPUTS_deint_top := $(BUILD)/$(PART)/6_filled.json
 
-# The script runs in a Python that has KLayout's database module, one layer per process.
+# The script runs in a Python that has KLayout's database module, one layer per process. FILL_MEASURE=1
+# adds each layer's density and window cover to the report, which takes some minutes more.
 PYTHON_EXE ?= python3
 FILL_THREADS ?= 8
+FILL_MEASURE ?=
 
 $(BUILD)/%/6_filled.gds $(BUILD)/%/6_filled.json: $(BUILD)/%/6_final.gds flow/common/fill.py $$(FILL_INPUTS_$$*)
 	@mkdir -p $(@D)/logs
 	$(PYTHON_EXE) flow/common/fill.py $< $(@D)/6_filled.gds --report $(@D)/6_filled.json --keep '$(FILL_KEEP_$*)' \
-	  --threads $(FILL_THREADS) $(FILL_OPTIONS_$*) > $(@D)/logs/6_filled.log 2>&1 || { tail -n 30 $(@D)/logs/6_filled.log; exit 1; }
+	  --threads $(FILL_THREADS) $(if $(FILL_MEASURE),--measure) $(FILL_OPTIONS_$*) > $(@D)/logs/6_filled.log 2>&1 || { tail -n 30 $(@D)/logs/6_filled.log; exit 1; }
 
 part-fill: $(BUILD)/$(PART)/6_filled.gds
 top-fill: $(BUILD)/$(TOP)/6_filled.gds

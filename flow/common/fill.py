@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--keep", default="", help="cells whose outline is a keep-out on each layer that they draw")
     parser.add_argument("--blocks", nargs="*", default=[], help="fill reports of keep cells, for their areas")
     parser.add_argument("--topmetal2-lanes", default="", help="pitch, centre and half-width (um) of straps above")
+    parser.add_argument("--measure", action="store_true", help="density of each layer and window (minutes)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     started = time.time()
@@ -276,8 +277,10 @@ def main():
         with open(path) as handle:
             block = json.load(handle)
         blocks[block["cell"]] = block
-    with context.Pool(args.threads) as pool:
-        measured = pool.map(measure_layer, MEASURED, chunksize=1)
+    measured = []
+    if args.measure:
+        with context.Pool(args.threads) as pool:
+            measured = pool.map(measure_layer, MEASURED, chunksize=1)
     for name, own, kept, cover in measured:
         entry = report["layers"].setdefault(name, {"fill_um2": 0.0, "fill_shapes": 0})
         total = own * dbu * dbu
