@@ -273,12 +273,17 @@ power-negative: flat-views power-activity
 POWER_SIGNOFF := $(BUILD)/power_signoff
 SIGNOFF_THREADS ?= 8
 PART_IN_TOP := -D part_design=deint_part_in_top
-power_signoff_runs := deint_top:deint_top_idle: deint_top:deint_top_load_typ: deint_top:deint_top_idle_typ: \
-  deint_part:deint_part_in_top_load:part_in_top deint_part:deint_part_in_top_load_typ:part_in_top
+# The top's three runs go side by side, each on a few cores, and then the partition's two. A run reads the
+# reports of the runs beside its folder, so the top's runs must not see the partition's half written.
+POWER_SIGNOFF_THREADS ?= 3
+power_signoff_top_runs := deint_top:deint_top_idle: deint_top:deint_top_load_typ: deint_top:deint_top_idle_typ:
+power_signoff_part_runs := deint_part:deint_part_in_top_load:part_in_top deint_part:deint_part_in_top_load_typ:part_in_top
+power_signoff_group = pids=""; $(foreach run,$(1),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))); } & pids="$$pids $$!";) \
+  for pid in $$pids; do wait $$pid || failed=1; done
 
 # $(1) level, $(2) window file and run folder, $(3) part_in_top for the partition in the top's run.
 power_signoff_run = signoff run signoff/$(1).toml $(if $(3),$(PART_IN_TOP)) -D power_window=signoff/power/$(2).toml \
-  --only power -j $(SIGNOFF_THREADS) --out $(POWER_SIGNOFF)/$(2) > $(POWER_SIGNOFF)/$(2).log 2>&1; \
+  --only power -j $(POWER_SIGNOFF_THREADS) --out $(POWER_SIGNOFF)/$(2) > $(POWER_SIGNOFF)/$(2).log 2>&1; \
   grep -E '^(PASS|FAIL|ERROR|OPEN) +power' $(POWER_SIGNOFF)/$(2).log; grep -q '^PASS  power' $(POWER_SIGNOFF)/$(2).log
 
 power_figures = python3 scripts/power_figures.py --corner $(1) --top-load $(2)/report.json --top-idle $(3)/report.json \
@@ -291,7 +296,7 @@ power-signoff:
 	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
 	done
 	@rm -rf $(POWER_SIGNOFF) && mkdir -p $(POWER_SIGNOFF) $(FLAT_REPORTS); failed=0; \
-	$(foreach run,$(power_signoff_runs),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))); } || failed=1;) \
+	$(call power_signoff_group,$(power_signoff_top_runs)); $(call power_signoff_group,$(power_signoff_part_runs)); \
 	[ $$failed -eq 0 ] || exit 1; \
 	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP),$(POWER_SIGNOFF)/deint_top_idle,$(POWER_SIGNOFF)/deint_part_in_top_load,1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
 	  || failed=1; echo; \
