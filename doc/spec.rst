@@ -824,13 +824,145 @@ centers (x of about 1.67 mm and 4.97 mm). The merges and output registers sit to
      - ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - 26
 
+Fill
+----
+
+Both levels come filled, and each fills only its own area. The kit's density rules set the plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - layer
+     - whole die
+     - any 800 um window
+     - fill shape, space between shapes
+   * - Activ
+     - 35% to 55%
+     - 25% to 65%
+     - 4.8 um squares down to 1.2 um, 0.42 um
+   * - GatPoly
+     - at least 15%
+     - no rule
+     - none
+   * - Metal1 to Metal5
+     - 35% to 60%
+     - 25% to 75%
+     - 5 um squares down to 1.2 um, 1.2 um (Metal2 0.6 um)
+   * - TopMetal1, TopMetal2
+     - 25% to 70%
+     - no rule
+     - 10 um squares down to 5 um, 3 um
+
+The windows are 800 um squares stepped by 400 um from the lower left corner, with a row and a column more against
+the upper and right edges. Fill goes on datatype 22 of each layer (Activ:filler 1/22, Metal1:filler 8/22 up to
+TopMetal2:filler 134/22) in the level's own top cell. LVS reads no fill, and the layout database holds none.
+
+The rows take decap cells (sg13g2_decap_8 and _4) in every gap of four sites or more. They are placed after timing
+and antenna repair and before the last detailed route, so that the router sees their Metal1 plates. The partition's
+cells take 12.5% of its rows, and the plain fillers alone left Activ at 30.3% and Metal1 at 24.9% (release-2).
+Activ fill cannot go inside the rows, because every filler and decap carries gate poly and Activ fill must keep
+1.1 um from it. It goes into the channel between the banks and the rows, the gaps between banks and the margins.
+
+Fill keeps these distances:
+
+* 2 um from the level's outline, 3.5 um on TopMetal1 and TopMetal2, so that the level above may draw right up to it
+* on each layer that an SRAM draws (Activ, GatPoly, Metal1 to Metal4), the SRAM's outline plus the layer's clearance,
+  because the SRAM's own layout sets its density there; Metal5 and the TopMetal layers are filled over the banks
+* 1.0 um from any wiring on Metal2 to Metal5 (0.6 um on Metal1 and Metal2), and 3 um on the TopMetal layers, clock
+  nets included
+* Activ fill 1.1 um from the outline of every cell that draws gates, contacts or wells
+
+The top leaves the partitions alone on every layer, since they come filled, and keeps out of the ping-pong SRAMs'
+outlines on the layers that they draw. On TopMetal2 the top's straps cross each partition every 40 um, 10 um wide.
+With the strap offset of 20.46 um every partition sees them centred 24.24 um above each multiple of 40 um in its own
+frame, upright or mirrored, so the partition keeps its TopMetal2 fill 3 um clear of those bands. The clock trunk, the
+H and the regional gates get no keep-out beyond the 1.0 um that every wire gets; the coupling that the fill adds to
+them is bounded in the run records (fill-timing-r01).
+
+Densities after fill, as the fill stage measures them (fill-r02 on be-r21, partition alone and top with the filled
+partitions inside):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - layer
+     - partition before
+     - fill
+     - partition after
+     - lowest window
+     - top before
+     - top after
+   * - Activ
+     - 36.11%
+     - 1.86%
+     - 37.97%
+     - 35.21%
+     - 37.58%
+     - 38.65%
+   * - Metal1
+     - 45.47%
+     - 1.49%
+     - 46.96%
+     - 38.94%
+     - 46.91%
+     - 47.72%
+   * - Metal2
+     - 19.11%
+     - 30.29%
+     - 49.40%
+     - 31.80%
+     - 40.90%
+     - 50.28%
+   * - Metal3
+     - 20.87%
+     - 22.45%
+     - 43.32%
+     - 26.36%
+     - 36.46%
+     - 42.12%
+   * - Metal4
+     - 24.51%
+     - 23.95%
+     - 48.46%
+     - 29.62%
+     - 40.37%
+     - 47.18%
+   * - Metal5
+     - 9.44%
+     - 37.78%
+     - 47.22%
+     - 34.70%
+     - 39.42%
+     - 45.12%
+   * - TopMetal1
+     - 6.47%
+     - 40.37%
+     - 46.84%
+     - no rule
+     - 41.46%
+     - 46.34%
+   * - TopMetal2
+     - 0.00%
+     - 38.18%
+     - 38.18%
+     - no rule
+     - 56.42%
+     - 62.87%
+
+"Before" holds the decap cells but no fill, and the top's "before" holds the filled partitions. The lowest window
+is measured on the partition, where the fill stage has every shape at hand; the top's windows are judged by the
+kit's deck at sign-off.
+
 Power grid
 ----------
 
 The partitions route Metal1 to Metal5 and carry their grid on Metal5 and TopMetal1. Metal5 straps run across the
 banks' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!`` on Metal4), and the partition's supply pins are on TopMetal1.
 The top routes signals up to TopMetal1 and carries its power on TopMetal2, which joins the partitions' TopMetal1
-pins.
+pins. The TopMetal2 straps run east-west across the whole die, 10 um wide, VDD and VSS in turn every 40 um,
+centred 24.24 um above each multiple of 40 um, so that each partition sees them at the same height (Fill).
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
 drop 1.5% and the top 1.5%. Sign-off measures 0.034% on the partition and 0.026% at the top (release-2), each

@@ -622,3 +622,80 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - working tree on ebef60c
      - ``fill_timing.rst``
+   * - be-r21
+     - both
+     - 6_final with decap cells before the last route, top TopMetal2 offset 20.46 um
+     - +1.155 (part), +1.770 (top), flow
+     - 0
+     - -
+     - -
+     - 0
+     - 4.32e6, 21.63e6 die
+     - 05ec618
+     - ``fill.rst``
+   * - fill-r01, fill-r02
+     - both
+     - fill stage on be-r21; r02 with Metal2 at 0.6 um, every global and window density in range
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b1c2757
+     - ``fill.rst``
+   * - drc-r03
+     - part
+     - ``--only drc`` with density on fill-r01: one Metal2 window at 23.5%
+     - -
+     - -
+     - -
+     - -
+     - 1 (density)
+     - -
+     - 309e7ba
+     - ``drc_fill.rst``
+   * - drc-r04
+     - part
+     - ``make extra-rules-deint_part`` on fill-r02: main, extra and density decks, no marker, 3,876 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - b1c2757
+     - ``drc_fill.rst``
+   * - so-rec3
+     - both
+     - ``--only`` runs with ``--record`` on be-r21 (placement, routing, timing, power)
+     - +1.145 (part), +1.491 (top)
+     - 0
+     - +0.113
+     - -
+     - -
+     - -
+     - 5e0239d
+     - ``fill.rst``
+   * - so-part-r3
+     - part
+     - whole sign-off on be-r21 and fill-r02, density on: SIGNOFF PASS, 30 passed, 3,648 s
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - 5e0239d
+     - ``fill.rst``
+   * - ci-r05
+     - both
+     - ``.ci/run`` on a clean clone, 16 of 16 passed in about 18 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6fa4495
+     - -

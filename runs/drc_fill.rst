@@ -1,0 +1,55 @@
+drc-r03 to drc-r05: the kit's whole deck on the filled levels
+=============================================================
+
+Sign-off runs the kit's main deck, and with ``decks.density = true`` its density deck, on every run. The kit's
+extra rules (``sg13g2_maximal``) take hours on these dies, so the daily configurations keep ``decks.extra_rules =
+false``. ``make extra-rules-LEVEL`` runs the level's own configuration with them on, DRC alone, in
+``build/extra_rules/LEVEL``. With more than two cores the sign-off command cuts the extra deck into six parts
+(the latch-up rules LU.a, LU.d, LU.d1 and LU.c with LU.c1, the metal and via rules, and the rest), which run
+beside the main deck and the density deck.
+
+drc-r03: main deck and density on the first fill
+------------------------------------------------
+
+``signoff run signoff/deint_part.toml --only drc`` on fill-r01 (37 minutes, six cores). The main deck found no
+marker in the front end, back end or wells. The density deck passed every global rule and failed one window of
+Metal2 (23.5% against 25%), which led to the Metal2 setting of fill-r02 (fill record).
+
+drc-r04: the partition, extra rules, fill-r02
+---------------------------------------------
+
+``make extra-rules-deint_part`` on the partition GDS of fill-r02 (sha256 f3de11e90885, 50.2 MB, the file that
+``make part-fill`` writes byte for byte from be-r21), eight cores, niced beside other runs::
+
+   PASS  drc          3 of 3 items passed, 3876 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_2048x64_c2_bm_bist (the kit's)
+
+The deck item reads "ran 862 KLayout rules, density". Every part ran to its end with no marker. Four parts ran at a time: the latch-up
+parts LU.a (13 minutes), LU.c and LU.c1 (16 minutes), LU.d (23 minutes) and LU.d1 (23 minutes), the metal and via
+rules (15 minutes), the rest of the extra rules with the fill rules among them (43 minutes), and beside them the
+main deck and the density deck (43 minutes each).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (drc-r01, drc-r02)
+     - drc-r04
+   * - density rules broken
+     - 13, with 94 markers
+     - none
+   * - extra rules
+     - not run to their end (stopped after 98 minutes on one core)
+     - ran to their end, no marker
+   * - time
+     - 27 minutes (density alone), 98 minutes (extra, unfinished)
+     - 65 minutes for the whole deck
+   * - partition GDS
+     - 29.4 MB, no fill
+     - 50.2 MB, with fill
+
+In drc-r02 the kit's own script read the SRAM's layout too and found 1,024 off-grid markers on its Metal1 pin
+shapes (``metal1_pin_Offgrid``, 5 nm grid), all inside ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. Sign-off takes that
+SRAM as the kit's black box, so drc-r04 does not read inside it. Those markers stand as they were, in the kit's
+layout alone.
