@@ -6,7 +6,9 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them, and release-2 is the ``make signoff`` run of release 1.0 from a clean checkout (run records).
+them. release-2 is the ``make signoff`` run of release 1.0 from a clean checkout, and so-part-r3 and so-top-r3
+are the sign-off runs of both levels on the filled layouts, which a clean checkout rebuilds byte for byte
+(repro-r01, run records). Release 1.1 is not cut yet.
 
 Outline and pins
 ----------------
@@ -182,8 +184,9 @@ team that times it alone. Capture is not a separate timed mode.
 Supply
 ------
 
-The block's grid ends in upright TopMetal2 straps, 10 um wide at an 80 um pitch, which are its supply pins for VDD
-and VSS. The chip's grid meets them from above. Inside the block the straps feed
+The block's grid ends in horizontal TopMetal2 straps across the whole die, 10 um wide, VDD and VSS in turn every
+40 um, centred 24.24 um above each multiple of 40 um from the south edge. They are its supply pins, and the chip's
+grid meets them from above. Inside the block the straps feed
 TopMetal1 straps over the strip and the channels, the partitions' TopMetal1 supply pins, and Metal5 straps over
 the ping-pong SRAMs.
 
@@ -206,6 +209,57 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
      - 1.5%
      - 0.026%
      - release-2
+
+Fill
+----
+
+The block comes filled, and the kit's density rules pass on it (release-3). Each level fills its own area in its
+own top cell, on the kit's fill datatypes: Activ:filler 1/22, Metal1:filler 8/22, Metal2 10/22, Metal3 30/22,
+Metal4 50/22, Metal5 67/22, TopMetal1 126/22 and TopMetal2 134/22. LVS reads no fill. The partitions come filled
+inside the top, and the ping-pong SRAMs keep their own layout on the layers that they draw. The specification's
+Fill section gives the plan and the densities.
+
+The chip must not fill inside the block's outline on any layer. The block's fill keeps 2 um from the outline
+(3.5 um on TopMetal1 and TopMetal2), so the chip's fill and wiring may come up to the outline with their own rule
+spacing. The block's global densities, which the chip's own density windows see over the block:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - layer
+     - block (fill-r02)
+     - kit's range
+   * - Activ
+     - 38.65%
+     - 35% to 55%
+   * - Metal1
+     - 47.72%
+     - 35% to 60%
+   * - Metal2
+     - 50.28%
+     - 35% to 60%
+   * - Metal3
+     - 42.12%
+     - 35% to 60%
+   * - Metal4
+     - 47.18%
+     - 35% to 60%
+   * - Metal5
+     - 45.12%
+     - 35% to 60%
+   * - TopMetal1
+     - 46.34%
+     - 25% to 70%
+   * - TopMetal2
+     - 62.87%
+     - 25% to 70%
+
+Sign-off extracts its parasitics from the routed database, which holds no fill. The coupling of the fill was
+bounded apart by extracting each level with its fill tied to ground (fill-timing-r01): the worst setup slack of
+the top fell from +1.396 to +1.200 ns and of the partition from +1.140 to +1.125 ns, hold stayed at +0.123 ns or
+better, and core_clk insertion at the regional gates rose by 0.17 ns at the slow corner with their skew under
+0.03 ns. The partitions' timing models were written without fill.
 
 Power
 -----
@@ -292,7 +346,9 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views into ``build/handoff`` with a ``MANIFEST`` of their sums, once the layouts,
-both sign-off runs, the clock report and the power figures are done. ``make signoff`` runs it last. No view is
+both sign-off runs, the clock report and the power figures are done. ``make signoff`` runs it last. It builds
+nothing, and it fails when a file that it gathers is not the one that sign-off read (the netlist: not the one
+written with the DEF that sign-off read) or was written again after that run (handoff-r01). No view is
 committed.
 
 .. list-table::
@@ -302,11 +358,12 @@ committed.
    * - file
      - made by
      - corner, mode
-     - used or checked by (release-2)
+     - used or checked by (so-part-r3, so-top-r3)
    * - ``deint_part/deint_part.gds``
-     - GDS merge of the partition's final DEF with the kit's cells and SRAMs
+     - GDS merge of the partition's final DEF with the kit's cells and SRAMs, and the partition's fill
+       (``6_filled.gds``)
      - -
-     - the partition's sign-off DRC and LVS; merged into the top's GDS
+     - the partition's sign-off DRC with density, and LVS; merged into the top's GDS
    * - ``deint_part/deint_part.lef``
      - abstract of the routed partition
      - -
@@ -329,9 +386,11 @@ committed.
      - func, shift
      - the partition's flow and sign-off
    * - ``deint_top/deint_top.gds``
-     - GDS merge of the top's final DEF with the kit's cells, the SRAMs and the partition's GDS
+     - GDS merge of the top's final DEF with the kit's cells, the SRAMs and the filled partition's GDS, and the
+       top's own fill (``6_filled.gds``)
      - -
-     - the top's sign-off DRC and LVS, with the partition as a black box checked in its own run
+     - the top's sign-off DRC with density over the whole die, and LVS, with the partition as a black box
+       checked in its own run
    * - ``deint_top/deint_top.v``
      - netlist of the routed top, scan chains stitched
      - -
@@ -366,11 +425,11 @@ Open items
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). Every other
   check of both levels passes, and the partition says SIGNOFF PASS.
-* The block carries no fill. The kit's density rules fail on the partition (global Activ, Metal1 to Metal5 and
-  TopMetal minimums, and the 800 um window coverage, drc-r01), so the chip's fill step must cover the block, or
-  the block needs its own fill. The top was not run.
-* The kit's extra DRC rules were not run to their end at either level (drc-r02), and neither was the stricter
-  antenna deck for the nets into the partitions. The chip's own DRC run should include them.
+* The kit's extra DRC rules ran to their end on the filled partition with no marker (drc-r04), but not yet on
+  the filled top (drc-r05, tb/pending). The stricter antenna deck for the nets into the partitions was not run.
+  The chip's own DRC run should include both.
+* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
+  timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.
 * Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).

@@ -10,7 +10,9 @@ after detailed routing. A dash means that the stage did not produce the figure.
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
-of the flat timing and clock report are kept in ``excerpts/``, written from the release run by ``make excerpts``.
+of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``; the
+partition's verdict lines now come from so-part-r3, the top's from so-top-r3 where that run reached them, the clock
+report and flat timing from own-r21, and the power figures still from release-2.
 
 .. list-table::
    :header-rows: 1
@@ -698,4 +700,26 @@ of the flat timing and clock report are kept in ``excerpts/``, written from the 
      - -
      - -
      - 6fa4495
+     - -
+   * - repro-r01
+     - both
+     - ``make signoff-step-layout`` on a clean clone: layouts, views and filled GDS equal the working build's byte for byte, 6 min 56 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 82d1484
+     - ``release.rst``
+   * - own-r21
+     - both
+     - scan shift, four-state reset, clock report and flat timing on be-r21 (top on the flow's extraction), all pass
+     - +1.143 (flat)
+     - 0
+     - +0.127
+     - -
+     - -
+     - -
+     - 5e0239d
      - -

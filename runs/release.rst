@@ -146,3 +146,35 @@ The project's checks named the equivalence tool in their targets and variables. 
 activity run for the power estimate moved from a second simulator to the project's simulator, with its options
 in ``tools/sim.mk`` (power record, power-r03). A search of the repository outside tools/ for the four tools' names
 finds none.
+
+repro-r01 and release-3 (filled layouts)
+----------------------------------------
+
+repro-r01 cloned commit 82d1484 into an empty folder and ran the layout step of ``make signoff`` alone
+(``make signoff-step-layout`` with four threads for synthesis, layout and fill): both levels, the partition's
+abstract and three timing models, the pictures and both filled GDS files, in 6 minutes 56 seconds. Every file
+equals the one in the working build byte for byte (sha256, first 12 digits):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - file
+     - sha256
+   * - deint_part 6_final.def, 6_final.v
+     - 92773abf0acf, bb3689ba8496
+   * - deint_part 6_final.gds, 6_filled.gds
+     - c5ab8c32a7f6, f3de11e90885
+   * - deint_part.lef, _slow.lib, _typ.lib, _fast.lib
+     - d9b241aa8e86, d992b1fe9647, f379e4d2f2e6, c6accb76c230
+   * - deint_top 6_final.def, 6_final.v
+     - 2b940d8fcf2a, 654b85168e34
+   * - deint_top 6_final.gds, 6_filled.gds
+     - 6ff6383c4884, 6a720ef7a57e
+
+The sign-off runs so-part-r3 and so-top-r3 and the project's steps after them therefore ran on the files that a
+clean checkout gives. They ran in the working build, one level after the other, and not as one ``make signoff``.
+release-3, the whole ``make signoff`` from a clean checkout, was not run: so-part-r3 took 61 minutes and
+so-top-r3 about 95 (the routing check with 150,000 to 220,000 decap cells per level, and the density deck beside
+the main deck), which with the layout and the project's steps comes to about three hours, more than the session
+had left.
