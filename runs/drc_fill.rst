@@ -53,3 +53,22 @@ In drc-r02 the kit's own script read the SRAM's layout too and found 1,024 off-g
 shapes (``metal1_pin_Offgrid``, 5 nm grid), all inside ``RM_IHPSG13_1P_2048x64_c2_bm_bist``. Sign-off takes that
 SRAM as the kit's black box, so drc-r04 does not read inside it. Those markers stand as they were, in the kit's
 layout alone.
+
+drc-r05: the top, extra rules, fill-r02
+---------------------------------------
+
+``make extra-rules-deint_top`` on the top GDS of fill-r02 (sha256 6a720ef7a57e, 121.8 MB). A first start at 05:29
+found no sign-off run of the partition's GDS with DRC and LVS passed, so it checked the four partitions inside the
+top as well (a checked GDS of 202 MB), and was stopped at 07:30 without a result. It was started again at 07:30,
+once so-part-r3 had passed on the same partition GDS, so that the partitions count as checked and only their
+edges and pins are read; it ran niced beside so-top-r3 until 08:28 and at normal priority after that.
+
+Every part of the main deck and the extra rules ran to its end with no marker: the wells (ended 08:38), the back
+end (08:41), the front end in tiles (09:01), the latch-up parts LU.a, LU.c with LU.c1 and LU.d (by 08:38), the
+metal and via rules (08:56), the rest of the extra rules with the fill rules among them (09:12) and LU.d1 (09:20).
+The kit's density deck, which runs beside them, had passed its global rules without a written result and was
+still at its Metal1 window rules (M1Fil.h took 41 minutes, M1Fil.k started at 09:06) when the work was landed, so
+the top's density is not yet judged by the kit's deck. The same holds for so-top-r3, whose density deck reached
+M1Fil.h at 08:50. The fill stage's own measurement of the top (fill-r02) puts every layer's global density in
+the kit's range, and its window measurement of the top with the partitions' shapes is given in the fill record
+where it ended.

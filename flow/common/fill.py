@@ -42,6 +42,7 @@ TRANS = 26
 layout = None
 top = None
 blocks = {}
+windows_wanted = False
 keep_indexes = []
 keep_boxes = []
 lanes = []
@@ -217,7 +218,7 @@ def measure_layer(name):
         if cell.name not in kept:
             kept[cell.name] = merged(cell, number)
     cover = []
-    if name in WINDOWED and not blocks:
+    if name in WINDOWED and (windows_wanted or not blocks):
         for instance in top.each_inst():
             if instance.cell.cell_index() in keep_indexes:
                 for trans in instance.cell_inst.each_cplx_trans():
@@ -227,7 +228,7 @@ def measure_layer(name):
 
 
 def main():
-    global layout, top, keep_indexes, keep_boxes, lanes
+    global layout, top, keep_indexes, keep_boxes, lanes, windows_wanted
     parser = argparse.ArgumentParser()
     parser.add_argument("gds_in")
     parser.add_argument("gds_out")
@@ -236,6 +237,7 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[], help="fill reports of keep cells, for their areas")
     parser.add_argument("--topmetal2-lanes", default="", help="pitch, centre and half-width (um) of straps above")
     parser.add_argument("--measure", action="store_true", help="density of each layer and window (minutes)")
+    parser.add_argument("--windows", action="store_true", help="windows also where keep cells have reports, from their shapes")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     started = time.time()
@@ -251,6 +253,7 @@ def main():
     keep_indexes = [cell.cell_index() for cell in layout.each_cell() if pattern and pattern.fullmatch(cell.name)]
     keep_boxes = [(instance.cell, instance.bbox()) for instance in top.each_inst() if instance.cell.cell_index() in keep_indexes]
     lanes = [float(value) for value in args.topmetal2_lanes.split()]
+    windows_wanted = args.windows
     outline_area = top.bbox().area() * dbu * dbu
     log(f"{top.name}: {top.dbbox()}, {len(keep_boxes)} keep cells")
 
@@ -272,7 +275,7 @@ def main():
     # DENSITY
     # Over the outline, as the kit's deck measures a die without a boundary shape. A keep cell with a
     # fill report of its own counts at that report's area, else at its drawn area. Windows are measured
-    # only where no keep cell comes with a report, since only then are all their shapes at hand.
+    # only where no keep cell comes with a report, or with --windows, which reads the keep cells' shapes.
     for path in args.blocks:
         with open(path) as handle:
             block = json.load(handle)
