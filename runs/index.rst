@@ -723,3 +723,25 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - -
      - 5e0239d
      - -
+   * - drc-r05
+     - top
+     - ``make extra-rules-deint_top`` on fill-r02: main deck and every extra rule part ended with no marker; the density deck had not ended at landing
+     - -
+     - -
+     - -
+     - -
+     - 0 (density open)
+     - -
+     - 5e0239d
+     - ``drc_fill.rst``
+   * - so-top-r3
+     - top
+     - whole sign-off on be-r21 and fill-r02, density on: had not ended at landing; every check that ended passed
+     - +1.491 (so-rec3)
+     - 0
+     - +0.113
+     - -
+     - -
+     - 21.63e6 die
+     - 5e0239d
+     - ``drc_fill.rst``
