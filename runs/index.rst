@@ -745,3 +745,14 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - 21.63e6 die
      - 5e0239d
      - ``drc_fill.rst``
+   * - ci-r06
+     - both
+     - ``.ci/run`` on a clean clone with an empty environment, 16 of 16 passed in about 17 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2ac6ca3
+     - -
