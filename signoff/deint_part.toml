@@ -40,7 +40,7 @@ driver = "sg13g2_buf_4"
 load_ff = 20
 
 # The GDS carries the fill, so the kit's density rules run too. The extra rule decks take hours on these
-# dies and are left out as at a release; their own run on the filled GDS is named in the run records.
+# dies and are left out as at a release. make extra-rules-deint_part runs them on the filled GDS (drc-r04).
 [decks]
 density = true
 extra_rules = false

@@ -57,7 +57,7 @@ stage = "layout"
 reason = "scan flops are swapped and stitched by the layout flow; the RTL has the scan ports with outputs tied low"
 
 # The GDS carries the fill, so the kit's density rules run too. The extra rule decks take hours on these
-# dies and are left out as at a release; their own run on the filled GDS is named in the run records.
+# dies and are left out as at a release. make extra-rules-deint_top runs them on the filled GDS (drc-r05).
 [decks]
 density = true
 extra_rules = false
