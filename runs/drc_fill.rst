@@ -67,8 +67,16 @@ Every part of the main deck and the extra rules ran to its end with no marker: t
 end (08:41), the front end in tiles (09:01), the latch-up parts LU.a, LU.c with LU.c1 and LU.d (by 08:38), the
 metal and via rules (08:56), the rest of the extra rules with the fill rules among them (09:12) and LU.d1 (09:20).
 The kit's density deck, which runs beside them, had passed its global rules without a written result and was
-still at its Metal1 window rules (M1Fil.h took 41 minutes, M1Fil.k started at 09:06) when the work was landed, so
-the top's density is not yet judged by the kit's deck. The same holds for so-top-r3, whose density deck reached
-M1Fil.h at 08:50. The fill stage's own measurement of the top (fill-r02) puts every layer's global density in
+still at its Metal1 window rules (M1Fil.h took 41 minutes, M1Fil.k started at 09:06) when the run was stopped at
+09:45 to land the work, so the top's density is not yet judged by the kit's deck. The same holds for so-top-r3,
+whose density deck had reached M1Fil.k at 09:30 when it was stopped at the same time. The fill stage's own measurement of the top (fill-r02) puts every layer's global density in
 the kit's range, and its window measurement of the top with the partitions' shapes is given in the fill record
 where it ended.
+
+antenna-r01: the stricter antenna deck on the filled top
+--------------------------------------------------------
+
+The kit's antenna deck counts a driver that only a higher metal joins as a diode. A copy of it with that credit
+taken away (generated in the build folder from the kit's deck, not committed) ran on the top's filled GDS, with
+the four partitions inside, from 07:44 to 09:13 on one core. All 31 rule categories (Ant.a to Ant.i, each metal
+and via) ended with no marker, so no net into the partitions breaks the ratio even without that credit.

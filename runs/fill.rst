@@ -186,3 +186,12 @@ routing, antenna, LVS and IR checks passed (IR 0.062% on VDD). Against release-2
    * - drc time, density off and on (s)
      - 851
      - 3,413
+
+Recorded figures (so-rec3)
+--------------------------
+
+The decaps and the top's new strap offset moved the top's recorded figures beyond the record check's 2% (setup
++2.109 to +1.491 ns, hold +0.139 to +0.113 ns), so both levels' figures were written again with ``--only ...
+--record``. The first top run recorded power_mw = 11.56 mW: it ran while so-part-r3 had emptied
+build/signoff/deint_part, so it found no partition figure to add. ``--only power --record`` after so-part-r3 gave
+112.3 mW (111.9 mW before), which is the figure committed in 5e0239d.

@@ -725,7 +725,7 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - -
    * - drc-r05
      - top
-     - ``make extra-rules-deint_top`` on fill-r02: main deck and every extra rule part ended with no marker; the density deck had not ended at landing
+     - ``make extra-rules-deint_top`` on fill-r02: main deck and every extra rule part ended with no marker; stopped at 09:45 with the density deck at its Metal1 windows
      - -
      - -
      - -
@@ -736,7 +736,7 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - ``drc_fill.rst``
    * - so-top-r3
      - top
-     - whole sign-off on be-r21 and fill-r02, density on: had not ended at landing; every check that ended passed
+     - whole sign-off on be-r21 and fill-r02, density on: stopped unfinished at 09:45; every check that ended passed
      - +1.491 (so-rec3)
      - 0
      - +0.113
@@ -756,3 +756,14 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - -
      - 2ac6ca3
      - -
+   * - antenna-r01
+     - top
+     - the kit's antenna deck without its credit for higher-metal drivers, on the filled top: 31 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e0239d
+     - ``drc_fill.rst``
