@@ -214,7 +214,7 @@ Fill
 ----
 
 The block comes filled. The kit's density rules pass on the partition (so-part-r3). On the top every global
-density lies in the kit's range (fill-r02), and the kit's deck had not given its verdict when this was written
+density lies in the kit's range (fill-r02), and the kit's deck had not given its verdict when its run was stopped
 (drc-r05). Each level fills its own area in its own top cell, on the kit's fill datatypes: Activ:filler 1/22, Metal1:filler 8/22, Metal2 10/22, Metal3 30/22,
 Metal4 50/22, Metal5 67/22, TopMetal1 126/22 and TopMetal2 134/22. LVS reads no fill. The partitions come filled
 inside the top, and the ping-pong SRAMs keep their own layout on the layers that they draw. The specification's
@@ -427,9 +427,10 @@ Open items
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
   says SIGNOFF PASS on the filled layout (so-part-r3).
 * The kit's extra DRC rules ran to their end on both filled levels with no marker (drc-r04, drc-r05), but the
-  kit's density deck had not yet given its verdict on the top (tb/pending). The stricter antenna deck for the nets
-  into the partitions was started on the top and had not ended. The chip's own DRC run should include both.
-* The top's whole sign-off on the filled layouts (so-top-r3) had not ended; every check that had ended passed.
+  kit's density deck had not yet given its verdict on the top (tb/pending). The stricter antenna deck found no
+  marker on the filled top (antenna-r01). The chip's own DRC run should include the top's density.
+* The top's whole sign-off on the filled layouts (so-top-r3) was stopped unfinished; every check that had ended
+  passed.
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
   timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
