@@ -68,8 +68,9 @@ cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_F
   flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_plan.tcl)
 grt_inputs = $(BUILD)/$(1)/4_cts.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/global_route.tcl
 route_inputs = $(BUILD)/$(1)/5_1_grt.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/route.tcl \
-  $(wildcard flow/$(1)/clock_modes.tcl flow/$(1)/clock_plan.tcl)
-final_inputs = $(BUILD)/$(1)/5_2_route.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/final.tcl
+  flow/common/trim_fill.tcl $(wildcard flow/$(1)/clock_modes.tcl flow/$(1)/clock_plan.tcl)
+final_inputs = $(BUILD)/$(1)/5_2_route.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/final.tcl \
+  flow/common/trim_fill.tcl
 gds_inputs = $(BUILD)/$(1)/6_final.def flow/common/gds.py $(MACRO_LEFS_$(1)) $(SC_GDS) $(MACRO_GDS_$(1))
 
 define update_sum

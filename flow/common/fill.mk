@@ -18,9 +18,9 @@ PYTHON_EXE ?= python3
 FILL_THREADS ?= 8
 FILL_MEASURE ?=
 
-$(BUILD)/%/6_filled.gds $(BUILD)/%/6_filled.json: $(BUILD)/%/6_final.gds flow/common/fill.py $$(FILL_INPUTS_$$*)
+$(BUILD)/%/6_filled.gds $(BUILD)/%/6_filled.json: $(BUILD)/%/6_final.gds $(BUILD)/%/6_final.def flow/common/fill.py $$(FILL_INPUTS_$$*)
 	@mkdir -p $(@D)/logs
-	$(PYTHON_EXE) flow/common/fill.py $< $(@D)/6_filled.gds --report $(@D)/6_filled.json --keep '$(FILL_KEEP_$*)' \
+	$(PYTHON_EXE) flow/common/fill.py $< $(@D)/6_filled.gds --report $(@D)/6_filled.json --keep '$(FILL_KEEP_$*)' --def $(@D)/6_final.def \
 	  --threads $(FILL_THREADS) $(if $(FILL_MEASURE),--measure) $(FILL_OPTIONS_$*) > $(@D)/logs/6_filled.log 2>&1 || { tail -n 30 $(@D)/logs/6_filled.log; exit 1; }
 
 part-fill: $(BUILD)/$(PART)/6_filled.gds

@@ -21,7 +21,7 @@ NOFILL = 23
 METAL_SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.2, 1.2)]
 TOP_METAL_SIZES = [(10.0, 10.0), (10.0, 5.0), (5.0, 10.0), (5.0, 5.0)]
 LAYERS = {
-    "Activ": dict(number=1, clearance=0.42, space=0.42, edge=2.0,
+    "Activ": dict(number=1, clearance=0.42, space=1.6, edge=2.0,
                   sizes=[(4.8, 4.8), (4.8, 2.4), (2.4, 4.8), (2.4, 2.4), (1.2, 1.2)]),
     "Metal1": dict(number=8, clearance=0.6, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal2": dict(number=10, clearance=0.6, space=0.6, edge=2.0, sizes=METAL_SIZES),
@@ -31,13 +31,31 @@ LAYERS = {
     "TopMetal1": dict(number=126, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
     "TopMetal2": dict(number=134, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
 }
+# Metal1 fill in row stretches without cells: one bar between each pair of rails, 2.1 um high and 0.6 um
+# from both 0.44 um rails, on the row pitch, ahead of the other sizes. Its footprint is the bar and its
+# clearance; it steps by the row pitch up and by 6.2 um along.
+ROW_BAR = (5.0, 2.1)
+RAIL_HALF_WIDTH = 0.22
+
 MEASURED = {"GatPoly": 5, **{name: rule["number"] for name, rule in LAYERS.items()}}
 WINDOWED = ("Activ", "Metal1", "Metal2", "Metal3", "Metal4", "Metal5")
 
 # Activ fill keeps 1.1 um from gates and contacts and 1.0 um from well edges. Inside the rows every
 # cell carries gates, so the outlines of the cells that draw any of these layers are the keep-out there.
+# Row stretches without cells (trim_fill.tcl) take Activ fill like the space outside the rows. Its
+# 1.6 um space, as in the kit's own fill pattern, holds a large empty area at 56%, under the kit's 65%
+# window maximum.
 FRONT_END = (1, 5, 6, 26, 31, 32, 46)
 TRANS = 26
+
+# GatPoly fill lies in the lanes between the 4.8 um Activ fill squares, never over them: beside each
+# square one bar above it and one to its right, 1.2 um wide and 3.8 um long, 0.2 um from the square.
+# Bars of neighbouring squares stand 0.99 um apart at their corners (the kit's GFil.c asks 0.8). They
+# keep 1.1 um from the cells' outlines, the keep cells that draw any front-end layer and the level's own
+# front-end shapes (GFil.d, GFil.e, GFil.f), and stay off the Activ fill.
+GATPOLY = 5
+GATPOLY_CLEARANCE = 1.1
+GATPOLY_BAR = (0.5, 0.2, 3.8, 1.2)   # offset along the square's side, gap to it, length, width
 
 layout = None
 top = None
@@ -46,6 +64,7 @@ windows_wanted = False
 keep_indexes = []
 keep_boxes = []
 lanes = []
+rows = None
 
 
 def um(value):
@@ -105,17 +124,7 @@ def obstacles(name, rule):
             blocked.insert(box.enlarged(um(rule["clearance"]), um(rule["clearance"])))
     blocked += shapes(number, lambda datatype: datatype == NOFILL)
     if name == "Activ":
-        outlines = db.Region()
-        front_end = {}
-        for instance in top.each_inst():
-            cell = instance.cell
-            if cell.cell_index() in keep_indexes:
-                continue
-            if cell.cell_index() not in front_end:
-                front_end[cell.cell_index()] = any(draws(cell, layer) for layer in FRONT_END)
-            if front_end[cell.cell_index()]:
-                outlines.insert(instance.bbox())
-        blocked += outlines.merged().sized(um(1.1 - space / 2))
+        blocked += front_end_outlines().sized(um(1.1 - space / 2))
         own = db.Region()
         for layer in FRONT_END:
             for datatype in datatypes(layer):
@@ -135,19 +144,74 @@ def obstacles(name, rule):
     return blocked
 
 
-def tiles(region, pitch_x, pitch_y):
-    """The region cut at multiples of the fill pitch, about 400 um apart, in strips and then in tiles.
-    Every place of the pattern lies inside one tile, so the fill is the same as on the whole region, and
-    the filler's time no longer grows with the extent of each polygon."""
+def front_end_outlines():
+    """Boxes of the cells placed in the level's top cell that draw any front-end layer."""
+    outlines = db.Region()
+    front_end = {}
+    for instance in top.each_inst():
+        cell = instance.cell
+        if cell.cell_index() in keep_indexes:
+            continue
+        if cell.cell_index() not in front_end:
+            front_end[cell.cell_index()] = any(draws(cell, layer) for layer in FRONT_END)
+        if front_end[cell.cell_index()]:
+            outlines.insert(instance.bbox())
+    return outlines.merged()
+
+
+def gatpoly_fill(activ_boxes):
+    """GatPoly fill bars beside the Activ fill squares of the largest size, in database units."""
+    started = time.time()
+    clearance = um(GATPOLY_CLEARANCE)
+    offset, gap, length, width = (um(value) for value in GATPOLY_BAR)
+    square = um(LAYERS["Activ"]["sizes"][0][0])
+    inset = um(LAYERS["Activ"]["edge"])
+    outline = top.bbox().enlarged(-inset, -inset)
+    forbidden = db.Region()
+    for cell, box in keep_boxes:
+        if any(draws(cell, layer) for layer in FRONT_END):
+            forbidden.insert(box.enlarged(clearance, clearance))
+    forbidden += front_end_outlines().sized(clearance)
+    own = db.Region()
+    for layer in FRONT_END:
+        for datatype in datatypes(layer):
+            if datatype not in (FILL, NOFILL):
+                own.insert(top.shapes(layout.layer(layer, datatype)))
+    forbidden += own.sized(clearance)
+    forbidden += shapes(TRANS).sized(clearance)
+    forbidden += shapes(GATPOLY, lambda datatype: datatype == NOFILL)
+    activ = db.Region()
+    for box in activ_boxes:
+        activ.insert(db.Box(*box))
+    # Sized one unit short of the gap, so that a bar at exactly the gap does not touch it.
+    forbidden += activ.sized(gap - 1)
+    candidates = db.Region()
+    for x0, y0, x1, y1 in activ_boxes:
+        if x1 - x0 != square or y1 - y0 != square:
+            continue
+        candidates.insert(db.Box(x0 + offset, y1 + gap, x0 + offset + length, y1 + gap + width))
+        candidates.insert(db.Box(x1 + gap, y0 + offset, x1 + gap + width, y0 + offset + length))
+    bars = candidates.not_interacting(forbidden).inside(db.Region(outline))
+    print(f"fill:       GatPoly done in {time.time() - started:.0f} s", flush=True)
+    return [(box.left, box.bottom, box.right, box.top) for box in (polygon.bbox() for polygon in bars.each())]
+
+
+def tiles(region, pitch_x, pitch_y, origin=db.Point(0, 0)):
+    """The region cut at multiples of the fill pitch from origin, about 400 um apart, in strips and then in
+    tiles. Every place of the pattern lies inside one tile, so the fill is the same as on the whole
+    region, and the filler's time no longer grows with the extent of each polygon."""
     step_x = pitch_x * max(1, round(um(400.0) / pitch_x))
     step_y = pitch_y * max(1, round(um(400.0) / pitch_y))
     extent = region.bbox()
-    for row in range(extent.bottom // step_y, extent.top // step_y + 1):
-        strip = region & db.Region(db.Box(extent.left, row * step_y, extent.right, (row + 1) * step_y))
+    x0, y0 = origin.x, origin.y
+    for row in range((extent.bottom - y0) // step_y, (extent.top - y0) // step_y + 1):
+        bottom = y0 + row * step_y
+        strip = region & db.Region(db.Box(extent.left, bottom, extent.right, bottom + step_y))
         if strip.is_empty():
             continue
-        for column in range(extent.left // step_x, extent.right // step_x + 1):
-            piece = strip & db.Region(db.Box(column * step_x, row * step_y, (column + 1) * step_x, (row + 1) * step_y))
+        for column in range((extent.left - x0) // step_x, (extent.right - x0) // step_x + 1):
+            left = x0 + column * step_x
+            piece = strip & db.Region(db.Box(left, bottom, left + step_x, bottom + step_y))
             if not piece.is_empty():
                 yield piece
 
@@ -161,6 +225,8 @@ def fill_layer(name):
     remaining = db.Region(top.bbox().enlarged(-inset, -inset)) - obstacles(name, rule)
     half = um(rule["space"] / 2)
     layer = layout.layer(rule["number"], FILL)
+    if name == "Metal1" and rows:
+        remaining = fill_rows(work, layer, rule, remaining)
     for width, height in rule["sizes"]:
         shape = layout.create_cell(f"fill_{name}_{width:g}x{height:g}")
         shape.shapes(layer).insert(db.Box(0, 0, um(width), um(height)))
@@ -179,7 +245,29 @@ def fill_layer(name):
     print(f"fill:       {name} done in {time.time() - started:.0f} s", flush=True)
     work.flatten(True)
     boxes = [(box.left, box.bottom, box.right, box.top) for box in (shape.bbox() for shape in work.shapes(layer).each())]
-    return name, boxes
+    if name == "Activ":
+        return [(name, boxes), ("GatPoly", gatpoly_fill(boxes))]
+    return [(name, boxes)]
+
+
+def fill_rows(work, layer, rule, remaining):
+    """Metal1 bars between the rails of the rows, on the row pitch; returns what they left."""
+    y0, pitch = rows
+    width, height = (um(value) for value in ROW_BAR)
+    clearance, space = um(rule["clearance"]), um(rule["space"])
+    bar = layout.create_cell("fill_Metal1_row")
+    bar.shapes(layer).insert(db.Box(0, 0, width, height))
+    # The bar lies in the middle of the row. As for the other sizes, the obstacles were sized by the
+    # clearance less half the space, and the footprint adds half the space all round.
+    if height + 2 * clearance + um(2 * RAIL_HALF_WIDTH) > pitch:
+        raise SystemExit("fill: the Metal1 row bar does not fit between the rails")
+    footprint = db.Box(-space // 2, -space // 2, width + space // 2, height + space // 2)
+    origin = db.Point(0, y0 + (pitch - height) // 2 - space // 2)
+    left = db.Region()
+    for piece in tiles(remaining, width + space, pitch, origin):
+        work.fill_region(piece, bar.cell_index(), footprint, db.Vector(width + space, 0), db.Vector(0, pitch),
+                         origin, left, db.Vector(0, 0), None)
+    return left
 
 
 def merged(cell, number, skip=()):
@@ -227,8 +315,29 @@ def measure_layer(name):
     return name, own.area(), {cell: region.area() for cell, region in kept.items()}, cover
 
 
+def def_rows(path):
+    """Lowest row and row pitch of a DEF, in the layout's database units."""
+    scale, ys = None, set()
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                scale = layout.dbu * float(fields[3])
+            elif fields[:1] == ["ROW"]:
+                ys.add(int(fields[4]))
+            elif fields[:1] == ["COMPONENTS"]:
+                break
+    if scale is None or len(ys) < 2:
+        raise SystemExit(f"fill: {path}: no units or fewer than two rows")
+    ys = sorted(ys)
+    pitch = min(b - a for a, b in zip(ys, ys[1:]))
+    if any((y - ys[0]) % pitch for y in ys):
+        raise SystemExit(f"fill: {path}: rows off a common pitch")
+    return round(ys[0] / scale), round(pitch / scale)
+
+
 def main():
-    global layout, top, keep_indexes, keep_boxes, lanes, windows_wanted
+    global layout, top, keep_indexes, keep_boxes, lanes, windows_wanted, rows
     parser = argparse.ArgumentParser()
     parser.add_argument("gds_in")
     parser.add_argument("gds_out")
@@ -238,6 +347,7 @@ def main():
     parser.add_argument("--topmetal2-lanes", default="", help="pitch, centre and half-width (um) of straps above")
     parser.add_argument("--measure", action="store_true", help="density of each layer and window (minutes)")
     parser.add_argument("--windows", action="store_true", help="windows also where keep cells have reports, from their shapes")
+    parser.add_argument("--def", dest="def_file", help="the level's DEF, whose rows set the Metal1 bars' pitch")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
     started = time.time()
@@ -254,6 +364,9 @@ def main():
     keep_boxes = [(instance.cell, instance.bbox()) for instance in top.each_inst() if instance.cell.cell_index() in keep_indexes]
     lanes = [float(value) for value in args.topmetal2_lanes.split()]
     windows_wanted = args.windows
+    if args.def_file:
+        rows = def_rows(args.def_file)
+        log(f"rows from {args.def_file}: first at {rows[0] * dbu:g} um, pitch {rows[1] * dbu:g} um")
     outline_area = top.bbox().area() * dbu * dbu
     log(f"{top.name}: {top.dbbox()}, {len(keep_boxes)} keep cells")
 
@@ -263,8 +376,8 @@ def main():
     with context.Pool(args.threads) as pool:
         filled = pool.map(fill_layer, LAYERS, chunksize=1)
     report = {"cell": top.name, "outline_um2": outline_area, "layers": {}}
-    for name, boxes in filled:
-        layer = layout.layer(LAYERS[name]["number"], FILL)
+    for name, boxes in [pair for pairs in filled for pair in pairs]:
+        layer = layout.layer(MEASURED[name], FILL)
         area = 0
         for box in boxes:
             top.shapes(layer).insert(db.Box(*box))

@@ -4,8 +4,12 @@ source flow/common/setup.tcl
 set reports $::env(REPORT_DIR)
 
 # FILLERS
-# Plain fillers in the gaps that the decap cells left.
+# Plain fillers in the gaps that the decap cells left beside the logic; the stretches that the route
+# stage emptied are emptied again (trim_fill.tcl).
 filler_placement $filler_cells
+source flow/common/trim_fill.tcl
+set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run]
+utl::info FLW 51 "Removed $removed filler cells more than $row_fill_keep um from logic."
 global_connect
 check_placement -verbose
 

@@ -45,11 +45,14 @@ if {[check_antennas -report_file $reports/5_2_route_antennas.rpt]} {
 }
 
 # DECAPS
-# Decap cells take the row gaps that repair and the diodes left, and every net is routed once more
-# around their Metal1 plates: placed after the last route, they break the kit's M1.b. They also
-# bring the Activ and Metal1 density of the sparse rows up to the kit's global minimums.
+# Decap cells take the row gaps that repair and the diodes left beside the logic, and every net is
+# routed once more around their Metal1 plates: placed after the last route, they break the kit's M1.b.
+# Row stretches far from logic stay empty for the fill stage (trim_fill.tcl).
 if {[llength $decap_cells] > 0} {
   filler_placement $decap_cells
+  source flow/common/trim_fill.tcl
+  set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run]
+  utl::info FLW 50 "Removed $removed decap and filler cells more than $row_fill_keep um from logic."
   global_connect
   check_placement -verbose
   route_in_detail

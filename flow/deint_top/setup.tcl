@@ -71,3 +71,7 @@ set antenna_ratio_margin 30
 # FINISH
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}   ;# gaps under four sites take plain fillers
+# Decaps and fillers stay within row_fill_keep um of the logic along each row; longer stretches are left
+# empty for the fill (trim_fill.tcl).
+set row_fill_keep 10.0
+set row_fill_min_run 40.0
