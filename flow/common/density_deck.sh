@@ -12,7 +12,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 mkdir -p "$out"; out=$(readlink -f "$out")
 cd "$out"
 exec /usr/bin/time -v -o time.log klayout -b -r $kit/tech/drc/rule_decks/density.drc \
-  -rd input="$gds" -rd report=density.lyrdb -rd top_cell="$top" -rd topcell="$top" \
+  -rd input="$gds" -rd report="$out/density.lyrdb" -rd top_cell="$top" -rd topcell="$top" \
   -rd thr="$threads" -rd threads="$threads" -rd run_mode=deep -rd log=/dev/null \
   -rd drc_json=$kit/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
   -rd drc_json_default=$kit/tech/drc/rule_decks/sg13g2_tech_default.json > "$out/density.log" 2>&1

@@ -17,7 +17,7 @@ import klayout.db as kdb
 
 # Layers that the density deck reads (layer, datatype), by the deck's names.
 LAYERS = {
-    "Activ": (1, 0), "Activ.fill": (1, 22), "GatPoly": (5, 0),
+    "Activ": (1, 0), "Activ.fill": (1, 22), "GatPoly": (5, 0), "GatPoly.fill": (5, 22),
     "Metal1": (8, 0), "Metal1.fill": (8, 22), "Metal2": (10, 0), "Metal2.fill": (10, 22),
     "Metal3": (30, 0), "Metal3.fill": (30, 22), "Metal4": (50, 0), "Metal4.fill": (50, 22),
     "Metal5": (67, 0), "Metal5.fill": (67, 22), "TopMetal1": (126, 0), "TopMetal1.fill": (126, 22),
