@@ -14,7 +14,9 @@ import klayout.db as db
 # largest first, each on what the larger ones left. Metal fill keeps 1.0 um from wiring and 1.2 um
 # between its own shapes, as the platform's fill settings do, which leaves every layer well below the
 # kit's 60% maximum. Metal2 carries most of the pin access, and at 1.0 um its fill left an 800 um
-# window at the partition's pin field at 23.5%, under the kit's 25%: it keeps 0.6 um. TopMetal keeps
+# window at the partition's pin field at 23.5%, under the kit's 25%: it keeps 0.6 um. So does Metal3,
+# whose fill at 1.0 um left two of the top's windows over the partitions' logic at 23.4% and 24.6%
+# (density-r07). TopMetal keeps
 # 3.5 um from the outline, because a level above may run its own straps right beside it.
 FILL = 22
 NOFILL = 23
@@ -25,7 +27,7 @@ LAYERS = {
                   sizes=[(4.8, 4.8), (4.8, 2.4), (2.4, 4.8), (2.4, 2.4), (1.2, 1.2)]),
     "Metal1": dict(number=8, clearance=0.6, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal2": dict(number=10, clearance=0.6, space=0.6, edge=2.0, sizes=METAL_SIZES),
-    "Metal3": dict(number=30, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
+    "Metal3": dict(number=30, clearance=0.6, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal4": dict(number=50, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "Metal5": dict(number=67, clearance=1.0, space=1.2, edge=2.0, sizes=METAL_SIZES),
     "TopMetal1": dict(number=126, clearance=3.0, space=3.0, edge=3.5, sizes=TOP_METAL_SIZES),
