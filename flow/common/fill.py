@@ -16,8 +16,8 @@ import klayout.db as db
 # kit's 60% maximum. Metal2 carries most of the pin access, and at 1.0 um its fill left an 800 um
 # window at the partition's pin field at 23.5%, under the kit's 25%: it keeps 0.6 um. So does Metal3,
 # whose fill at 1.0 um left two of the top's windows over the partitions' logic at 23.4% and 24.6%
-# (density-r07). TopMetal keeps
-# 3.5 um from the outline, because a level above may run its own straps right beside it.
+# (density-r07). TopMetal keeps 3.5 um from the outline, because a level above may run its own straps
+# right beside it.
 FILL = 22
 NOFILL = 23
 METAL_SIZES = [(5.0, 5.0), (5.0, 2.0), (2.0, 5.0), (2.0, 2.0), (1.2, 1.2)]
