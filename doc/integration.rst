@@ -6,9 +6,11 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them. release-2 is the ``make signoff`` run of release 1.0 from a clean checkout, and so-part-r3 and so-top-r3
-are the sign-off runs of both levels on the filled layouts, which a clean checkout rebuilds byte for byte
-(repro-r01, run records). Release 1.1 is not cut yet.
+them. release-2 is the ``make signoff`` run of release 1.0 (commit c63b346) from a clean checkout. release-3 is
+the ``make signoff`` from a clean checkout of commit 5e75983, the filled layouts be-r23 with fill-r04 (run records):
+the partition passed, and the top failed only its record check (two figures of the earlier layouts) beside its
+open mutant row. Release 1.1 is not cut yet: the figures are renewed (so-top-rec4), and its ``make signoff``
+(release-4) is due at the start of the next session. Figures marked release-2 are those of the unfilled layouts.
 
 Outline and pins
 ----------------
@@ -66,21 +68,21 @@ arrival for that clock, given below with its spread, or take the difference from
    * - clock
      - frequency
      - enters
-     - inside the block (release-2, flat timing, slow corner)
+     - inside the block (release-3, flat timing on sign-off's parasitics, slow corner)
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates at 2.207 to 2.245 ns; registers and SRAM pins at 3.912 to 4.115 ns
-       (4.321 ns at the latest with the late derate), at most 5.1 ns
+     - trunk to five regional gates at 2.222 to 2.252 ns; registers and SRAM pins at 3.915 to 4.083 ns
+       (4.288 ns at the latest with the late derate), at most 5.1 ns
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports; sinks at 2.060 to 2.168 ns (2.276 ns at the latest with the
+     - local tree near the ping-pong write ports; sinks at 1.926 to 2.041 ns (2.143 ns at the latest with the
        late derate), at most 2.7 ns
    * - reg_clk
      - 20 MHz
      - north edge
-     - register port front end only; sinks at 1.401 to 1.439 ns (1.511 ns at the latest)
+     - register port front end only; sinks at 1.549 to 1.586 ns (1.666 ns at the latest)
    * - scan_clk
      - 25 MHz
      - south-west corner
@@ -117,7 +119,7 @@ Behaviour at the ports
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
 * A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
-  within the limit of 1,500 (release-2, bench check).
+  within the limit of 1,500 (release-3, bench check).
 
 Port budgets
 ------------
@@ -203,20 +205,21 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
      - run
    * - partition
      - 1.5%
-     - 0.034%
-     - release-2
+     - 0.063%
+     - release-3
    * - top
      - 1.5%
-     - 0.026%
-     - release-2
+     - 0.033%
+     - release-3
 
 Fill
 ----
 
-The block comes filled. The kit's density rules pass on the partition (so-part-r3). On the top every global
-density lies in the kit's range (fill-r02), and the kit's deck had not given its verdict when its run was stopped
-(drc-r05). Each level fills its own area in its own top cell, on the kit's fill datatypes: Activ:filler 1/22, Metal1:filler 8/22, Metal2 10/22, Metal3 30/22,
-Metal4 50/22, Metal5 67/22, TopMetal1 126/22 and TopMetal2 134/22. LVS reads no fill. The partitions come filled
+The block comes filled. The kit's density rules pass on both levels, every window included, inside their sign-off (release-3). Each level
+fills its own area in its own top cell, on the kit's fill datatypes: Activ:filler 1/22, GatPoly:filler 5/22,
+Metal1:filler 8/22, Metal2 10/22, Metal3 30/22, Metal4 50/22, Metal5 67/22, TopMetal1 126/22 and TopMetal2 134/22.
+Decap and filler cells stand only within 10 um of the logic along each row, and the row stretches without cells
+carry fill like the space outside the rows. LVS reads no fill. The partitions come filled
 inside the top, and the ping-pong SRAMs keep their own layout on the layers that they draw. The specification's
 Fill section gives the plan and the densities.
 
@@ -229,38 +232,42 @@ spacing. The block's global densities, which the chip's own density windows see 
    :widths: 40 30 30
 
    * - layer
-     - block (fill-r02)
+     - block (the kit's deck in release-3's top sign-off)
      - kit's range
    * - Activ
-     - 38.65%
+     - 42.92%
      - 35% to 55%
+   * - GatPoly
+     - 21.18%
+     - 15% at least
    * - Metal1
-     - 47.72%
+     - 45.39%
      - 35% to 60%
    * - Metal2
-     - 50.28%
+     - 50.21%
      - 35% to 60%
    * - Metal3
-     - 42.12%
+     - 44.00%
      - 35% to 60%
    * - Metal4
-     - 47.18%
+     - 45.74%
      - 35% to 60%
    * - Metal5
-     - 45.12%
+     - 43.22%
      - 35% to 60%
    * - TopMetal1
-     - 46.34%
+     - 44.61%
      - 25% to 70%
    * - TopMetal2
-     - 62.87%
+     - 62.09%
      - 25% to 70%
 
 Sign-off extracts its parasitics from the routed database, which holds no fill. The coupling of the fill was
-bounded apart by extracting each level with its fill tied to ground (fill-timing-r01): the worst setup slack of
-the top fell from +1.396 to +1.200 ns and of the partition from +1.140 to +1.125 ns, hold stayed at +0.123 ns or
-better, and core_clk insertion at the regional gates rose by 0.17 ns at the slow corner with their skew under
-0.03 ns. The partitions' timing models were written without fill.
+bounded apart by extracting each level with its fill tied to ground (fill-timing-r04): the worst setup slack of
+the top fell from +1.839 to +1.695 ns and of the partition from +1.140 to +1.125 ns, hold stayed at +0.126 ns or
+better in the functional mode and fell from +0.072 to +0.043 ns on one scan shift path of the top, and core_clk
+insertion at the regional gates rose by 0.18 ns at the slow corner with their skew at 0.019 ns. The partitions'
+timing models were written without fill.
 
 Power
 -----
@@ -269,29 +276,29 @@ Power
    :header-rows: 1
    :widths: 40 20 20 20
 
-   * - figure (release-2)
+   * - figure (release-3)
      - slow corner
      - typical corner
      - rests on
    * - standard cells, full load
-     - 27.15 mW
-     - 33.69 mW
+     - 27.34 mW
+     - 33.99 mW
      - A
    * - standard cells, idle
-     - 2.78 mW
-     - 3.37 mW
+     - 2.90 mW
+     - 3.58 mW
      - A, B
    * - idle over full load (limit 15% at slow)
-     - 10.26%
-     - 9.99%
+     - 10.61%
+     - 10.52%
      - A, B
    * - of which the top's cells, full load and idle
-     - 9.94, 2.73 mW
-     - 12.27, 3.35 mW
+     - 10.12, 2.83 mW
+     - 12.52, 3.52 mW
      - A
    * - of which each partition's cells, full load and idle
-     - 4.30, 0.014 mW
-     - 5.36, 0.003 mW
+     - 4.30, 0.017 mW
+     - 5.37, 0.015 mW
      - A, B
    * - SRAM macros, full load and idle (shown apart)
      - 6.60, 0.18 mW
@@ -341,7 +348,7 @@ last flop of its chain and must not be read. Memory access is disabled while ``s
      - 46
      - top
 
-The shift simulation through all 12 chains passes on the routed netlists of both levels (release-2).
+The shift simulation through all 12 chains passes on the routed netlists of both levels (release-3).
 
 Hand-off views
 --------------
@@ -359,7 +366,7 @@ committed.
    * - file
      - made by
      - corner, mode
-     - used or checked by (so-part-r3, so-top-r3)
+     - used or checked by (release-3)
    * - ``deint_part/deint_part.gds``
      - GDS merge of the partition's final DEF with the kit's cells and SRAMs, and the partition's fill
        (``6_filled.gds``)
@@ -425,12 +432,13 @@ Open items
 ----------
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
-  says SIGNOFF PASS on the filled layout (so-part-r3).
-* The kit's extra DRC rules ran to their end on both filled levels with no marker (drc-r04, drc-r05), but the
-  kit's density deck had not yet given its verdict on the top (tb/pending). The stricter antenna deck found no
-  marker on the filled top (antenna-r01). The chip's own DRC run should include the top's density.
-* The top's whole sign-off on the filled layouts (so-top-r3) was stopped unfinished; every check that had ended
-  passed.
+  says SIGNOFF PASS on the filled layout (release-3). The top's sign-off in release-3 failed only its record
+  check, whose figures are now renewed (so-top-rec4), beside the open mutant row.
+* The kit's extra DRC rules ran to their end with no marker on both levels of the earlier filled layouts
+  (drc-r04, drc-r05) and found one n-well marker on be-r22's partition (drc-r06), since mended (be-r23); they have
+  not run on the final GDS of either level. The stricter antenna deck found no marker on the earlier filled top
+  (antenna-r01) and has not run on the final one.
+* Release 1.1's ``make signoff`` from a clean checkout (release-4) is due at the start of the next session.
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
   timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one

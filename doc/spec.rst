@@ -608,52 +608,52 @@ flat, with sign-off's netlists and parasitics of the final layouts, at the slow 
    :header-rows: 1
    :widths: 46 22 16 16
 
-   * - figure (release-2)
+   * - figure (release-3)
      - measured
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.321 ns
+     - 4.288 ns
      - 5.1 ns
-     - release-2
+     - release-3
    * - core_clk skew over top, partitions and SRAMs (12,132 sinks)
-     - 0.203 ns (3.912 to 4.115 ns)
+     - 0.169 ns (3.915 to 4.083 ns)
      - 0.6 ns
-     - release-2
+     - release-3
    * - top registers, each partition's registers
-     - 3.912 to 4.115 ns; 3.930 to 4.079 ns
+     - 3.915 to 4.073 ns; 3.946 to 4.083 ns
      - -
-     - release-2
+     - release-3
    * - arrival at the five gates
-     - 2.207 to 2.245 ns, spread 0.038 ns
+     - 2.222 to 2.252 ns, spread 0.030 ns
      - 0.3 ns
-     - release-2
+     - release-3
    * - SRAM clock pin against its registers
-     - 0.051 ns (``u_pingpong1``); banks within 0.026 ns
+     - 0.045 ns (``u_pingpong1``); banks within 0.028 ns
      - 0.1 ns
-     - release-2
+     - release-3
    * - eq_clk insertion and skew (954 sinks)
-     - 2.276 ns, 0.108 ns
+     - 2.143 ns, 0.114 ns
      - 2.7 ns, 0.5 ns
-     - release-2
+     - release-3
    * - reg_clk insertion and skew (46 sinks)
-     - 1.511 ns, 0.038 ns
+     - 1.666 ns, 0.037 ns
      - -
-     - release-2
+     - release-3
    * - worst regional gate enable, from its scheduler flop
-     - 8.239 ns (``u_gate_part1``), the others up to 8.558 ns
+     - 7.888 ns (``u_gate_part0``), the others up to 8.595 ns
      - 0 ns
-     - release-2
+     - release-3
    * - scheduler's local gate enable, eq_clk gate enable
-     - 7.195 ns; 4.987 ns from ``carrier_valid``
+     - 6.119 ns; 3.614 ns from ``carrier_valid``
      - 0 ns
-     - release-2
+     - release-3
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
 the plan. The flop launches at leaf latency (about 4 ns) into a gate that the trunk reaches at about 2.2 ns, so the
-enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 8 ns of
-slack. Hold on this path is safe because launch is later than capture.
+enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 7.8 ns of
+slack (release-3). Hold on this path is safe because launch is later than capture.
 
 Resets
 ------
@@ -747,7 +747,7 @@ or on a flop without a reset.
 
 Each chain ends on a flop with a reset, so every scan output is known from reset on. The shift simulation through
 every chain passed at ROB_DEPTH 32 (scan-r01), and passes at ROB_DEPTH 18 on the routed netlists of both levels
-(release-2).
+(release-2, and release-3 on the filled layouts).
 
 In shift mode (``scan_mode`` = 1, ``scan_en`` = 1) every register runs on ``scan_clk`` through the muxes, the
 regional and local gates are open through their test enables, and the resets are held inactive. The scan ports
@@ -840,11 +840,15 @@ Both levels come filled, and each fills only its own area. The kit's density rul
    * - Activ
      - 35% to 55%
      - 25% to 65%
-     - 4.8 um squares down to 1.2 um, 0.42 um
+     - 4.8 um squares down to 1.2 um, 1.6 um
    * - GatPoly
      - at least 15%
      - no rule
-     - none
+     - 3.8 x 1.2 um bars between the Activ squares
+   * - Metal1 (row stretches without cells)
+     - as below
+     - as below
+     - 5.0 x 2.1 um bars between the rails, on the row pitch
    * - Metal1 to Metal5
      - 35% to 60%
      - 25% to 75%
@@ -858,20 +862,31 @@ The windows are 800 um squares stepped by 400 um from the lower left corner, wit
 the upper and right edges. Fill goes on datatype 22 of each layer (Activ:filler 1/22, Metal1:filler 8/22 up to
 TopMetal2:filler 134/22) in the level's own top cell. LVS reads no fill, and the layout database holds none.
 
-The rows take decap cells (sg13g2_decap_8 and _4) in every gap of four sites or more. They are placed after timing
-and antenna repair and before the last detailed route, so that the router sees their Metal1 plates. The partition's
-cells take 12.5% of its rows, and the plain fillers alone left Activ at 30.3% and Metal1 at 24.9% (release-2).
-Activ fill cannot go inside the rows, because every filler and decap carries gate poly and Activ fill must keep
-1.1 um from it. It goes into the channel between the banks and the rows, the gaps between banks and the margins.
+The partition's cells take 12.5% of its rows. Decap cells (sg13g2_decap_8 and _4) and plain fillers stand only
+beside the logic: along each row, a run of them keeps 10 um next to each logic cell that bounds it and loses the
+rest once it is 40 um long or longer. Decaps go into the gaps of four sites or more after timing and antenna
+repair and before the last detailed route, so that the router sees their Metal1 plates; the fillers come after
+it. The row stretches that this leaves empty are filled like the space outside the rows: Activ squares with GatPoly
+bars in the lanes between them, and Metal1 bars between the rails. Release 1.1's first layouts (be-r21) put decaps
+in every free site instead; the kit's density deck then spent most of its time on their Metal1, whose plates join
+the rails into combs a row long (density-r05), and the top's deck ran past its aim.
+
+Activ fill keeps 1.1 um from the box of every cell that draws gates, contacts or wells, so it goes into the empty
+row stretches, the channel between the banks and the rows, the gaps between banks and the margins. Its 1.6 um
+space, as in the kit's own fill pattern, holds a large empty area at 56%, under the 65% window limit. GatPoly fill,
+for the kit's 15% minimum, which the decaps carried before, stands only beside the largest Activ squares: a bar
+above each and one to its right, 0.2 um from the square, 0.99 um apart at their corners (the kit asks 0.8 um), and
+1.1 um from cells, SRAMs and the level's own front-end shapes. Metal1 fill in the empty stretches lies between the
+0.44 um rails on the row pitch, 0.62 um from each.
 
 Fill keeps these distances:
 
 * 2 um from the level's outline, 3.5 um on TopMetal1 and TopMetal2, so that the level above may draw right up to it
 * on each layer that an SRAM draws (Activ, GatPoly, Metal1 to Metal4), the SRAM's outline plus the layer's clearance,
   because the SRAM's own layout sets its density there; Metal5 and the TopMetal layers are filled over the banks
-* 1.0 um from any wiring on Metal2 to Metal5 (0.6 um on Metal1 and Metal2), and 3 um on the TopMetal layers, clock
+* 1.0 um from any wiring on Metal4 and Metal5 (0.6 um on Metal1 to Metal3), and 3 um on the TopMetal layers, clock
   nets included
-* Activ fill 1.1 um from the outline of every cell that draws gates, contacts or wells
+* Activ and GatPoly fill 1.1 um from the box of every cell that draws gates, contacts or wells
 
 The top leaves the partitions alone on every layer, since they come filled, and keeps out of the ping-pong SRAMs'
 outlines on the layers that they draw. On TopMetal2 the top's straps cross each partition every 40 um, 10 um wide.
@@ -880,80 +895,78 @@ frame, upright or mirrored, so the partition keeps its TopMetal2 fill 3 um clear
 H and the regional gates get no keep-out beyond the 1.0 um that every wire gets; the coupling that the fill adds to
 them is bounded in the run records (fill-timing-r01).
 
-Densities after fill, as the fill stage measures them (fill-r02 on be-r21, partition alone and top with the filled
-partitions inside):
+Densities after fill (fill-r04 on be-r23). The partition's figures are the fill stage's own measure (``fill.py
+--measure``, a flat merge of every shape), its windows on the kit's grid; the top's are the kit's deck in the top's
+sign-off (release-3, commit 5e75983), over the whole die with the filled partitions inside:
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 14 14 14 22 20
 
    * - layer
      - partition before
      - fill
      - partition after
-     - lowest window
-     - top before
+     - partition windows
      - top after
    * - Activ
-     - 36.11%
-     - 1.86%
-     - 37.97%
-     - 35.21%
-     - 37.58%
-     - 38.65%
+     - 19.79%
+     - 22.55%
+     - 42.34%
+     - 34.54% to 52.45%
+     - 42.92%
+   * - GatPoly
+     - 12.35%
+     - 8.76%
+     - 21.11%
+     - no rule
+     - 21.18%
    * - Metal1
-     - 45.47%
-     - 1.49%
-     - 46.96%
-     - 38.94%
-     - 46.91%
-     - 47.72%
+     - 27.97%
+     - 18.49%
+     - 46.46%
+     - 38.41% to 53.33%
+     - 45.39%
    * - Metal2
      - 19.11%
      - 30.29%
      - 49.40%
-     - 31.80%
-     - 40.90%
-     - 50.28%
+     - 31.80% to 64.50%
+     - 50.21%
    * - Metal3
      - 20.87%
-     - 22.45%
-     - 43.32%
-     - 26.36%
-     - 36.46%
-     - 42.12%
+     - 24.05%
+     - 44.92%
+     - 29.30% to 53.38%
+     - 44.00%
    * - Metal4
      - 24.51%
      - 23.95%
      - 48.46%
-     - 29.62%
-     - 40.37%
-     - 47.18%
+     - 29.62% to 52.04%
+     - 45.74%
    * - Metal5
      - 9.44%
      - 37.78%
      - 47.22%
-     - 34.70%
-     - 39.42%
-     - 45.12%
+     - 34.70% to 50.78%
+     - 43.22%
    * - TopMetal1
      - 6.47%
      - 40.37%
      - 46.84%
      - no rule
-     - 41.46%
-     - 46.34%
+     - 44.61%
    * - TopMetal2
      - 0.00%
      - 38.18%
      - 38.18%
      - no rule
-     - 56.42%
-     - 62.87%
+     - 62.09%
 
-"Before" holds the decap cells but no fill, and the top's "before" holds the filled partitions. The lowest window
-is measured on the partition, where the fill stage has every shape at hand; the top's windows are judged by the
-kit's deck at sign-off.
+"Before" holds the decap and filler cells near the logic but no fill. The kit's deck judged every window of both
+levels inside their sign-off and found no marker (release-3). On the partition its own global figures are within
+1.5 points of the fill stage's (Metal1 44.96%, Metal2 49.30%, TopMetal1 46.17%).
 
 Power grid
 ----------
@@ -965,7 +978,7 @@ pins. The TopMetal2 straps run east-west across the whole die, 10 um wide, VDD a
 centred 24.24 um above each multiple of 40 um, so that each partition sees them at the same height (Fill).
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. Sign-off measures 0.034% on the partition and 0.026% at the top (release-2), each
+drop 1.5% and the top 1.5%. Sign-off measures 0.063% on the partition and 0.033% at the top (release-3), each
 with ideal supplies at its own supply pins and the partitions' power at their own full-rate figure.
 
 Timing budgets
@@ -1009,15 +1022,15 @@ The masked write of the new cell never waits for the read data of the same word,
    * - partition, both modes, every corner
      - +1.145 ns
      - +0.127 ns
-     - release-2
+     - release-3
    * - top with the partition's views
-     - +2.133 ns
-     - +0.108 ns
-     - release-2
+     - +1.918 ns
+     - +0.071 ns (scan shift, fast; functional +0.118 ns)
+     - release-3
    * - flat, both levels, both modes
      - +1.143 ns
-     - +0.108 ns
-     - release-2
+     - +0.086 ns (scan shift, fast; functional +0.110 ns)
+     - release-3
 
 The partition's worst setup path is still the bank output into its register. The flat figures time both levels
 with sign-off's netlists and parasitics, setup at the slow corner and hold at the slow and fast corners.
@@ -1079,7 +1092,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
 
    * - case
      - estimate
-     - measured (release-2)
+     - measured (release-2 and release-3)
      - limit
    * - split, back-to-back symbols
      - about 810

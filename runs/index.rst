@@ -10,9 +10,8 @@ after detailed routing. A dash means that the stage did not produce the figure.
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
-of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``; the
-partition's verdict lines now come from so-part-r3, the top's from so-top-r3 where that run reached them, the clock
-report and flat timing from own-r21, and the power figures still from release-2.
+of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and all of
+them now come from release-3 (commit 5e75983).
 
 .. list-table::
    :header-rows: 1
@@ -767,3 +766,267 @@ report and flat timing from own-r21, and the power figures still from release-2.
      - -
      - 5e0239d
      - ``drc_fill.rst``
+   * - density-r01
+     - part
+     - the kit's density deck alone, one thread, on so-part-r3's GDS (be-r21, fill-r02): 1604 s, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e0239d
+     - ``density_time.rst``
+   * - density-r02
+     - top
+     - the same on so-top-r3's GDS: 7375 s, Metal1 windows 4955 s; M3Fil.h in two windows (22.59%, 24.56%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - 5e0239d
+     - ``density_time.rst``
+   * - density-r03
+     - both
+     - shape census of the filled GDS files of be-r21, be-r22 and be-r23 by kind of cell: SRAMs 95% of the Metal1 shapes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103, b23ce21
+     - ``density_time.rst``
+   * - density-r04
+     - top
+     - the deck on three 800 um crops of so-top-r3's GDS and their variants: a window of rows costs twice an SRAM's; without decaps 60% less
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r05
+     - part
+     - Metal1 window probe on variants of so-part-r3's GDS: decaps 40% of the rule's time, SRAMs 55%, fill none
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - be-r22
+     - both
+     - rows near logic only, GatPoly and row-pitched Metal1 fill (fill-r03), to 6_filled
+     - +1.155 part, +1.924 top (flow)
+     - 0
+     - +0.13, +0.15
+     - -
+     - -
+     - 4.32e6, 21.63e6 die
+     - 60bd103
+     - ``density_time.rst``
+   * - so-part-r4
+     - part
+     - whole sign-off on be-r22: 29 passed, drc failed on one NW.b marker
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 1
+     - 4.32e6 die
+     - 60bd103
+     - ``density_time.rst``
+   * - drc-r06
+     - part
+     - the kit's extra rules with main deck and density on be-r22: NW.b alone; every extra part and density no marker
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - fill-timing-r02
+     - both
+     - be-r22 with fill tied to ground: part +1.140 to +1.125, top +1.528 to +1.293, hold +0.126 or better
+     - +1.125, +1.293
+     - 0
+     - +0.126
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r06
+     - part
+     - the kit's density deck alone on be-r22 (fill-r03): 906 s, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r07
+     - top
+     - the same on be-r22 (fill-r03): 4251 s; M3Fil.h in two windows (23.38%, 24.57%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - be-r23
+     - both
+     - row trim by n-well pair, to 6_filled (fill-r03)
+     - +1.155 part, +2.196 top (flow)
+     - 0
+     - +0.13, +0.14
+     - -
+     - -
+     - 4.32e6, 21.63e6 die
+     - b23ce21
+     - ``density_time.rst``
+   * - so-part-r5
+     - part
+     - whole sign-off on be-r23 (fill-r03), density on: SIGNOFF PASS, 30 passed
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - b23ce21
+     - ``density_time.rst``
+   * - own-r23
+     - both
+     - scan shift (2 and 12 chains) and four-state reset (RTL, synthesized and routed netlists) on be-r23: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - fill-timing-r03
+     - both
+     - be-r23 (fill-r03) with fill tied to ground: part +1.140 to +1.125, top +1.839 to +1.695, hold +0.043 or better
+     - +1.125, +1.695
+     - 0
+     - +0.043
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - density-r08
+     - top
+     - the kit's density deck alone on be-r23 (fill-r03): 4391 s; M3Fil.h in two windows (23.24%, 24.84%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - so-top-r4
+     - top
+     - whole sign-off on be-r23 (fill-r03), stopped at 12:20 after density-r07's Metal3 finding; 21 checks passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - fill-r04
+     - both
+     - Metal3 fill at 0.6 um from wiring: the top's two windows 26.69% and 28.59%, the partition's 29.30% to 53.38%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c122cdf
+     - ``density_time.rst``
+   * - so-part-r6
+     - part
+     - whole sign-off on be-r23 and fill-r04, density on: SIGNOFF PASS, 30 passed; density deck 940 s
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - c122cdf
+     - ``density_time.rst``
+   * - fill-timing-r04
+     - both
+     - be-r23 and fill-r04 with fill tied to ground: part +1.140 to +1.125, top +1.839 to +1.695, hold +0.043 or better
+     - +1.125, +1.695
+     - 0
+     - +0.043
+     - -
+     - -
+     - -
+     - c122cdf
+     - ``density_time.rst``
+   * - so-top-r5
+     - top
+     - whole sign-off of the top, cut off by the machine's shutdown; 24 checks had passed, drc had not ended
+     - -
+     - 0
+     - -
+     - -
+     - not ended
+     - 21.63e6 die
+     - c122cdf
+     - ``density_time.rst``
+   * - release-3
+     - both
+     - ``make signoff`` from a clean checkout, 2 h 33 min; part PASS with density, top FAIL on record (two figures of be-r21) and OPEN on mutants; every project step passed
+     - +1.145 (part), +1.918 (top), +1.143 (flat)
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 21.63e6 die
+     - 5e75983
+     - ``release.rst``
+   * - density-r09
+     - top
+     - the kit's density deck alone, one thread, on release-3's top density GDS: 4361 s, no marker (4405 s inside release-3's sign-off)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``density_time.rst``
+   * - so-top-rec4
+     - top
+     - ``--only slack,routing --record`` on release-3's build: the top's setup slack and wire length recorded on be-r23
+     - +1.918
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 5e75983
+     - ``release.rst``

@@ -174,7 +174,160 @@ equals the one in the working build byte for byte (sha256, first 12 digits):
 
 The sign-off runs so-part-r3 and so-top-r3 and the project's steps after them therefore ran on the files that a
 clean checkout gives. They ran in the working build, one level after the other, and not as one ``make signoff``.
-release-3, the whole ``make signoff`` from a clean checkout, was not run: so-part-r3 took 61 minutes and
-so-top-r3 about 95 (the routing check with 150,000 to 220,000 decap cells per level, and the density deck beside
-the main deck), which with the layout and the project's steps comes to about three hours, more than the session
-had left.
+
+release-3 (commit 5e75983, filled and trimmed layouts)
+------------------------------------------------------
+
+release-3 cloned commit 5e75983 (be-r23 with fill-r04) beside the locked limits, with the locked files copied in as
+the sign-off command's project help says (they equal the committed copies), made the build folder an empty folder
+of its own and ran, at the start of a session with nothing else running::
+
+   make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
+
+It took 2 h 32 min 39 s, from 13:27:49 to 16:00:28, and ended with::
+
+   make signoff: not met: signoff-deint_top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - from, to
+     - time
+   * - layout: synthesis, both levels to GDS, abstract, three timing models, fill, pictures
+     - 13:27:49, about 13:31:55
+     - about 4 min
+   * - sign-off of ``deint_part`` (8 threads)
+     - about 13:31:55, 13:54:32
+     - 22 min 40 s (the last check to end, drc, at 1359 s)
+   * - sign-off of ``deint_top`` (8 threads)
+     - 13:54:32, 15:53:18
+     - 1 h 58 min 46 s (the last check to end, drc, at 7121 s; the drc check itself ran from 14:39 to 15:53)
+   * - power-signoff, scan shift, four-state reset, flat timing, clock report, power estimate, hand-off
+     - 15:53:18, 16:00:28
+     - 7 min 10 s
+
+The verdicts and the lines that decide them (``runs/excerpts/``, written by ``make excerpts`` from this run)::
+
+   SIGNOFF PASS deint_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   FAIL  record       20 of 22 items passed
+           fail setup_slack_ns: 1.9177, recorded as 1.4911 (within 0.229)
+           fail wire_length_um: 2.0774e+06, recorded as 2.1276e+06 (within 4.26e+04)
+   SIGNOFF FAIL deint_top (not signed off): 29 passed; failed: record; open: mutants; not applicable: frozen, rebuilt, faults
+
+The lock check passed at both levels. The partition's sign-off is a PASS with the kit's density rules on, and
+every figure of it equals so-part-r6's (setup +1.1448 ns, hold +0.12712 ns, power 25.159 mW): the layout is the
+same. The top's drc check passed with density on over the whole die, the deck's first verdict on the filled top
+inside sign-off; the density deck took 4405 s (73.4 min) of it on one thread, the main deck and the well rules
+about ten minutes beside it. The top failed only its record check beside the listed mutant row. runs/signoff.csv
+still held the top's figures of be-r21 (so-rec3, commit 5e0239d): trimming the rows (be-r23) moved the top's worst
+setup path from +1.491 ns to +1.918 ns and shortened its wiring by 2.4%, and the top's figures were not recorded
+again on be-r23, because no top sign-off on be-r23 had reached its end before this run (so-top-r4 was stopped,
+so-top-r5 cut off). The top's figures were renewed from this run's build afterwards (so-top-rec4); release 1.1
+is therefore not cut, and its ``make signoff`` (release-4) is due at the start of the next session.
+
+The project's steps all passed::
+
+   idle / full load, standard cells: 10.61 %  limit 15 %  PASS      (sign-off power, slow; 10.52 % at typical)
+   SCAN SHIFT PASS: 2 chains, 1298 bits each                       (partition, routed netlist)
+   SCAN SHIFT PASS: 12 chains, 1298 bits each                      (top, routed netlists)
+   RESET X PASS: 115497 samples over four resets, 2500 core cycles idle after each   (RTL, synthesis, routed)
+   flat timing RESULT PASS at func slow, func fast, shift slow, shift fast
+   core_clk insertion, latest sink                 4.288 ns  limit  5.100 ns  PASS
+   core_clk skew over 12132 sinks                  0.169 ns  limit  0.600 ns  PASS
+   worst clock gate enable slack                   3.614 ns  limit  0.000 ns  PASS
+   idle / full load 10.91 %  limit 15 %  PASS                      (own estimate, slow)
+
+Flat timing and the clock report read sign-off's netlist and sign-off's extraction of the corner at both levels
+(``FLAT_VIEWS=signoff``), as the release's rule asks; own-r21 had timed the top on the flow's extraction at
+nominal RC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release-2 (no decaps, no fill; the flat rows from release-1, same layouts)
+     - release-3 (be-r23, fill-r04)
+   * - partition verdict
+     - PASS
+     - PASS, density on
+   * - top verdict
+     - OPEN (mutants 24 of 30)
+     - FAIL (record, two figures of the earlier layout), OPEN (mutants 24 of 30)
+   * - partition setup, hold (ns)
+     - +1.145, +0.127
+     - +1.145, +0.127
+   * - top setup, hold (ns)
+     - +2.133, +0.108
+     - +1.918, +0.071
+   * - flat func slow setup core, eq, reg (ns)
+     - +1.143, +2.372, +7.630
+     - +1.143, +2.451, +5.032
+   * - flat func slow hold core, eq, reg (ns)
+     - +0.388, +0.473, +0.498
+     - +0.388, +0.424, +0.524
+   * - flat func fast hold core, eq, reg (ns)
+     - +0.124, +0.121, +0.173
+     - +0.110, +0.137, +0.179
+   * - flat shift slow setup, hold; fast hold (ns)
+     - +16.111, +0.400; +0.108
+     - +11.852, +0.400; +0.086
+   * - core_clk latest sink with the late derate, skew (ns)
+     - 4.321, 0.203
+     - 4.288, 0.169
+   * - trunk arrival at the five gates (ns)
+     - not in this record
+     - 2.222 to 2.252, spread 0.030
+   * - SRAM clock offset from its registers (ns)
+     - not in this record
+     - 0.045
+   * - eq_clk insertion, skew (ns)
+     - not in this record
+     - 2.143, 0.114
+   * - idle over full load, slow
+     - 10.26% (sign-off), 10.55% (estimate)
+     - 10.61% (sign-off), 10.91% (estimate)
+   * - sign-off power, standard cells, full load and idle, slow (mW)
+     - 27.15, 2.78
+     - 27.34, 2.90
+   * - IR drop, partition and top
+     - 0.034%, 0.026%
+     - 0.063%, 0.033%
+   * - die area, partition and top (um2)
+     - 4,320,094, 21,628,201
+     - 4,320,094, 21,628,201
+
+The top's hold figure in its own sign-off (+0.071 ns) is the scan shift mode at the fast corner; the functional
+mode's is +0.118 ns. fill-timing-r04 had bounded that shift path at +0.072 to +0.043 ns with the fill tied to
+ground.
+
+Every file of the layout step has the sha256 below (first 12 digits); the partition's GDS, LEF and timing models
+are those that the hand-off MANIFEST lists:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - file
+     - sha256
+   * - deint_part 6_final.def, 6_final.v
+     - c5aeda128701, 47f1055398b7
+   * - deint_part 6_final.gds, 6_filled.gds
+     - 8fc077403325, 703fa1b17474
+   * - deint_part.lef, _slow.lib, _typ.lib, _fast.lib
+     - d9b241aa8e86, e5b6e8ec04a8, d8014f7e9f06, 628b1a738f0c
+   * - deint_top 6_final.def, 6_final.v
+     - 43be0d4bde22, 22a063d4ebbd
+   * - deint_top 6_final.gds, 6_filled.gds
+     - fcfbfea398ab, ee50e59f61c2
+
+density-r09 ran the kit's density deck alone, one thread, on a copy of the top's ``drc/density.gds`` of this run,
+started beside the run's own drc check at 14:40 (runs/density_time.rst).

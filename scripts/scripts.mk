@@ -309,8 +309,9 @@ power-signoff:
 
 # EXCERPTS
 # Short excerpts of the sign-off and project reports of a make signoff run, for runs/excerpts: the verdict
-# lines of each check and their failures, the clock report without its per-bank lines, flat timing and the
-# power figures. The lock check's line is left out, since it depends on where the checkout stands.
+# lines of each check and their failures, the clock report without its indented per-bank lines (a summary line
+# that names a bank's register stays), flat timing and the
+# power figures. The lock check's N/A line (a checkout without the locked limits beside it) is left out.
 EXCERPTS := runs/excerpts
 excerpt_lines := ^(signoff |PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures| +fail )
 
@@ -320,7 +321,7 @@ excerpts:
 	    | sed -E 's/, [0-9]+ s$$//; s/; logs in .*//' \
 	    > $(EXCERPTS)/signoff_$${level#deint_}.txt || exit 1; \
 	done
-	grep -v 'g_bank' $(BUILD)/reports/clock_report.rpt > $(EXCERPTS)/clock_report.txt
+	grep -v '^  .*g_bank' $(BUILD)/reports/clock_report.rpt > $(EXCERPTS)/clock_report.txt
 	cp $(BUILD)/reports/flat_timing.rpt $(EXCERPTS)/flat_timing.txt
 	cat $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt > $(EXCERPTS)/power_signoff.txt
 
