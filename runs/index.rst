@@ -1021,7 +1021,7 @@ them now come from release-3 (commit 5e75983).
      - ``density_time.rst``
    * - so-top-rec4
      - top
-     - ``--only slack,routing --record`` on release-3's build: the top's setup slack and wire length recorded on be-r23
+     - ``--only slack,routing --record`` on release-3's build: the top's setup, hold and wire length recorded on be-r23 (slack 57 s, routing 903 s)
      - +1.918
      - 0
      - -

@@ -329,5 +329,18 @@ are those that the hand-off MANIFEST lists:
    * - deint_top 6_final.gds, 6_filled.gds
      - fcfbfea398ab, ee50e59f61c2
 
+so-top-rec4 renewed the top's figures in the same clone after release-3 had ended, from its build, with
+``signoff run signoff/deint_top.toml --only slack,routing --record -j 8`` and a folder of its own (about 16:06 to 16:22;
+slack 57 s, routing 903 s)::
+
+   PASS  slack        45 of 45 items passed
+   PASS  routing      6 of 6 items passed
+   figures: wire_length_um=2.0774e+06 period_ns=11.428 setup_slack_ns=1.9177 hold_slack_ns=0.071224
+   SIGNOFF PARTIAL deint_top (not signed off): 2 passed; not applicable: record; ...
+
+It changed three rows of runs/signoff.csv: the top's setup slack (1.49112 to 1.91766 ns), hold slack (0.112637 to
+0.071224 ns, inside its 2% before as well) and wire length (2.12761e+06 to 2.07739e+06 um). Every other figure of
+the top lay within its 2% in release-3.
+
 density-r09 ran the kit's density deck alone, one thread, on a copy of the top's ``drc/density.gds`` of this run,
 started beside the run's own drc check at 14:40 (runs/density_time.rst).

@@ -26,11 +26,11 @@ deint_top,core_area_um2,2.15355e+07
 deint_top,die_area_um2,2.16282e+07
 deint_top,excepted_endpoints,470
 deint_top,exceptions,40
-deint_top,hold_slack_ns,0.112637
+deint_top,hold_slack_ns,0.071224
 deint_top,max_delays_ns,116.808
 deint_top,period_ns,11.428
 deint_top,power_mw,112.296
-deint_top,setup_slack_ns,1.49112
+deint_top,setup_slack_ns,1.91766
 deint_top,synth_cells,15739
 deint_top,timed_endpoints,15057
-deint_top,wire_length_um,2.12761e+06
+deint_top,wire_length_um,2.07739e+06
