@@ -1030,3 +1030,14 @@ them now come from release-3 (commit 5e75983).
      - -
      - 5e75983
      - ``release.rst``
+   * - ci-r07
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 14 minutes (sign-off top step 843 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ea71edf
+     - -
