@@ -434,10 +434,9 @@ Open items
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
   says SIGNOFF PASS on the filled layout (release-3). The top's sign-off in release-3 failed only its record
   check, whose figures are now renewed (so-top-rec4), beside the open mutant row.
-* The kit's extra DRC rules ran to their end with no marker on both levels of the earlier filled layouts
-  (drc-r04, drc-r05) and found one n-well marker on be-r22's partition (drc-r06), since mended (be-r23); they have
-  not run on the final GDS of either level. The stricter antenna deck found no marker on the earlier filled top
-  (antenna-r01) and has not run on the final one.
+* The kit's extra DRC rules ran to their end with no marker on the final GDS of both levels (drc-r07, drc-r08),
+  outside the daily sign-off. The stricter antenna deck found no marker on the earlier filled top (antenna-r01)
+  and has not run on the final one.
 * Release 1.1's ``make signoff`` from a clean checkout (release-4) is due at the start of the next session.
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
   timing models were written without it.

@@ -901,7 +901,7 @@ sign-off (release-3, commit 5e75983), over the whole die with the filled partiti
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 22 20
+   :widths: 14 12 10 12 18 12 22
 
    * - layer
      - partition before
@@ -909,64 +909,78 @@ sign-off (release-3, commit 5e75983), over the whole die with the filled partiti
      - partition after
      - partition windows
      - top after
+     - top windows (fill-r05)
    * - Activ
      - 19.79%
      - 22.55%
      - 42.34%
      - 34.54% to 52.45%
      - 42.92%
+     - 34.78% to 55.26%
    * - GatPoly
      - 12.35%
      - 8.76%
      - 21.11%
      - no rule
      - 21.18%
+     - no rule
    * - Metal1
      - 27.97%
      - 18.49%
      - 46.46%
      - 38.41% to 53.33%
      - 45.39%
+     - 38.54% to 55.88%
    * - Metal2
      - 19.11%
      - 30.29%
      - 49.40%
      - 31.80% to 64.50%
      - 50.21%
+     - 32.17% to 70.49%
    * - Metal3
      - 20.87%
      - 24.05%
      - 44.92%
      - 29.30% to 53.38%
      - 44.00%
+     - 26.69% to 56.60%
    * - Metal4
      - 24.51%
      - 23.95%
      - 48.46%
      - 29.62% to 52.04%
      - 45.74%
+     - 26.88% to 53.97%
    * - Metal5
      - 9.44%
      - 37.78%
      - 47.22%
      - 34.70% to 50.78%
      - 43.22%
+     - 30.73% to 51.93%
    * - TopMetal1
      - 6.47%
      - 40.37%
      - 46.84%
      - no rule
      - 44.61%
+     - no rule
    * - TopMetal2
      - 0.00%
      - 38.18%
      - 38.18%
      - no rule
      - 62.09%
+     - no rule
 
 "Before" holds the decap and filler cells near the logic but no fill. The kit's deck judged every window of both
 levels inside their sign-off and found no marker (release-3). On the partition its own global figures are within
-1.5 points of the fill stage's (Metal1 44.96%, Metal2 49.30%, TopMetal1 46.17%).
+1.5 points of the fill stage's (Metal1 44.96%, Metal2 49.30%, TopMetal1 46.17%). The top's windows come from the
+fill stage's own measure over the whole die with the partitions' shapes (fill-r05, ``fill.py --measure --windows``
+on release-3's build, which wrote the top's filled GDS again byte for byte). The kit's window limits are 25% to 65%
+for Activ and 25% to 75% for Metal1 to Metal5. The least margin is at the top's Metal3 and Metal4 minimum windows,
+1.69 and 1.88 points above 25%, and at its Metal2 maximum, 4.5 points under 75%.
 
 Power grid
 ----------

@@ -511,5 +511,5 @@ limit of 180. The Metal1 window rules are still 60% of the top's time. The deck'
 44.00%, Metal4 45.74%, Metal5 43.22%, TopMetal1 44.61%, TopMetal2 62.09%, each inside the kit's range, and no
 window marker on any layer.
 
-Not run in this job: the kit's extra rules on the final GDS of either level (drc-r06 ran them on be-r22's
-partition), the stricter antenna deck on the final top, and the power runs of the other windows and corners.
+The kit's extra rules ran on the final GDS of both levels after release-3, with no marker (drc-r07, drc-r08,
+runs/drc_fill.rst). Not run in this job: the stricter antenna deck on the final top.

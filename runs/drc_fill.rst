@@ -80,3 +80,34 @@ The kit's antenna deck counts a driver that only a higher metal joins as a diode
 taken away (generated in the build folder from the kit's deck, not committed) ran on the top's filled GDS, with
 the four partitions inside, from 07:44 to 09:13 on one core. All 31 rule categories (Ant.a to Ant.i, each metal
 and via) ended with no marker, so no net into the partitions breaks the ratio even without that credit.
+
+drc-r07 and drc-r08: the kit's extra rules on the final GDS of both levels
+--------------------------------------------------------------------------
+
+Both ran in release-3's clone on release-3's build (commit 5e75983, be-r23 with fill-r04), after release-3 had
+ended: ``make extra-rules-deint_top`` with eight threads (drc-r07, 16:23 to 17:50) and
+``make extra-rules-deint_part`` with four (drc-r08, 16:30 to 16:58), beside each other and, until 16:36, beside
+ci-r07. Each runs the level's own sign-off configuration with ``extra_rules = true``, the drc check alone, in a
+folder of its own::
+
+   PASS  drc          3 of 3 items passed, 1683 s          (deint_part; deck: ran 862 KLayout rules, density)
+   PASS  drc          3 of 3 items passed, 5214 s          (deint_top; deck: ran 862 KLayout rules, density)
+
+Every part of the decks wrote an empty marker file at both levels: the wells, the front end, the back end, the six
+parts of the extra rules and the density deck. At the top the partitions count as checked by release-3's
+partition sign-off and the SRAMs are the kit's black boxes. The top's run spent 31 minutes preparing its GDS
+(16:23 to 16:54); its extra parts ended by 17:19 and its density deck took 3368 s (56 minutes, one thread, with
+less beside it than in release-3). drc-r06's n-well marker on be-r22's partition is not found in be-r23's.
+
+fill-r05: the top's density windows, measured
+---------------------------------------------
+
+``fill.py`` with ``--measure --windows`` and six threads on release-3's top (``6_final.gds`` and ``6_final.def``,
+17:22 to 17:47) filled the top again and wrote a GDS equal byte for byte to release-3's ``6_filled.gds``, then
+measured each layer over the whole die with the partitions' own shapes, in 800 um windows stepped by 400 um:
+Activ 34.78% to 55.26%, Metal1 38.54% to 55.88%, Metal2 32.17% to 70.49%, Metal3 26.69% to 56.60%, Metal4 26.88%
+to 53.97%, Metal5 30.73% to 51.93% (the kit's window limits: 25% to 65% for Activ, 25% to 75% for the metals).
+The least margins are Metal3's and Metal4's lowest windows, 1.69 and 1.88 points above the limit. A first start
+with the partition's fill report given (``--blocks``) stopped with ``KeyError: 'total_um2'``, since that report
+is written without ``--measure`` in the layout step; ``fill.py`` then needs the block's shapes (``--windows``
+without ``--blocks``), and a clearer message for that case is not written yet.

@@ -1041,3 +1041,36 @@ them now come from release-3 (commit 5e75983).
      - -
      - ea71edf
      - -
+   * - drc-r07
+     - top
+     - the kit's extra rules with main deck and density on release-3's top GDS: 3 of 3, no marker, 5214 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
+   * - drc-r08
+     - part
+     - the kit's extra rules with main deck and density on release-3's partition GDS: 3 of 3, no marker, 1683 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
+   * - fill-r05
+     - top
+     - fill stage again with window measure on release-3's top: same GDS byte for byte; windows 26.69% (Metal3) to 70.49% (Metal2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
