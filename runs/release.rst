@@ -180,7 +180,8 @@ release-3 (commit 5e75983, filled and trimmed layouts)
 
 release-3 cloned commit 5e75983 (be-r23 with fill-r04) beside the locked limits, with the locked files copied in as
 the sign-off command's project help says (they equal the committed copies), made the build folder an empty folder
-of its own and ran, at the start of a session with nothing else running::
+of its own and ran, at the start of a session with nothing else running (density-r09, one thread, ran
+beside it from 14:40 to 15:53)::
 
    make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
 
