@@ -1074,3 +1074,14 @@ them now come from release-3 (commit 5e75983).
      - -
      - 5e75983
      - ``drc_fill.rst``
+   * - ci-r08
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 12 minutes (sign-off top step 713 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0ce7960
+     - -
