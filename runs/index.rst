@@ -1032,7 +1032,7 @@ them now come from release-3 (commit 5e75983).
      - ``release.rst``
    * - ci-r07
      - both
-     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 14 minutes (sign-off top step 843 s)
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 14 minutes (sign-off top step 843 s); a first start under ``env -i`` failed at synthesis (no FLOW_HOME, so no Liberty path) and was stopped, since CI keeps the machine's environment and empties only HOME
      - -
      - -
      - -
