@@ -1085,3 +1085,14 @@ them now come from release-3 (commit 5e75983).
      - -
      - 0ce7960
      - -
+   * - ci-r09
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed (sign-off top step 692 s); later commits change this record only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c78110d
+     - -
