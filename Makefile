@@ -63,7 +63,8 @@ common_inputs = tools/tools.mk $(PNR_HOOK) flow/common/setup.tcl flow/$(1)/setup
   $(MACRO_LEFS_$(1)) $(MACRO_LIBS_$(1))
 floorplan_inputs = $(BUILD)/$(1)/1_synth.v $(call common_inputs,$(1)) flow/common/floorplan.tcl flow/common/tracks.tcl \
   flow/common/scan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl $(wildcard flow/$(1)/clock_plan.tcl)
-place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl
+place_inputs = $(BUILD)/$(1)/2_floorplan.odb $(call common_inputs,$(1)) flow/common/place.tcl flow/common/scan.tcl \
+  flow/common/spares.tcl flow/$(1)/eco.tcl
 cts_inputs = $(BUILD)/$(1)/3_place.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/cts.tcl \
   flow/$(1)/clock.tcl $(wildcard flow/$(1)/clock_plan.tcl)
 grt_inputs = $(BUILD)/$(1)/4_cts.odb $(call common_inputs,$(1)) $(MACRO_LIBS_FAST_$(1)) flow/common/global_route.tcl

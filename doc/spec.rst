@@ -754,6 +754,59 @@ regional and local gates are open through their test enables, and the resets are
 stand in the RTL with ``scan_out`` tied to 0. The flow swaps the flops for scan flops after the floorplan and
 stitches the chains by location after a first global placement. ``scan_en`` gets a buffer tree.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late functional change can be made in the metal layers
+alone. A group is sized for a change such as ERRORS bit 8 (release 1.2), which needs two flops with reset and
+five gates: two ``sg13g2_dfrbp_1`` flops, one each of ``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``, ``mux2``
+and ``xor2`` at drive 1, and a ``buf_2``. Their 23 inputs are held low by three ``sg13g2_tielo`` cells, at most
+eight pins each, which keeps the tie nets within the fan-out limit of 8. The flops' clock and reset pins are
+tied too, so a spare loads no clock tree and holds 0, and every output is left open. A group of 13 cells covers
+about 207 um² and is about 20 um wide in three rows.
+
+The groups stand on a hexagonal lattice. The farthest point from its nearest site on a lattice of pitch p is
+p / sqrt(3), so a pitch of 185 um leaves no point farther than 107 um from a site. Each logic cell is taken
+by its nearest site, and a site that takes no cell gets no group. A group stands on the logic cell nearest its
+site, so that it lies inside the placed logic, and where that leaves a logic cell more than 110 um from every
+group, one more group stands on the farthest such cell. Logic cells are the cells of the synthesized netlist,
+not the buffers, ties, diodes and fillers that the layout adds. The top has two more groups among the register
+file's flops, where a change to the host's view is most likely. The groups are inserted after the scan chains
+are stitched and before legalization, and they are kept from repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 22 20 16
+
+   * - level
+     - groups
+     - spare cells
+     - share of standard cells
+     - farthest logic cell
+     - run
+   * - partition
+     - 38
+     - 494
+     - 3.26% of 15,150
+     - 107.6 um
+     - be-r24
+   * - top
+     - 78
+     - 1,014
+     - 5.10% of 19,901
+     - 106.5 um
+     - be-r24
+
+The reach sets the count, and it lies above the 1 to 2% that a block usually keeps. At the partition, the
+bank output registers stand in one row along 3.2 mm of bank edge, away from the logic cluster, and the top's
+logic is spread along the 6.5 mm strip. On release-3's placed databases a pitch of 230 um kept the partition at
+33 groups but left cells 132 um from a group, and a pitch of 170 um needed 58 groups (spare-r01). At 1 to 2%
+the partition would have 12 to 24 groups and a reach of about 200 um.
+
+A change is made by the ECO stage on the routed database (flow/common/eco.tcl with the level's change list,
+integration notes, section Changes on the spare cells): spare pins are moved from their ties to the nets of the
+change, and only the touched nets are routed again.
+
 Floorplan
 ---------
 

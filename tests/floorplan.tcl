@@ -1,6 +1,8 @@
 set ::env(INPUT_DB) $::env(CHECK_DB)
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
+source flow/$::env(LEVEL)/eco.tcl
 
 set level $::env(LEVEL)
 set block [ord::get_db_block]
@@ -38,7 +40,8 @@ proc box_of {object} {
 }
 
 # TARGETS
-# The specification's floorplan and scan targets for each level. Lengths in um.
+# The specification's floorplan and scan targets for each level. Lengths in um, spare shares in percent
+# of the standard cells.
 set targets {
   deint_part {
     utilization 0.52 utilization_tolerance 0.02
@@ -46,6 +49,7 @@ set targets {
     signal_edges {* north}
     chain_count 2
     max_signal_layer Metal5 max_supply_layer TopMetal1
+    spare_groups {34 42} spare_share {2.9 3.6}
   }
   deint_top {
     die_aspect 2.0
@@ -60,6 +64,7 @@ set targets {
     }
     chain_count 4
     max_signal_layer TopMetal1 max_supply_layer TopMetal2
+    spare_groups {68 82} spare_share {4.4 5.4}
   }
 }
 set max_chain_flops 1500
@@ -72,6 +77,12 @@ if {![dict exists $targets $level]} {
   error "no floorplan targets for level $level"
 }
 set target [dict get $targets $level]
+
+# DATABASE EDIT
+# A negative case names a script that breaks the database in memory before the checks.
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
 
 # FLOW SETTINGS
 if {[dict exists $target utilization]} {
@@ -380,7 +391,8 @@ proc output_net {inst} {
   return NULL
 }
 
-# The scan data pins and output ports that a net reaches through buffers.
+# The scan data pins and output ports that a net reaches through buffers. The nets passed are kept in
+# chain_nets for the spare check.
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -389,6 +401,7 @@ proc scan_loads {net} {
     if {$current eq "NULL"} {
       continue
     }
+    dict set ::chain_nets [$current getName] 1
     foreach iterm [$current getITerms] {
       if {[$iterm isOutputSignal]} {
         continue
@@ -411,6 +424,7 @@ proc scan_loads {net} {
 
 set clock_of [scan_register_clocks]
 set chained {}
+set chain_nets {}
 foreach chain $scan_chains {
   lassign $chain planned_clock in_port out_port
   set port [$block findBTerm $in_port]
@@ -475,6 +489,7 @@ if {$loose} {
 # Every scan enable pin is reached through a tree of buffers, none of whose nets has a large fan-out.
 set enable_port [$block findBTerm $scan_enable_port]
 set enable_pins 0
+set enable_nets {}
 set widest 0
 if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
   fail "scan enable port $scan_enable_port is missing or open"
@@ -488,6 +503,7 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
       continue
     }
     incr tree_nets
+    dict set enable_nets [$net getName] 1
     set fanout 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -519,6 +535,223 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
     fail "scan enable drives its $scan_flops flops without a buffer tree"
   }
   utl::info FLW 52 "Scan enable: $enable_pins pins over $tree_nets nets, widest fan-out $widest."
+}
+
+# SPARE CELLS
+# Each group has the cells of spare_roles and as many tie cells as its inputs need at spare_tie_fanout
+# pins a tie.
+set roles [dict create {*}$spare_roles]
+set spare_inputs 0
+dict for {role master_name} $roles {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "spare master $master_name is not in the libraries"
+  }
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+      incr spare_inputs
+    }
+  }
+}
+set tie_count [expr {($spare_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+for {set index 0} {$index < $tie_count} {incr index} {
+  dict set roles tie$index $spare_tie_master
+}
+
+set groups {}
+set spare_count 0
+set standard_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isFiller] && ![regexp {fill|decap} [$master getName]]} {
+    incr standard_cells
+  }
+  set name [$inst getName]
+  if {![string match spare_* $name]} {
+    continue
+  }
+  incr spare_count
+  if {![regexp {^(spare_[0-9]+)_(.+)$} $name match group role] || ![dict exists $roles $role]} {
+    fail "cell $name is named as a spare but has no role in a group"
+    continue
+  }
+  dict set groups $group $role $inst
+  if {[$master getName] ne [dict get $roles $role]} {
+    fail "spare cell $name is [$master getName], not [dict get $roles $role]"
+  }
+}
+dict for {group members} $groups {
+  foreach role [dict keys $roles] {
+    if {![dict exists $members $role]} {
+      fail "spare group $group lacks its $role"
+    }
+  }
+}
+
+# Count and share
+lassign [dict get $target spare_groups] low high
+if {[dict size $groups] < $low || [dict size $groups] > $high} {
+  fail "[dict size $groups] spare groups, not $low to $high"
+}
+set share [expr {100.0 * $spare_count / max($standard_cells, 1)}]
+lassign [dict get $target spare_share] low high
+if {$share < $low || $share > $high} {
+  fail [format "spare cells are %.2f%% of the standard cells, not %.1f%% to %.1f%%" $share $low $high]
+}
+utl::info FLW 57 [format "Spare cells: %d groups, %d cells, %.2f%% of %d standard cells." [dict size $groups] \
+  $spare_count $share $standard_cells]
+
+# Reach
+# Group centres go in square buckets as wide as the reach, so a centre within reach of a cell lies in
+# the cell's bucket or one of its eight neighbours. Only a cell beyond reach is measured against all.
+proc nearest_group {x y centres} {
+  set nearest {}
+  foreach centre $centres {
+    lassign $centre group centre_x centre_y
+    set distance [expr {hypot($x - $centre_x, $y - $centre_y)}]
+    if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $group]
+    }
+  }
+  return $nearest
+}
+
+set reach [expr {$spare_reach * $dbu}]
+set centres {}
+set buckets {}
+dict for {group members} $groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst [dict values $members] {
+    lassign [spare_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre [list $group [expr {$sum_x / [dict size $members]}] [expr {$sum_y / [dict size $members]}]]
+  lappend centres $centre
+  dict lappend buckets [expr {int(floor([lindex $centre 1] / $reach))}],[expr {int(floor([lindex $centre 2] / $reach))}] $centre
+}
+if {![llength $centres]} {
+  fail "no spare groups to reach the logic"
+} else {
+  set farthest {-1 none none}
+  set beyond 0
+  foreach inst [$block getInsts] {
+    if {![spare_is_logic $inst]} {
+      continue
+    }
+    lassign [spare_center $inst] x y
+    set column [expr {int(floor($x / $reach))}]
+    set row [expr {int(floor($y / $reach))}]
+    set near {}
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        set key [expr {$column + $dx}],[expr {$row + $dy}]
+        if {[dict exists $buckets $key]} {
+          lappend near {*}[dict get $buckets $key]
+        }
+      }
+    }
+    set nearest [nearest_group $x $y $near]
+    if {$nearest eq {} || [lindex $nearest 0] > $reach} {
+      set nearest [nearest_group $x $y $centres]
+      if {[incr beyond] <= 10} {
+        fail [format "logic cell %s is %.1f um from spare group %s, beyond the reach of %.1f um" [$inst getName] \
+          [microns [lindex $nearest 0]] [lindex $nearest 1] $spare_reach]
+      }
+    }
+    if {[lindex $nearest 0] > [lindex $farthest 0]} {
+      set farthest [list [lindex $nearest 0] [$inst getName] [lindex $nearest 1]]
+    }
+  }
+  if {$beyond > 10} {
+    fail [format "%d more logic cells are beyond the reach of %.1f um" [expr {$beyond - 10}] $spare_reach]
+  }
+  utl::info FLW 58 [format "Spare reach: farthest logic cell %s is %.1f um from %s, reach %.1f um." \
+    [lindex $farthest 1] [microns [lindex $farthest 0]] [lindex $farthest 2] $spare_reach]
+}
+
+# Pins
+# Every input is on a tie net of its own group, every other output is open, and no pin is on a clock,
+# a scan chain or the scan enable.
+set clock_nets {}
+foreach net [sta::find_all_clk_nets] {
+  dict set clock_nets [$net getName] 1
+}
+if {![dict size $clock_nets]} {
+  fail "no clock nets found to keep the spares off"
+}
+dict for {group members} $groups {
+  set tie_nets {}
+  dict for {role inst} $members {
+    if {![regexp {^tie([0-9]+)$} $role match index]} {
+      continue
+    }
+    set net [output_net $inst]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low$index"} {
+      fail "spare tie [$inst getName] does not drive ${group}_low$index"
+      continue
+    }
+    dict set tie_nets [$net getName] 1
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {$load eq $inst} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        fail "tie net [$net getName] is also driven by [$load getName]"
+      } elseif {![string match ${group}_* [$load getName]]} {
+        fail "tie net [$net getName] reaches [$load getName]/[[$iterm getMTerm] getName] outside $group"
+      } else {
+        incr loads
+      }
+    }
+    if {[llength [$net getBTerms]]} {
+      fail "tie net [$net getName] reaches a port"
+    }
+    if {$loads > $spare_tie_fanout} {
+      fail "tie net [$net getName] has $loads loads, above $spare_tie_fanout"
+    }
+  }
+
+  dict for {role inst} $members {
+    set name [$inst getName]
+    if {[$inst findITerm SCD] ne "NULL" || [$inst findITerm SCE] ne "NULL"} {
+      fail "spare cell $name is a scan flop"
+    }
+    if {[dict exists $chained $name]} {
+      fail "spare cell $name is on scan chain [dict get $chained $name]"
+    }
+    set tie [string match tie* $role]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin $name/[$mterm getName]
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {[dict exists $clock_nets $net_name]} {
+        fail "spare pin $pin is on clock net $net_name"
+      }
+      if {[dict exists $chain_nets $net_name]} {
+        fail "spare pin $pin is on scan chain net $net_name"
+      }
+      if {[dict exists $enable_nets $net_name]} {
+        fail "spare pin $pin is on the scan enable net $net_name"
+      }
+      if {[$iterm isOutputSignal]} {
+        if {!$tie && $net ne "NULL"} {
+          fail "spare output $pin drives $net_name"
+        }
+      } elseif {$net eq "NULL"} {
+        fail "spare input $pin is open"
+      } elseif {![dict exists $tie_nets $net_name]} {
+        fail "spare input $pin is on $net_name, not a tie net of $group"
+      }
+    }
+  }
 }
 
 # VERDICT

@@ -37,8 +37,10 @@ early-top: $(BUILD)/$(TOP)/3_place.def
 	@$(early_top)
 
 # FLOORPLAN AND SCAN TARGETS
-# $(1) level, $(2) database, $(3) report folder, $(4) settings file.
+# $(1) level, $(2) database, $(3) report folder, $(4) settings file, $(5) optional script that edits the
+# database before the checks.
 check_floorplan = rm -rf $(3) && mkdir -p $(3) && LEVEL=$(1) CHECK_DB=$(2) REPORT_DIR=$(3) BLOCK_SETUP=$(4) \
+  $(if $(5),CHECK_EDIT=$(5)) \
   SDC_FILE=constraints/$(1)_func.sdc LIB_FILES="$(SC_LIB_SLOW) $(MACRO_LIBS_$(1))" \
   MACRO_LEFS="$(MACRO_LEFS_$(1))" PNR_HOOK=$(PNR_HOOK) \
   $(PNR_RUN) -log $(3)/floorplan_check.log tests/floorplan.tcl > /dev/null
@@ -51,15 +53,23 @@ floorplan_top = $(call check_floorplan,$(TOP),$(BUILD)/$(TOP)/3_place.odb,$(CI_B
   || { grep -E 'FLW-005|Error' $(CI_BUILD)/floorplan_top/floorplan_check.log; exit 1; }; \
   grep -E 'FLW-005' $(CI_BUILD)/floorplan_top/floorplan_check.log
 
-# The negative test runs the check on the same database with settings that miss the targets, and
-# passes only when the check fails for each of those reasons.
-floorplan_wrong_settings = core_utilization 0.60 is not|keep-out of bank|max_routing_layer is TopMetal1|3 scan chains planned
-floorplan_negative = if $(call check_floorplan,$(PART),$(BUILD)/$(PART)/3_place.odb,$(CI_BUILD)/floorplan_negative,tests/cases/deint_part_setup_wide.tcl); \
-  then echo "the floorplan check passed settings that miss the targets"; exit 1; fi; \
-  log=$(CI_BUILD)/floorplan_negative/floorplan_check.log; reasons='$(floorplan_wrong_settings)'; IFS='|'; \
+# The negative tests run the check on the same database, with settings that miss the targets or with
+# the spare groups broken in memory, and pass only when the check fails for each of those reasons.
+# $(1) log, $(2) reasons separated by |.
+expect_reasons = log=$(1); reasons='$(2)'; IFS='|'; \
   for reason in $$reasons; do \
     if grep -q -- "$$reason" $$log; then echo "reported: $$reason"; else echo "not reported: $$reason"; exit 1; fi; \
   done
+
+floorplan_wrong_settings = core_utilization 0.60 is not|keep-out of bank|max_routing_layer is TopMetal1|3 scan chains planned
+floorplan_negative = if $(call check_floorplan,$(PART),$(BUILD)/$(PART)/3_place.odb,$(CI_BUILD)/floorplan_negative,tests/cases/deint_part_setup_wide.tcl); \
+  then echo "the floorplan check passed settings that miss the targets"; exit 1; fi; \
+  $(call expect_reasons,$(CI_BUILD)/floorplan_negative/floorplan_check.log,$(floorplan_wrong_settings))
+
+spares_broken = spare_000_flop0/CLK is on clock net|spare_001_nand2/A is on scan chain net|spare_002_or2/B is on the scan enable net|spare group spare_003 lacks its xor2|beyond the reach of 60.0 um
+spares_negative = if $(call check_floorplan,$(PART),$(BUILD)/$(PART)/3_place.odb,$(CI_BUILD)/spares_negative,flow/$(PART)/setup.tcl,tests/cases/deint_part_spares_broken.tcl); \
+  then echo "the floorplan check passed broken spare groups"; exit 1; fi; \
+  $(call expect_reasons,$(CI_BUILD)/spares_negative/floorplan_check.log,$(spares_broken))
 
 check-floorplan: $(BUILD)/$(PART)/3_place.odb
 	@$(floorplan_part)
@@ -69,6 +79,9 @@ check-floorplan-top: $(BUILD)/$(TOP)/3_place.odb
 
 check-floorplan-negative: $(BUILD)/$(PART)/3_place.odb
 	@$(floorplan_negative)
+
+check-spares-negative: $(BUILD)/$(PART)/3_place.odb
+	@$(spares_negative)
 
 # EQUIVALENCE OF THE PLACED PARTITION
 # The last netlist of the CI flow, with its scan chains stitched and the scan outputs taken off.
@@ -94,8 +107,8 @@ equiv-part-negative: $(BUILD)/$(PART)/3_place.odb
 # steps make the flow's targets. The steps that read a placed level wait for its flow step and take its
 # files as they are, since two makes that check the same stage at once can race on its .sum file.
 CI_STEPS := signoff-part signoff-top flow flow-top equiv-part early-part early-top floorplan-part \
-  floorplan-top floorplan-negative equiv-negative scan-shift-part scan-shift-top scan-shift-negative reset-x \
-  reset-x-negative
+  floorplan-top floorplan-negative spares-negative equiv-negative scan-shift-part scan-shift-top scan-shift-negative \
+  reset-x reset-x-negative
 
 # Sub-makes read this file as well until the root Makefile includes it.
 CI_MAKEFILES := -f Makefile $(if $(shell grep -l '^-*include tests/tests.mk' Makefile),,-f tests/tests.mk)
@@ -139,6 +152,9 @@ ci-step-floorplan-part: | ci-step-flow
 ci-step-floorplan-negative: | ci-step-flow
 	@$(call ci_step,floorplan-negative,$(floorplan_negative))
 
+ci-step-spares-negative: | ci-step-flow
+	@$(call ci_step,spares-negative,$(spares_negative))
+
 ci-step-equiv-negative: | ci-step-flow
 	@$(call ci_step,equiv-negative,$(equiv_part_negative))
 
@@ -175,4 +191,4 @@ ci:
 	  $(MAKE) --no-print-directory $(CI_MAKEFILES) ci-summary && exit $$status
 
 .PHONY: signoff-part signoff-top early-part early-top check-floorplan check-floorplan-top check-floorplan-negative \
-  equiv-part equiv-part-negative ci ci-summary $(addprefix ci-step-,$(CI_STEPS))
+  check-spares-negative equiv-part equiv-part-negative ci ci-summary $(addprefix ci-step-,$(CI_STEPS))

@@ -4,6 +4,21 @@ set reports $::env(REPORT_DIR)
 set stage [file rootname [file tail $::env(CHECK_DB)]]_$::env(MODE)
 set failures {}
 
+# A spare flop's clock pin on a tie net of its own group.
+proc spare_clock_tied {pin_name} {
+  if {![regexp {^(spare_[0-9]+)_flop[0-9]+/CLK$} $pin_name match group]} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [[$iterm getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match ${group}_tie* [[$driver getInst] getName]] &&
+                [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
 # CONSTRAINTS
 foreach unmatched $unmatched_constraints {
   lappend failures "constraint matches nothing: $unmatched"
@@ -19,9 +34,9 @@ if {$::env(MODE) eq "func" && !$period_found} {
   lappend failures "no clock of the constraints has the block's period of $clock_period ns"
 }
 
-# Gaps in the constraints, by the timer's own check. The one gap allowed is an asynchronous input of
-# the block's list without an input delay, and only where every path from it ends under a
-# set_max_delay bound.
+# Gaps in the constraints, by the timer's own check. Two gaps are allowed. One is an asynchronous
+# input of the block's list without an input delay, where every path from it ends under a
+# set_max_delay bound. The other is the clock pin of a spare flop, tied low by its own group's tie cell.
 check_setup -verbose > $reports/${stage}_check_setup.rpt
 set gap ""
 set in_file [open $reports/${stage}_check_setup.rpt]
@@ -32,12 +47,19 @@ foreach line [split [read $in_file] \n] {
   }
   if {![string match "  *" $line]} {
     set gap $line
-    if {![string match "*input ports missing set_input_delay*" $line]} {
+    if {![string match "*input ports missing set_input_delay*" $line] &&
+        ![string match "*unclocked register/latch pins*" $line]} {
       lappend failures "constraint gap: $line"
     }
     continue
   }
   set port [string trim $line]
+  if {[string match "*unclocked register/latch pins*" $gap]} {
+    if {![spare_clock_tied $port]} {
+      lappend failures "constraint gap: unclocked register pin $port"
+    }
+    continue
+  }
   if {![string match "*input ports missing set_input_delay*" $gap]} {
     lappend failures "constraint gap: $port"
     continue

@@ -1,6 +1,8 @@
 set ::env(INPUT_DB) $::env(RESULTS_DIR)/2_floorplan.odb
 source flow/common/setup.tcl
 source flow/common/scan.tcl
+source flow/common/spares.tcl
+source flow/$::env(LEVEL)/eco.tcl
 set reports $::env(REPORT_DIR)
 
 # MACRO OUTPUT REGISTERS
@@ -106,10 +108,18 @@ foreach tie_pin [get_lib_pins -quiet {*/sg13g2_tielo/L_LO */sg13g2_tiehi/L_HI}] 
 estimate_parasitics -placement
 repair_design {*}$repair_design_options
 
+# SPARE GROUPS
+# Inserted once the logic has its places, so that each group stands among the cells it may serve.
+set spare_sites [spare_sites $block $spare_pitch $spare_reach $spare_extra]
+set spare_groups [spare_insert_groups $block $spare_sites]
+utl::info FLW 22 "Inserted $spare_groups spare groups."
+
 # LEGALIZATION
 detailed_placement
 global_connect
 check_placement -verbose
+lassign [spare_report $block $reports/3_place_spares.rpt] groups spare_cells farthest
+utl::info FLW 23 "$spare_cells spare cells in $groups groups, farthest logic cell [format %.1f $farthest] um from a group."
 
 # REPORTS
 # The distance of each macro output register from its pin, pin to pin.

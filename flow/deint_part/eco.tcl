@@ -1,0 +1,6 @@
+# SPARE PLAN
+# Groups on a hexagonal lattice of 185 um, whose farthest point is 107 um from a site, and no logic
+# cell farther than 110 um from a group (specification, Spare cells).
+set spare_pitch 185.0
+set spare_reach 110.0
+set spare_extra {}
