@@ -110,4 +110,49 @@ to 53.97%, Metal5 30.73% to 51.93% (the kit's window limits: 25% to 65% for Acti
 The least margins are Metal3's and Metal4's lowest windows, 1.69 and 1.88 points above the limit. A first start
 with the partition's fill report given (``--blocks``) stopped with ``KeyError: 'total_um2'``, since that report
 is written without ``--measure`` in the layout step; ``fill.py`` then needs the block's shapes (``--windows``
-without ``--blocks``), and a clearer message for that case is not written yet.
+without ``--blocks``). It now stops before the fill with a message that names the report, the missing figure and
+FILL_MEASURE=1 as the way to get it; shown once on the partition's report of release-3's build (fill-msg-r01):
+
+.. code-block:: text
+
+   fill: build/deint_part/6_filled.json: the fill report of deint_part has no total_um2 for any layer, which
+   --measure takes from it. That report was written without --measure: rebuild deint_part's fill with
+   FILL_MEASURE=1 (flow/common/fill.mk) and measure again.
+
+The partition's fill with the changed script gave a GDS and report byte for byte equal to the earlier ones.
+
+antenna-r02: the stricter antenna deck as a make target, on release-4's top
+---------------------------------------------------------------------------
+
+The deck of antenna-r01 was edited by hand and not kept, so it could not be run again from the repository.
+``make antenna-strict-LEVEL`` now writes it at run time from the installed kit's antenna deck into
+``BUILD/antenna_strict/LEVEL``. The copy sets the diode flag to 0 and counts each layer's ratio unless a diode
+is joined at that layer or below. KLayout runs it in batch mode on the level's filled GDS (``ANTENNA_STRICT_GDS``
+names another file), and ``scripts/marker_report.py`` reads the marker database. The target passes only when no
+category holds a marker. It fails on a missing GDS, on a kit deck that no longer takes the edits, on a failed
+KLayout run, and on a report that is missing, unreadable or written for another top cell. It is a probe beside
+sign-off, and ``make signoff`` does not run it.
+
+We made it fail first. Without a GDS it stopped before KLayout started::
+
+   antenna-strict deint_top: no GDS .../missing/6_filled.gds
+
+We drew a small layout with one gate of 0.26 um2 under 105 um2 of Metal1 (ratio 404), whose diode joins only
+through Metal2. The kit's own deck passed it with no marker, and the probe failed with one marker in each of
+Ant.b_Metal1 to Ant.b_TopMetal2::
+
+   Ant.b_TopMetal2          1 marker
+   FAIL  antenna-strict antenna_probe: 7 markers in 31 categories
+
+Then we ran ``make antenna-strict-deint_top ANTENNA_STRICT_GDS=.../build/deint_top/6_filled.gds BUILD=...`` from
+the main checkout on release-4's filled top, with ``BUILD`` set to a folder of its own and one KLayout thread,
+from 18:54:47 to 19:29:47 (35 minutes, 3.1 GB at most). Release-4 had written that GDS at 18:50 and was in its
+sign-off steps during the run. The file (sha256 ee50e59f61c2, 131.2 MB) is byte for byte release-3's final top
+and kept the same sum through the run. The deck read it with the four partitions inside, 283 million polygons::
+
+   antenna-strict deint_top: deint_top, 31 categories: Ant.a Ant.c Ant.b_Metal1 ... Ant.g Ant.h Ant.i
+   PASS  antenna-strict deint_top: 0 markers in 31 categories
+
+All 31 categories ended with no marker, so no net of the final top breaks the ratio even without the credit for
+a diode that only a higher metal joins. The partition was not run on its own, since the top's run checks it in all
+four places. antenna-r01 took 89 minutes on the earlier top, and we did not look into the difference.

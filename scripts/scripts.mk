@@ -326,3 +326,34 @@ excerpts:
 	cat $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt > $(EXCERPTS)/power_signoff.txt
 
 .PHONY: excerpts
+
+# STRICT ANTENNA PROBE
+# The kit's antenna deck counts a driver that only a higher metal joins as a diode. This probe writes a copy
+# of the installed deck without that credit into the build folder and runs it on the level's filled GDS
+# (ANTENNA_STRICT_GDS to take another). It stands beside sign-off, outside make signoff, and passes only when
+# its marker database holds no marker in any category. The top takes over an hour on one thread.
+ANTENNA_STRICT_DIR ?= $(BUILD)/antenna_strict
+ANTENNA_STRICT_THREADS ?= 1
+ANTENNA_STRICT_GDS ?=
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+# The deck's diode flag is set to 0, and each layer's ratio counts unless a diode is joined at that layer
+# or below. A kit deck that no longer takes these edits stops the probe rather than run unchanged.
+antenna_strict_edits := "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) > 0.16 ? 0 : area(\#{var}) / area' \
+  "script_dir = '$(ANTENNA_DECKS)'"
+
+antenna-strict-%:
+	@gds=$(or $(ANTENNA_STRICT_GDS),$(BUILD)/$*/6_filled.gds); dir=$(ANTENNA_STRICT_DIR)/$*; \
+	[ -s $$gds ] || { echo "antenna-strict $*: no GDS $$gds"; exit 1; }; \
+	mkdir -p $$dir && rm -f $$dir/strict.drc $$dir/antenna.lyrdb $$dir/antenna.log || exit 1; \
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|  script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $$dir/strict.drc || exit 1; \
+	for edit in $(antenna_strict_edits); do \
+	  grep -qF "$$edit" $$dir/strict.drc || { echo "antenna-strict $*: the kit's antenna.drc did not take: $$edit"; exit 1; }; \
+	done; \
+	echo "antenna-strict $*: $$gds, $(ANTENNA_STRICT_THREADS) thread(s), started $$(date +%T)"; \
+	klayout -b -r $$dir/strict.drc -rd input=$$gds -rd topcell=$* -rd report=$$dir/antenna.lyrdb \
+	  -rd threads=$(ANTENNA_STRICT_THREADS) > $$dir/antenna.log 2>&1 \
+	  || { tail -n 20 $$dir/antenna.log; echo "antenna-strict $*: KLayout failed, log in $$dir/antenna.log"; exit 1; }; \
+	echo "antenna-strict $*: ended $$(date +%T)"; \
+	python3 scripts/marker_report.py $$dir/antenna.lyrdb --top $* --label "antenna-strict $*"

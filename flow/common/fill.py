@@ -357,6 +357,21 @@ def main():
     def log(message):
         print(f"fill: {time.time() - started:5.0f} s  {message}", flush=True)
 
+    # BLOCK REPORTS
+    # The layout step writes a block's report without its measured areas, so a measured run checks for
+    # them before it spends minutes on the fill.
+    for path in args.blocks:
+        with open(path) as handle:
+            block = json.load(handle)
+        missing = [name for name in MEASURED if "total_um2" not in block["layers"].get(name, {})]
+        if args.measure and missing:
+            layers = "any layer" if len(missing) == len(MEASURED) else ", ".join(missing)
+            raise SystemExit(f"fill: {path}: the fill report of {block['cell']} has no total_um2 for "
+                             f"{layers}, which --measure takes from it. That report was written "
+                             f"without --measure: rebuild {block['cell']}'s fill with FILL_MEASURE=1 "
+                             f"(flow/common/fill.mk) and measure again.")
+        blocks[block["cell"]] = block
+
     layout = db.Layout()
     layout.read(args.gds_in)
     top = layout.top_cell()
@@ -391,10 +406,6 @@ def main():
     # Over the outline, as the kit's deck measures a die without a boundary shape. A keep cell with a
     # fill report of its own counts at that report's area, else at its drawn area. Windows are measured
     # only where no keep cell comes with a report, or with --windows, which reads the keep cells' shapes.
-    for path in args.blocks:
-        with open(path) as handle:
-            block = json.load(handle)
-        blocks[block["cell"]] = block
     measured = []
     if args.measure:
         with context.Pool(args.threads) as pool:
