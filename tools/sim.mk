@@ -48,9 +48,9 @@ scan-shift-part: $(BUILD)/$(PART)/$(SCAN_STAGE_PART).odb
 	@$(call scan_shift,$(SIM_BUILD)/scan_part,$(SIM_BUILD)/scan_part/netlist.v,part); \
 	  $(call scan_shift_passed,$(SIM_BUILD)/scan_part)
 
-scan-shift-top: $(BUILD)/$(PART)/$(SCAN_STAGE_PART).odb $(BUILD)/$(TOP)/$(SCAN_STAGE_TOP).odb
+scan-shift-top: $(BUILD)/$(PART)/$(SCAN_STAGE_PART).odb $(BUILD)/$(TOP_LAYOUT)/$(SCAN_STAGE_TOP).odb
 	@$(call scan_netlist,$(SIM_BUILD)/scan_top/part,$(BUILD)/$(PART)/$(SCAN_STAGE_PART).odb,,)
-	@$(call scan_netlist,$(SIM_BUILD)/scan_top,$(BUILD)/$(TOP)/$(SCAN_STAGE_TOP).odb,$(SIM_BUILD)/scan_top/part/chains.txt,)
+	@$(call scan_netlist,$(SIM_BUILD)/scan_top,$(BUILD)/$(TOP_LAYOUT)/$(SCAN_STAGE_TOP).odb,$(SIM_BUILD)/scan_top/part/chains.txt,)
 	@$(call scan_shift,$(SIM_BUILD)/scan_top,$(SIM_BUILD)/scan_top/part/netlist.v $(SIM_BUILD)/scan_top/netlist.v,top); \
 	  $(call scan_shift_passed,$(SIM_BUILD)/scan_top)
 
@@ -83,7 +83,7 @@ reset-x-netlist: $(BUILD)/$(PART)/1_synth.v $(BUILD)/$(TOP)/1_synth.v
 
 # The routed netlists, with their scan chains stitched: every output, scan outputs included, must be known
 # after each reset.
-reset-x-final: $(BUILD)/$(PART)/6_final.v $(BUILD)/$(TOP)/6_final.v
+reset-x-final: $(BUILD)/$(PART)/6_final.v $(BUILD)/$(TOP_LAYOUT)/6_final.v
 	@$(call reset_x,$(SIM_BUILD)/reset_x_final,$^); $(call reset_x_passed,$(SIM_BUILD)/reset_x_final)
 
 # The negative run takes a copy of the register port whose ctl_ack flop has lost its reset, and passes
