@@ -189,6 +189,8 @@ $(BUILD)/$(PART)/$(PART)_%.lib: $(BUILD)/$(PART)/6_final.odb $(BUILD)/$(PART)/6_
 	$(call stage_env_of,$(PART)) SDC_FILE=$(@D)/views.sdc LIB_FILES="$(call view_libs_$*,$(PART))" CORNER=$* \
 	  $(call pnr_step,timing_model_$*,flow/common/timing_model.tcl)
 
+include flow/common/eco.mk
+
 # PICTURES
 # Any stage's DEF, as build/LEVEL/STAGE.png.
 picture_level = $(patsubst $(BUILD)/%/,%,$(dir $(1)))
@@ -247,7 +249,7 @@ HANDOFF := $(BUILD)/handoff
 HANDOFF_GDS := 6_filled.gds
 HANDOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 handoff_spef = $(foreach corner,$(HANDOFF_CORNERS),cp $(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef \
-  $(HANDOFF)/$(1)/$(1)_$(word 1,$(subst :, ,$(corner))).spef &&) true
+  $(HANDOFF)/$(2)/$(2)_$(word 1,$(subst :, ,$(corner))).spef &&) true
 
 # CHECK
 # The top's sign-off reads the partition's abstract and timing models.
@@ -256,28 +258,28 @@ handoff_part_views = $(BUILD)/$(PART)/$(PART).lef $(foreach corner,slow typ fast
 handoff_spefs = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/signoff/$(1)/parasitics/$(word 2,$(subst :, ,$(corner))).spef)
 handoff_check = python3 scripts/handoff_check.py --build $(BUILD) \
   --read $(call handoff_report,$(PART)) $(BUILD)/$(PART)/$(HANDOFF_GDS) constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc \
-  --read $(call handoff_report,$(TOP)) $(BUILD)/$(TOP)/$(HANDOFF_GDS) $(handoff_part_views) \
+  --read $(call handoff_report,$(TOP_LAYOUT)) $(BUILD)/$(TOP_LAYOUT)/$(HANDOFF_GDS) $(handoff_part_views) \
     constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
-  $(foreach level,$(PART) $(TOP),--netlist $(call handoff_report,$(level)) $(BUILD)/$(level)/6_final.def \
+  $(foreach level,$(PART) $(TOP_LAYOUT),--netlist $(call handoff_report,$(level)) $(BUILD)/$(level)/6_final.def \
     $(BUILD)/$(level)/6_final.v --parasitics $(call handoff_report,$(level)) $(call handoff_spefs,$(level)))
 
 handoff:
 	rm -rf $(HANDOFF)
 	@$(handoff_check)
 	@for report in clock_report power_signoff_slow power_signoff_typ; do \
-	  [ -s $(BUILD)/reports/$$report.rpt ] || { echo "no $(BUILD)/reports/$$report.rpt"; exit 1; }; \
+	  [ -s $(FLAT_REPORTS)/$$report.rpt ] || { echo "no $(FLAT_REPORTS)/$$report.rpt"; exit 1; }; \
 	done
 	mkdir -p $(HANDOFF)/$(PART) $(HANDOFF)/$(TOP)
 	cp $(BUILD)/$(PART)/$(HANDOFF_GDS) $(HANDOFF)/$(PART)/$(PART).gds
 	cp $(BUILD)/$(PART)/6_final.v $(HANDOFF)/$(PART)/$(PART).v
 	cp $(handoff_part_views) constraints/$(PART)_func.sdc constraints/$(PART)_shift.sdc $(HANDOFF)/$(PART)/
-	$(call handoff_spef,$(PART))
-	cp $(BUILD)/$(TOP)/$(HANDOFF_GDS) $(HANDOFF)/$(TOP)/$(TOP).gds
-	cp $(BUILD)/$(TOP)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
+	$(call handoff_spef,$(PART),$(PART))
+	cp $(BUILD)/$(TOP_LAYOUT)/$(HANDOFF_GDS) $(HANDOFF)/$(TOP)/$(TOP).gds
+	cp $(BUILD)/$(TOP_LAYOUT)/6_final.v $(HANDOFF)/$(TOP)/$(TOP).v
 	cp constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc flow/$(TOP)/clock_plan.tcl \
-	  $(BUILD)/reports/clock_report.rpt $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt \
+	  $(FLAT_REPORTS)/clock_report.rpt $(FLAT_REPORTS)/power_signoff_slow.rpt $(FLAT_REPORTS)/power_signoff_typ.rpt \
 	  $(HANDOFF)/$(TOP)/
-	$(call handoff_spef,$(TOP))
+	$(call handoff_spef,$(TOP_LAYOUT),$(TOP))
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST | sort | xargs sha256sum > MANIFEST
 	@cat $(HANDOFF)/MANIFEST
 
@@ -285,13 +287,14 @@ handoff:
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own checks on the
 # routed netlists and on sign-off's parasitics. Each step runs even when an earlier one fails, and the
 # target fails unless every step passes.
-SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top power-signoff scan-shift-part scan-shift-top reset-x \
-  reset-x-netlist reset-x-final flat-timing clock-report power handoff
+SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top signoff-deint_top_eco power-signoff scan-shift-part \
+  scan-shift-top reset-x reset-x-netlist reset-x-final flat-timing clock-report power eco-power-signoff \
+  eco-scan-shift-top eco-reset-x eco-reset-x-final eco-flat-timing eco-clock-report eco-power handoff
 SIGNOFF_THREADS ?= 8
 
 signoff-step-layout:
 	$(MAKE) --no-print-directory part-views top-final top-picture $(BUILD)/$(PART)/$(HANDOFF_GDS) \
-	  $(BUILD)/$(TOP)/$(HANDOFF_GDS)
+	  $(BUILD)/$(TOP)/$(HANDOFF_GDS) eco-synth eco-final eco-picture
 
 signoff-step-signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
@@ -302,6 +305,19 @@ signoff-step-scan-shift-%:
 
 signoff-step-flat-timing signoff-step-clock-report signoff-step-power:
 	$(MAKE) --no-print-directory $(patsubst signoff-step-%,%,$@) FLAT_VIEWS=signoff
+
+# The checks of the changed top, and the hand-off of release 1.2: the changed top with the base partition.
+signoff-step-eco-scan-shift-top:
+	$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE_PART=6_final SCAN_STAGE_TOP=6_final $(eco_check_vars)
+
+signoff-step-eco-flat-timing signoff-step-eco-clock-report signoff-step-eco-power:
+	$(MAKE) --no-print-directory $(patsubst signoff-step-eco-%,%,$@) FLAT_VIEWS=signoff $(eco_check_vars)
+
+signoff-step-eco-%:
+	$(MAKE) --no-print-directory $* $(eco_check_vars)
+
+signoff-step-handoff:
+	$(MAKE) --no-print-directory handoff $(eco_check_vars)
 
 signoff-step-%:
 	$(MAKE) --no-print-directory $*

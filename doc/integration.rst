@@ -350,6 +350,60 @@ last flop of its chain and must not be read. Memory access is disabled while ``s
 
 The shift simulation through all 12 chains passes on the routed netlists of both levels (release-3).
 
+Changes on the spare cells
+--------------------------
+
+From release 1.2 both levels carry spare cells, so that a late functional change can be made in the metal layers
+alone. A group holds two ``sg13g2_dfrbp_1`` flops, one each of ``nand2``, ``nor2``, ``and2``, ``or2``, ``inv``,
+``mux2`` and ``xor2`` at drive 1, a ``buf_2``, and three tie cells that hold every input low, the flops' clock and
+reset included. The outputs are open, no spare is in a scan chain, and no spare loads a clock tree. The groups stand
+on a hexagonal lattice of 185 um inside the placed logic, with no logic cell more than 110 um from a group, and the
+top has two more among the register file's flops (specification, Spare cells).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 16 24 26
+
+   * - level
+     - groups
+     - cells
+     - names
+     - run
+   * - partition
+     - 38
+     - 494
+     - ``spare_000`` to ``spare_037``
+     - be-r24
+   * - top
+     - 78
+     - 1,014
+     - ``spare_000`` to ``spare_077``
+     - be-r24
+
+A change is made as follows.
+
+* The frozen design's RTL and scripts stay as they are, so that make rebuilds the base's database. The RTL and
+  testbench change go into ``eco/`` as patches, which make applies to a copy in ``build/deint_top_eco/source``.
+* The patched RTL is synthesized on its own as the reference for equivalence.
+* The level's ECO file (``flow/deint_top/eco.tcl``, ``flow/deint_part/eco.tcl``) names the base cells that the
+  change reads, each with its master, the spare pins and the nets they join, and the base pins that move to a spare's
+  output. New registers' output nets take the RTL's register names.
+* The ECO stage (``flow/common/eco.tcl``) takes the unused group nearest a named cell, moves each listed pin off its
+  tie, joins new flops to clock leaves beside the named register's own and to the reset tree, takes the wires off the
+  touched nets, and routes those nets again. It writes the database, netlist, SPEF and DEF, and make writes the GDS
+  and the fill.
+* The changed top has its own sign-off configuration (``signoff/deint_top_eco.toml``), with the top's locked
+  limits, the patched RTL and testbench, and a [frozen] table that keeps the base's placement, its cells and their
+  places (a metal-only change), the pins and the outline. Its goals hold cells added, moved and resized at 0 and
+  record the nets routed again.
+* The project's checks run on the changed top too: flat timing, the clock report, scan shift, the four-state reset
+  and the power figures (``make eco-check-TARGET``).
+
+Release 1.2's change is ERRORS bit 8, TMCC lock lost (``eco/changes.rst``). It takes one group beside the register
+file, ``spare_010``: both flops and five gates, 17 nets routed again, and no cell added, moved or resized (eco-r01).
+The frozen check passed on the changed top, and the changed netlist is proved equal to the patched RTL's own
+synthesis (eco-r01). The partition has no change in release 1.2.
+
 Hand-off views
 --------------
 

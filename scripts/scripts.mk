@@ -57,7 +57,7 @@ view_label = $(1): $(call view_label_$(call view_kind,$(1)),$(1),$(2))
 
 # A level placed without its tree is timed with ideal clocks.
 untreed = $(and $(filter estimate,$(call view_kind,$(1))),$(filter 2_floorplan 3_place,$(call view_stage,$(1))))
-flat_clocks = $(if $(call untreed,$(PART))$(call untreed,$(TOP)),ideal,propagated)
+flat_clocks = $(if $(call untreed,$(PART))$(call untreed,$(TOP_LAYOUT)),ideal,propagated)
 
 # A view of an earlier stage is written from the flow's database, again whenever that database is newer.
 # The flow's files are no prerequisites here, so that these targets never start a layout step.
@@ -72,17 +72,17 @@ write_view = db=$(BUILD)/$(1)/$(2).odb; view=$(FLAT_DIR)/$(1)/$(2); \
   fi
 
 flat-views:
-	@$(if $(filter signoff,$(FLAT_VIEWS)),$(foreach level,$(PART) $(TOP),$(if $(filter signoff,$(call view_kind,$(level))),,\
+	@$(if $(filter signoff,$(FLAT_VIEWS)),$(foreach level,$(PART) $(TOP_LAYOUT),$(if $(filter signoff,$(call view_kind,$(level))),,\
 	  echo "$(level): no sign-off run of the current final DEF in $(BUILD)/signoff/$(level)"; exit 1;)))
-	@$(foreach level,$(PART) $(TOP),$(if $(filter estimate,$(call view_kind,$(level))),\
+	@$(foreach level,$(PART) $(TOP_LAYOUT),$(if $(filter estimate,$(call view_kind,$(level))),\
 	  $(call write_view,$(level),$(call view_stage,$(level)));) echo "$(call view_label,$(level),slow)";)
 
 # SESSIONS
 # $(1) mode, $(2) corner, $(3) script, $(4) report, $(5) further variables.
 flat_env = LEF_FILES="$(flat_lefs)" LIB_FILES="$(flat_libs_$(2))" PARTITIONS="$(PARTITIONS)" \
-  PART_NETLIST=$(call view_netlist,$(PART)) TOP_NETLIST=$(call view_netlist,$(TOP)) \
-  PART_SPEF=$(call view_spef,$(PART),$(2)) TOP_SPEF=$(call view_spef,$(TOP),$(2)) \
-  PART_VIEW="$(call view_label,$(PART),$(2))" TOP_VIEW="$(call view_label,$(TOP),$(2))" \
+  PART_NETLIST=$(call view_netlist,$(PART)) TOP_NETLIST=$(call view_netlist,$(TOP_LAYOUT)) \
+  PART_SPEF=$(call view_spef,$(PART),$(2)) TOP_SPEF=$(call view_spef,$(TOP_LAYOUT),$(2)) \
+  PART_VIEW="$(call view_label,$(PART),$(2))" TOP_VIEW="$(call view_label,$(TOP_LAYOUT),$(2))" \
   SDC_FILE=constraints/$(TOP)_$(1).sdc MODE=$(1) CORNER=$(corner_$(2)) CLOCKS=$(flat_clocks)
 flat_run = $(call flat_session,$(strip $(1)),$(strip $(2)),$(strip $(3)),$(strip $(4)),$(5))
 flat_session = rm -f $(4) && mkdir -p $(FLAT_DIR)/logs && $(call flat_env,$(1),$(2)) REPORT=$(4) $(5) \
@@ -206,13 +206,14 @@ fill-timing:
 # prints the windows of sustained load and of idle (gates closed, no carriers), and each window's
 # activity is written for the registers and ports of the netlists.
 POWER_DIR := $(BUILD)/power
-POWER_RTL = $(RTL_$(PART)) $(filter-out $(RTL_$(PART)),$(RTL_$(TOP)))
+POWER_SOURCE ?=
+POWER_RTL = $(addprefix $(POWER_SOURCE),$(RTL_$(PART)) $(filter-out $(RTL_$(PART)),$(RTL_$(TOP))))
 POWER_MODELS = $(PLATFORM_DIR)/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   scripts/power_cells.sv
-POWER_BENCH = model/deint_model_pkg.sv tb/deint_tb_pkg.sv tb/deint_tb.sv scripts/power_dump.sv
+POWER_BENCH = $(addprefix $(POWER_SOURCE),model/deint_model_pkg.sv tb/deint_tb_pkg.sv tb/deint_tb.sv) scripts/power_dump.sv
 
 # The dump module is a second top level beside the testbench. The simulator writes the whole design from the
 # start of the measured load.
@@ -276,7 +277,7 @@ PART_IN_TOP := -D part_design=deint_part_in_top
 # The top's three runs go side by side, each on a few cores, and then the partition's two. A run reads the
 # reports of the runs beside its folder, so the top's runs must not see the partition's half written.
 POWER_SIGNOFF_THREADS ?= 3
-power_signoff_top_runs := deint_top:deint_top_idle: deint_top:deint_top_load_typ: deint_top:deint_top_idle_typ:
+power_signoff_top_runs = $(TOP_LAYOUT):deint_top_idle: $(TOP_LAYOUT):deint_top_load_typ: $(TOP_LAYOUT):deint_top_idle_typ:
 power_signoff_part_runs := deint_part:deint_part_in_top_load:part_in_top deint_part:deint_part_in_top_load_typ:part_in_top
 power_signoff_group = pids=""; $(foreach run,$(1),{ $(call power_signoff_run,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))),$(word 3,$(subst :, ,$(run)))); } & pids="$$pids $$!";) \
   for pid in $$pids; do wait $$pid || failed=1; done
@@ -291,14 +292,14 @@ power_figures = python3 scripts/power_figures.py --corner $(1) --top-load $(2)/r
   --limit-pct $(IDLE_POWER_LIMIT_PCT) --binds $(5) --out $(6)
 
 power-signoff:
-	@for level in $(PART) $(TOP); do \
+	@for level in $(PART) $(TOP_LAYOUT); do \
 	  python3 scripts/signoff_current.py $(BUILD)/signoff/$$level/report.json $(BUILD)/$$level/6_final.def \
 	    || { echo "$$level: no sign-off run of the current final DEF in $(BUILD)/signoff/$$level"; exit 1; }; \
 	done
 	@rm -rf $(POWER_SIGNOFF) && mkdir -p $(POWER_SIGNOFF) $(FLAT_REPORTS); failed=0; \
 	$(call power_signoff_group,$(power_signoff_top_runs)); $(call power_signoff_group,$(power_signoff_part_runs)); \
 	[ $$failed -eq 0 ] || exit 1; \
-	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP),$(POWER_SIGNOFF)/deint_top_idle,$(POWER_SIGNOFF)/deint_part_in_top_load,1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
+	$(call power_figures,slow_1p08V_125C,$(BUILD)/signoff/$(TOP_LAYOUT),$(POWER_SIGNOFF)/deint_top_idle,$(POWER_SIGNOFF)/deint_part_in_top_load,1,$(FLAT_REPORTS)/power_signoff_slow.rpt) \
 	  || failed=1; echo; \
 	$(call power_figures,typ_1p20V_25C,$(POWER_SIGNOFF)/deint_top_load_typ,$(POWER_SIGNOFF)/deint_top_idle_typ,$(POWER_SIGNOFF)/deint_part_in_top_load_typ,0,$(FLAT_REPORTS)/power_signoff_typ.rpt) \
 	  || failed=1; \

@@ -4,3 +4,10 @@
 set spare_pitch 185.0
 set spare_reach 110.0
 set spare_extra {}
+
+# ECO STAGE
+# No change in release 1.2. A change list here takes the form of the top's (flow/deint_top/eco.tcl).
+set eco_cells {}
+set eco_connections {}
+set eco_net_names {}
+set eco_rewires {}

@@ -1,5 +1,9 @@
 TOP := deint_top
 
+# The level folder whose layout stands for the top in the project's checks and the hand-off: the base top,
+# or its ECO (deint_top_eco).
+TOP_LAYOUT ?= $(TOP)
+
 # RTL
 # The partitions enter the top as a library cell, so their RTL is not read here.
 RTL_deint_top := \
