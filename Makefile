@@ -200,9 +200,11 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	  $(OPENROAD) flow/common/picture.tcl > $(basename $@)_picture.log 2>&1
 
 # The small pictures in doc/images, from the final pictures of both levels.
-doc-pictures: $(BUILD)/$(PART)/6_final.png $(BUILD)/$(TOP)/6_final.png
+doc-pictures: $(BUILD)/$(PART)/6_final.png $(BUILD)/$(TOP)/6_final.png $(BUILD)/$(ECO)/eco.png
 	convert $(BUILD)/$(PART)/6_final.png -resize 700x -colors 64 doc/images/$(PART).png
 	convert $(BUILD)/$(TOP)/6_final.png -resize 700x -colors 64 doc/images/$(TOP).png
+	convert $(BUILD)/$(ECO)/eco.png -resize 800x -colors 64 doc/images/$(ECO)_spares.png
+	convert $(BUILD)/$(ECO)/eco_zoom.png -resize 900x -colors 64 doc/images/$(ECO)_change.png
 
 .PHONY: doc-pictures
 

@@ -399,6 +399,16 @@ A change is made as follows.
 * The project's checks run on the changed top too: flat timing, the clock report, scan shift, the four-state reset
   and the power figures (``make eco-check-TARGET``).
 
+.. figure:: images/deint_top_eco_spares.png
+   :width: 600
+
+   The changed top (eco-r01) with every spare group highlighted. The partitions' own groups lie inside them.
+
+.. figure:: images/deint_top_eco_change.png
+   :width: 600
+
+   The change (eco-r01): group ``spare_010`` beside the register file, and the 17 nets routed again.
+
 Release 1.2's change is ERRORS bit 8, TMCC lock lost (``eco/changes.rst``). It takes one group beside the register
 file, ``spare_010``: both flops and five gates, 17 nets routed again, and no cell added, moved or resized (eco-r01).
 The frozen check passed on the changed top, and the changed netlist is proved equal to the patched RTL's own

@@ -55,10 +55,20 @@ $(BUILD)/$(ECO)/6_final.odb $(BUILD)/$(ECO)/6_final.def $(BUILD)/$(ECO)/6_final.
 	  REPORT_DIR=$(@D)/reports BASE_DB=$(BUILD)/$(TOP)/6_final.odb BASE_SPEF=$(BUILD)/$(TOP)/6_final.spef \
 	  $(call pnr_step,eco,flow/common/eco.tcl)
 
+# PICTURES
+# The changed top with every spare group highlighted, and a view of the change: the group that it took and
+# the nets that it routed again. The highlights need the viewer's window, which runs off screen, and which
+# would wait for input after an error: the run is cut off after ten minutes.
+$(BUILD)/$(ECO)/eco.png $(BUILD)/$(ECO)/eco_zoom.png &: $(BUILD)/$(ECO)/6_final.def flow/common/eco_picture.tcl
+	DEF_FILE=$< CHANGES=$(@D)/reports/eco_changes.rpt IMAGE=$(@D)/eco.png ZOOM_IMAGE=$(@D)/eco_zoom.png \
+	  MACRO_LEFS="$(MACRO_LEFS_$(TOP))" QT_QPA_PLATFORM=offscreen \
+	  timeout 600 openroad -gui -no_init -no_splash -threads $(PNR_THREADS) flow/common/eco_picture.tcl > $(@D)/logs/eco_picture.log 2>&1
+	@[ -s $(@D)/eco.png ] && [ -s $(@D)/eco_zoom.png ] || { tail -n 20 $(@D)/logs/eco_picture.log; exit 1; }
+
 eco-source: $(BUILD)/$(ECO)/$(TOP).json
 eco-synth: $(BUILD)/$(ECO)/1_synth.v
 eco-final: $(BUILD)/$(ECO)/6_final.odb $(BUILD)/$(ECO)/6_filled.gds
-eco-picture: $(BUILD)/$(ECO)/6_final.png
+eco-picture: $(BUILD)/$(ECO)/6_final.png $(BUILD)/$(ECO)/eco.png
 
 .PHONY: eco-source eco-synth eco-final eco-picture
 
@@ -73,4 +83,4 @@ eco_check_vars = TOP_LAYOUT=$(ECO) FLAT_REPORTS=$(ECO_REPORTS) FLAT_DIR=$(BUILD)
   RESET_X_RTL="$(addprefix $(ECO_SOURCE)/,$(RESET_X_RTL))"
 
 eco-check-%: $(BUILD)/$(ECO)/$(TOP).json
-	$(MAKE) --no-print-directory $* $(eco_check_vars)
+	@$(MAKE) --no-print-directory $* $(eco_check_vars)
