@@ -22,7 +22,7 @@ extra_rules = false
 [frozen]
 start = "build/deint_top/6_final.def"
 keep = ["placement", "base_layers", "pins", "outline"]
-reason = "the change connects spare cells that the base placed; only wires and vias change"
+reason = "a metal-only change on spare cells that the base placed: placement, cells and their places, pins and outline stay; the netlist and the clock tree are not kept, since spare pins move off their ties and the two new flops join core_clk leaves as sinks"
 
 [[goal]]
 figure = "cells_added"
