@@ -156,3 +156,54 @@ and kept the same sum through the run. The deck read it with the four partitions
 All 31 categories ended with no marker, so no net of the final top breaks the ratio even without the credit for
 a diode that only a higher metal joins. The partition was not run on its own, since the top's run checks it in all
 four places. antenna-r01 took 89 minutes on the earlier top, and we did not look into the difference.
+
+fill-r06: the density windows of release 1.2's base
+---------------------------------------------------
+
+``fill.py`` with ``--measure --windows`` and four threads on be-r24's top (both levels with spare groups, commit
+829da94), 20:33 to 20:55, beside release-4, wrote a GDS equal byte for byte to the build's ``6_filled.gds`` and
+measured each layer over the whole die with the partitions' own shapes, as in fill-r05:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - layer
+     - fill-r05 (release-3)
+     - fill-r06 (be-r24)
+     - limit
+     - least margin
+   * - Activ
+     - 34.78% to 55.26%
+     - 34.76% to 55.26%
+     - 25% to 65%
+     - 9.74 points
+   * - Metal1
+     - 38.54% to 55.88%
+     - 38.53% to 55.87%
+     - 25% to 75%
+     - 13.53 points
+   * - Metal2
+     - 32.17% to 70.49%
+     - 32.01% to 70.49%
+     - 25% to 75%
+     - 4.51 points
+   * - Metal3
+     - 26.69% to 56.60%
+     - 26.09% to 56.59%
+     - 25% to 75%
+     - 1.09 points
+   * - Metal4
+     - 26.88% to 53.97%
+     - 27.80% to 53.98%
+     - 25% to 75%
+     - 2.80 points
+   * - Metal5
+     - 30.73% to 51.93%
+     - 30.91% to 51.99%
+     - 25% to 75%
+     - 17.01 points
+
+The global densities are GatPoly 21.15%, Activ 42.93%, Metal1 47.28% to Metal5 44.87%, TopMetal1 46.41% and
+TopMetal2 62.87%. The top's lowest Metal3 window fell by 0.6 points with the spares and keeps 1.09 points over
+the kit's minimum. It is the least margin of the die, and the kit's deck judges it in sign-off's drc check.
