@@ -1096,3 +1096,102 @@ them now come from release-3 (commit 5e75983).
      - -
      - c78110d
      - -
+   * - spare-r01
+     - both
+     - spare group count against lattice pitch on release-3's placed databases: 185 um gives 37 and 66 groups, farthest cell 106 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bddef68 (probe)
+     - ``spares_eco.rst``
+   * - be-r24
+     - both
+     - both levels with spare groups, floorplan to final: 38 and 78 groups (3.26%, 5.10% of standard cells), farthest logic cell 107.6 and 106.5 um
+     - +1.169 (part), +2.612 (top)
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 2.248e6 (part), 18.20e6 (top)
+     - 829da94
+     - ``spares_eco.rst``
+   * - eco-r01
+     - top
+     - ERRORS bit 8 on spare_010 of be-r24's top: 17 nets routed again, no cell added, moved or resized; equiv, frozen, structure, crossings, electrical, constrained PASS; patched bench and coverage PASS
+     - +2.612
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 18.20e6
+     - 35ff07a
+     - ``spares_eco.rst``
+   * - fill-timing-r05
+     - both
+     - be-r24 with fill tied to ground: part +1.145 to +1.126, top +2.317 to +2.109, hold +0.130 or better
+     - +1.126, +2.109
+     - 0
+     - +0.105
+     - -
+     - -
+     - -
+     - 829da94
+     - ``spares_eco.rst``
+   * - fill-r06
+     - top
+     - window measure on be-r24's top: same GDS byte for byte; least margin Metal3 26.09% against 25%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 829da94
+     - ``drc_fill.rst``
+   * - antenna-r02
+     - top
+     - ``make antenna-strict-deint_top`` on release-4's final top: 0 markers in 31 categories, 35 minutes on one thread
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bddef68 (GDS), 1417914 (target)
+     - ``drc_fill.rst``
+   * - fill-msg-r01
+     - top
+     - fill.py --measure with a block report written without it: stops with the message that names the figure
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1417914
+     - ``drc_fill.rst``
+   * - ci-r10
+     - both
+     - ``make ci`` on a clean clone (one job, four threads), 17 of 17 passed with the spare check and its negative run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 829da94
+     - -
+   * - ci-r11
+     - both
+     - ``make ci`` on a clean clone (one job, four threads), 17 of 17 passed with the ECO stage in the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3a9ec9e
+     - -

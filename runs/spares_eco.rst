@@ -117,6 +117,22 @@ PASS).
 The top's synthesis reads the partition's timing model, so a new partition gives the top new cell names, and the
 change list names the base as built here.
 
+fill-timing-r05: be-r24 with its fill
+-------------------------------------
+
+``make fill-timing`` (three threads, 48 s) on be-r24 with its fill, tied to ground as in fill-timing-r04:
+
+.. code-block:: text
+
+   level       mode   corner           check   before   after  change
+   deint_part  func   slow_1p08V_125C  setup    1.145   1.126  -0.019
+   deint_part  func   fast_1p32V_m40C  hold     0.137   0.135  -0.002
+   deint_top   func   slow_1p08V_125C  setup    2.317   2.109  -0.208  carrier_ready (eq_clk, output_setup)
+   deint_top   func   fast_1p32V_m40C  hold     0.130   0.131  +0.001
+   deint_top   shift  fast_1p32V_m40C  hold     0.106   0.105  -0.001
+
+Every figure stays positive. The fill adds 8.55% of net capacitance in the partition and 9.10% at the top.
+
 eco-r01: ERRORS bit 8 on the spares of be-r24's top
 ---------------------------------------------------
 
