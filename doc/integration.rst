@@ -6,11 +6,12 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them. release-2 is the ``make signoff`` run of release 1.0 (commit c63b346) from a clean checkout. release-3 is
-the ``make signoff`` from a clean checkout of commit 5e75983, the filled layouts be-r23 with fill-r04 (run records):
-the partition passed, and the top failed only its record check (two figures of the earlier layouts) beside its
-open mutant row. Release 1.1 is not cut yet: the figures are renewed (so-top-rec4), and its ``make signoff``
-(release-4) is due at the start of the next session. Figures marked release-2 are those of the unfilled layouts.
+them. Release 1.1 is commit bddef68, cut on release-4, the ``make signoff`` of that commit from a clean checkout:
+the partition passed with the density rules on, and the top is open only on its listed mutant row (run records,
+release-4). Its layouts are be-r23 with fill-r04, and every layout file and figure equals release-3's (commit
+5e75983), so figures marked release-3 hold for release 1.1. release-2 is the ``make signoff`` run of release 1.0
+(commit c63b346), and figures marked release-2 are those of the unfilled layouts. Release 1.2 adds spare cells and
+a change made on them (section Changes on the spare cells) and is not cut yet.
 
 Outline and pins
 ----------------
@@ -421,7 +422,9 @@ Hand-off views
 both sign-off runs, the clock report and the power figures are done. ``make signoff`` runs it last. It builds
 nothing, and it fails when a file that it gathers is not the one that sign-off read (the netlist: not the one
 written with the DEF that sign-off read) or was written again after that run (handoff-r01). No view is
-committed.
+committed. From release 1.2, ``make signoff`` gathers the changed top's files (``build/deint_top_eco``, with its
+own sign-off run and reports) under the same names, beside the base partition's; ``make handoff`` alone still
+gathers the base top's, and ``make eco-check-handoff`` the changed top's.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +433,7 @@ committed.
    * - file
      - made by
      - corner, mode
-     - used or checked by (release-3)
+     - used or checked by (release-4, release 1.1)
    * - ``deint_part/deint_part.gds``
      - GDS merge of the partition's final DEF with the kit's cells and SRAMs, and the partition's fill
        (``6_filled.gds``)
@@ -496,12 +499,12 @@ Open items
 ----------
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
-  says SIGNOFF PASS on the filled layout (release-3). The top's sign-off in release-3 failed only its record
-  check, whose figures are now renewed (so-top-rec4), beside the open mutant row.
-* The kit's extra DRC rules ran to their end with no marker on the final GDS of both levels (drc-r07, drc-r08),
-  outside the daily sign-off. The stricter antenna deck found no marker on the earlier filled top (antenna-r01)
-  and has not run on the final one.
-* Release 1.1's ``make signoff`` from a clean checkout (release-4) is due at the start of the next session.
+  says SIGNOFF PASS on the filled layout, and the top is open on that row alone (release-4, release 1.1).
+* Release 1.2 is not cut. Its views are the changed top's (``deint_top_eco``) with the base partition's, and the
+  table above then names them by the same file names; its ``make signoff`` from a clean checkout has not been run.
+* The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
+  drc-r08), outside the daily sign-off. The stricter antenna deck found no marker on release 1.1's top
+  (antenna-r02, ``make antenna-strict-deint_top``).
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
   timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one

@@ -11,7 +11,7 @@ Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the work
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
 of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and all of
-them now come from release-3 (commit 5e75983).
+them now come from release-4 (commit bddef68), release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -1195,3 +1195,14 @@ them now come from release-3 (commit 5e75983).
      - -
      - 3a9ec9e
      - -
+   * - release-4
+     - both
+     - ``make signoff`` from a clean checkout, 2 h 20 min: part PASS with density, top OPEN on mutants alone (record 22 of 22); every project step passed; layouts and figures equal to release-3's; release 1.1
+     - +1.145 (part), +1.918 (top), +1.143 (flat)
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 21.63e6 die
+     - bddef68
+     - ``release.rst``

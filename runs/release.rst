@@ -345,3 +345,103 @@ the top lay within its 2% in release-3.
 
 density-r09 ran the kit's density deck alone, one thread, on a copy of the top's ``drc/density.gds`` of this run,
 started beside the run's own drc check at 14:40 (runs/density_time.rst).
+
+release-4 (commit bddef68): release 1.1
+---------------------------------------
+
+release-4 cloned commit bddef68, whose runs/signoff.csv holds the top's figures renewed by so-top-rec4, beside the
+locked limits with the locked files copied in (they equal the committed copies), made the build folder an empty
+folder of its own and ran, at the very start of a session, the same command as release-3::
+
+   make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
+
+Beside it ran, on four threads at most: the layouts of release 1.2's base and its ECO in the main checkout's build
+(be-r24, eco-r01, about four layouts of a minute each), partial sign-off runs of them with three or four threads
+(structure, logic, timing checks and the bench), ``make ci`` twice with one job of four threads (ci-r10, ci-r11),
+the fill windows of fill-r06 (four threads, 20:33 to 20:55), fill-timing-r05 (three threads, 48 s) and the
+stricter antenna deck of antenna-r02 (one thread, 18:54 to 19:29).
+
+It took 2 h 19 min 57 s, from 18:47:16 to 21:07:13, and ended with::
+
+   make signoff: not met: signoff-deint_top
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - from, to
+     - time
+   * - layout: synthesis, both levels to GDS, abstract, three timing models, fill, pictures
+     - 18:47:16, 18:50:41
+     - 3 min 25 s
+   * - sign-off of ``deint_part`` (8 threads)
+     - 18:50:41, 19:15:41
+     - 25 min (drc 1500 s, its density deck 754 s)
+   * - sign-off of ``deint_top`` (8 threads)
+     - 19:15:46, 21:00:39
+     - 1 h 44 min 53 s (drc 6292 s; its density deck 20:05:01 to 21:00:37, 3336 s)
+   * - power-signoff, scan shift, four-state reset, flat timing, clock report, power estimate, hand-off
+     - 21:00:39, 21:07:13
+     - 6 min 34 s
+
+The verdicts (``runs/excerpts/``, written by ``make excerpts`` from this run)::
+
+   SIGNOFF PASS deint_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   PASS  goals        2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN deint_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+
+The top is open on its listed mutant row alone, and every project step passed. ``make signoff`` reports its top
+step as not met only because that step passes on SIGNOFF PASS.
+
+Judged against release-3, figure by figure:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release-3 (5e75983)
+     - release-4 (bddef68)
+   * - layout files: both levels' DEF, netlist, GDS, filled GDS, the abstract and three timing models
+     - sha256 as listed above
+     - equal, every file
+   * - partition verdict, checks
+     - PASS, 30 passed
+     - PASS, 30 passed
+   * - top verdict, checks
+     - FAIL on record, OPEN on mutants, 29 passed
+     - OPEN on mutants, 30 passed (record 22 of 22)
+   * - partition setup, hold, wire length, power
+     - +1.1448, +0.12712 ns, 8.4575e5 um, 25.159 mW
+     - the same
+   * - top setup, hold, wire length, power
+     - +1.9177, +0.071224 ns, 2.0774e6 um, 112.08 mW
+     - the same
+   * - IR drop, partition and top
+     - 0.063%, 0.033%
+     - 0.063%, 0.033%
+   * - mutants, top
+     - 24 of 30, one set aside
+     - 24 of 30, one set aside, the same survivors
+   * - idle over full load, slow: sign-off, estimate
+     - 10.61%, 10.91%
+     - 10.61%, 10.91%
+   * - flat timing, clock report, power figures
+     - as above
+     - the same files (runs/excerpts unchanged)
+   * - scan shift, four-state reset, hand-off
+     - PASS
+     - PASS
+   * - density deck, partition and top, one thread
+     - 683 s, 4405 s
+     - 754 s, 3336 s
+
+The layouts and every sign-off figure repeat exactly. The density deck's time differs with what ran beside it:
+release-3 had density-r09's copy of the same deck beside its top's drc, release-4 had lighter work. Release 1.1
+is commit bddef68, cut on this run.
