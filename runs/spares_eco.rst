@@ -168,4 +168,98 @@ Sign-off on the changed top, partial runs with three or four threads:
          note: nets_rerouted = 18, with no bound
 
 The goals check of that partial run could not judge the two locked goals, whose figures come from checks that it
-left out. The whole run of the changed top had not been made when this record was written.
+left out.
+
+so-base-part, so-base-top, so-base-top-drc: sign-off of release 1.2's base
+--------------------------------------------------------------------------
+
+The sign-off runs of the base started when release-4 had ended, in this checkout's build (be-r24, commit
+829da94 for the layouts; the configurations of ccbaf29), one whole run at a time:
+
+* so-base-part: ``signoff run signoff/deint_part.toml --record -j 8``, whole, 21:07 to 21:33::
+
+     PASS  ir           2 of 2 items passed
+     PASS  lvs          10 of 10 items passed
+     PASS  drc          3 of 3 items passed          (density deck 637 s, one thread)
+     SIGNOFF PASS deint_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+  The record check writes the figures in a run with ``--record`` and compares none, so it counts as not
+  applicable.
+* so-base-top: ``signoff run signoff/deint_top.toml --only`` every check but mutants and drc ``--record -j 4``,
+  beside the changed top's whole run, 21:34 to 22:28: 28 passed, nothing failed. The mutant draw of the base top's
+  RTL is release-4's, since neither the RTL nor the bench changed.
+* so-base-top-drc: the base top's drc check alone, two threads, in a folder of its own, from 22:28.
+* Flat timing, the clock report and the power estimate on the base, with sign-off's netlists and parasitics of
+  both levels (base-flat), and the sign-off power runs of the other windows (base-power-signoff).
+
+Before and after, against release-4 (release 1.1):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release-4 (bddef68)
+     - release 1.2's base (be-r24)
+   * - standard cells, partition (spares)
+     - 15,537
+     - 16,244 (494)
+   * - standard cells, top (spares)
+     - 21,775
+     - 22,150 (1,014)
+   * - cell area, partition and top (um², sign-off)
+     - 270,293 and 389,600
+     - 281,412 and 395,530
+   * - design area and utilization as the flow reports them, partition, top
+     - 2,236,827 um² 53%, 18,198,313 um² 85%
+     - 2,247,946 um² 53%, 18,204,239 um² 85%
+   * - partition verdict; setup, hold (ns)
+     - PASS; +1.145, +0.127
+     - PASS; +1.146, +0.131
+   * - top setup, hold (ns); functional hold at fast
+     - +1.918, +0.071; +0.118
+     - +2.394, +0.119; +0.127
+   * - flat func slow setup core, eq, reg (ns)
+     - +1.143, +2.451, +5.032
+     - +1.146, +2.282, +7.632
+   * - flat func fast hold core, eq, reg (ns)
+     - +0.110, +0.137, +0.179
+     - +0.127, +0.131, +0.171
+   * - flat shift slow setup, hold; fast hold (ns)
+     - +11.852, +0.400; +0.086
+     - +15.620, +0.410; +0.124
+   * - core_clk latest sink, skew; gate spread (ns)
+     - 4.288, 0.169; 0.030
+     - 4.290, 0.246; 0.047
+   * - eq_clk insertion, skew (ns)
+     - 2.143, 0.114
+     - 2.348, 0.124
+   * - wire length, partition and top (um)
+     - 845,751 and 2,077,391
+     - 849,688 and 2,076,376
+   * - sign-off power, partition and top (mW)
+     - 25.159 and 112.08
+     - 25.873 and 114.87
+   * - sign-off power of the standard cells, whole block, slow: full load, idle
+     - 27.34, 2.90 mW
+     - 28.51, 2.91 mW
+   * - idle over full load: sign-off slow, typical; estimate slow
+     - 10.61%, 10.52%; 10.91%
+     - 10.19%, 10.09%; 10.41%
+   * - IR drop, partition and top
+     - 0.063%, 0.033%
+     - 0.060%, 0.073%
+   * - LVS, partition and top
+     - PASS, PASS
+     - PASS, PASS
+   * - density deck, partition, one thread
+     - 754 s
+     - 637 s
+   * - least density window margin, top (Metal3)
+     - 1.69 points (fill-r05)
+     - 1.09 points (fill-r06)
+
+Every target still holds. The top's setup slack rose by 0.48 ns and its hold by 0.05 ns: the top was placed
+and repaired again with the spares among its cells, and its worst paths came out shorter. The spare cells' own
+power is their leakage, since every input is tied. The rise of 0.7 mW in the partition and 2.8 mW at the top was
+not traced further: both levels' clock and repair trees were built again around the spares.
