@@ -38,18 +38,28 @@
     * - reset_eq
       - ``eq_rst_n`` for 3 to 6 cycles at the same kind of moment. The symbol that core is reading may be cut
         short (each layer a prefix of the expected cells), later ones are dropped. A carrier is offered from the
-@@ -103,7 +116,9 @@
-        of layer B's interleave code while layer A, whose delay lines are full by then, is checked throughout.
-        These frames carry 7 or 8 bit errors each. One of the three TMCC carriers is inverted
-        in every seventh symbol to exercise the vote. TMCC_STATUS, TMCC_A, TMCC_B and TMCC_FLAGS are read in each
+@@ -99,11 +112,15 @@
+    * - tmcc
+      - Real TMCC in mode 1. One segment: acquisition after two agreeing clean frames, a frame with 8 bit errors
+        (the most the code corrects), a frame with 10 that does not decode (held), two bad sync words (lock lost),
+-       reacquisition. Three segments after an eq reset: a countdown to 0 applies a set, then an announced change
+-       of layer B's interleave code while layer A, whose delay lines are full by then, is checked throughout.
+-       These frames carry 7 or 8 bit errors each. One of the three TMCC carriers is inverted
+-       in every seventh symbol to exercise the vote. TMCC_STATUS, TMCC_A, TMCC_B and TMCC_FLAGS are read in each
 -       frame.
-+       frame. ERRORS[8] must stay 0 after one bad sync word, be set by the second and hold through reacquisition
-+       and the eq reset (read from its release on), and is then cleared by a write. A last eq reset while locked
-+       sets it again, and a read from that release on must agree with the lock flag in TMCC_STATUS.
++       reacquisition. The second of the agreeing frames carries 8 bit errors too, seven of them on checks of one
++       code position, whose vote then counts 10 against the threshold of 9. Three segments after an eq reset: a
++       countdown to 0 applies a set, then an announced change of layer B's interleave code while layer A, whose
++       delay lines are full by then, is checked throughout. These frames carry 7 or 8 bit errors each. One of the
++       three TMCC carriers is inverted in every seventh symbol to exercise the vote. TMCC_STATUS, TMCC_A, TMCC_B
++       and TMCC_FLAGS are read in each frame. ERRORS[8] must stay 0 after one bad sync word, be set by the second
++       and hold through reacquisition and the eq reset (read from its release on), and is then cleared by a
++       write. A last eq reset while locked sets it again, and a read from that release on must agree with the
++       lock flag in TMCC_STATUS.
     * - params
       - Mode 3, one segment: six symbols with I = 4, then I = 1, which clears slot 0 while the pointers of the
         shortest lines stand in the middle of a word. Then modulation and code rate changes alone, which take
-@@ -116,7 +131,12 @@
+@@ -116,7 +133,12 @@
       - Reset values of every register, write and read back of every writable field, writes to read-only registers
         and to ten unmapped addresses, the CONTROL mode field written as 0, ERRORS counting tag gaps and cleared by
         a write, STATUS during traffic, and CONTROL written in the middle of a symbol (mode 1 to mode 2 and back),
@@ -63,7 +73,7 @@
     * - long
       - 100 mode 3 symbols with I = 1 on both layers, so that every delay line wraps. The readies are high 95% of
         the time, and layer B's only in answer to an offered transfer.
-@@ -141,7 +161,8 @@
+@@ -141,7 +163,8 @@
  
  * ERRORS saturating at 255. Each tag gap clears every bank (2,048 cycles), so 255 of them would take most of the
    time budget.
@@ -96,7 +106,11 @@
    // The scan clock runs at its own period while scan_mode holds the functional clocks
    initial begin
      #5.9;
-@@ -193,6 +207,20 @@
+@@ -190,9 +204,24 @@
+   int fault_position[int];
+   int tmcc_positions[$];                          // frame position of each queued TMCC bit
+   int tmcc_frames[$];
++  int planned_errors[$];                          // frame positions inverted in the next queued frame
    int driver_frame = -1;
    int driver_frame_position = -1;
  
@@ -117,7 +131,7 @@
    // OUTPUT CHECKER STATE
    bit checks_on = 1'b0;                           // outputs are judged once the resets have acted
    expected_symbol expected_queue[$];
-@@ -234,8 +262,34 @@
+@@ -234,8 +263,34 @@
        expected_queue.push_back(expected);
        symbols_passed++;
      end
@@ -152,7 +166,7 @@
    // After a core reset the link stays down until every bank has been cleared, which takes 2,048 core_clk
    // cycles. eq needs a few cycles to see core_up fall, so the check starts five eq_clk cycles into the reset.
    realtime core_reset_ns = 0.0;
-@@ -567,6 +621,17 @@
+@@ -567,6 +622,17 @@
      end
    end
  
@@ -170,7 +184,7 @@
    // ctl_rdata is loaded on the edge that raises ctl_ack and held until the next one
    logic port_ack_before = 1'b0;
    logic [15:0] rdata_held = '0;
-@@ -668,6 +733,24 @@
+@@ -668,6 +734,24 @@
      end
    endtask
  
@@ -195,7 +209,7 @@
    task automatic wait_register_idle();
      while (!register_agent_idle || register_requests.size() > 0) begin
        @(posedge reg_clk);
-@@ -907,7 +990,14 @@
+@@ -907,7 +991,14 @@
            c.symbol = tag + 8'd9;
          end
          if (!(kind == FAULT_SKIP_CARRIER && position == at)) begin
@@ -210,7 +224,7 @@
            driver_position++;
          end
          position++;
-@@ -1000,7 +1090,7 @@
+@@ -1000,7 +1091,7 @@
    // COMMON CHECKS
    task automatic check_counters();
      register_expect(REG_SYMBOLS, 16'hFFFF, 16'(core.symbols), "processed symbols");
@@ -219,7 +233,7 @@
      check_tmcc_status("decoder status and unsupported flags");
    endtask
  
-@@ -1018,6 +1108,48 @@
+@@ -1018,6 +1109,48 @@
      register_expect(REG_TMCC_FLAGS, 16'hFFFF, {15'h0000, eq.applied_set[26]}, what);
    endtask
  
@@ -268,7 +282,7 @@
    // STARTUP
    task automatic start_design();
      for (int s = 0; s < 3; s++) begin
-@@ -1036,6 +1168,7 @@
+@@ -1036,6 +1169,7 @@
      reg_rst_n = 1'b1;
      eq.reset();
      core.reset();
@@ -276,7 +290,7 @@
      reset_config_values();
      eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
      wait_link(1'b1, 200);
-@@ -1355,15 +1488,25 @@
+@@ -1355,15 +1489,25 @@
  
    task automatic run_reset_core();
      logic [12:0] written_a;
@@ -303,7 +317,7 @@
      wait_register_idle();
  
      // The output stalls for a while first, so that every output stage holds a cell at the reset
-@@ -1399,6 +1542,7 @@
+@@ -1399,6 +1543,7 @@
      flush_outputs();
      eq.link_restart();
      core.reset();
@@ -311,7 +325,7 @@
      reset_config_values();
      eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
      fork
-@@ -1414,6 +1558,7 @@
+@@ -1414,6 +1559,7 @@
        end
      join
      wait_link(1'b1, 200);
@@ -319,7 +333,7 @@
      register_expect(REG_CONTROL, 16'hFFFF, 16'h0007, "reset value after core reset");
      register_expect(REG_OVERRIDE_B, 16'hFFFF, 16'h0D02, "reset value after core reset");
      register_expect(REG_OVERRIDE_FLAGS, 16'hFFFF, 16'h0001, "reset value after core reset");
-@@ -1426,6 +1571,49 @@
+@@ -1426,6 +1572,49 @@
      wait_traffic();
      wait_drained();
      check_counters();
@@ -369,7 +383,7 @@
    endtask
  
    // EQ RESET
-@@ -1475,6 +1663,7 @@
+@@ -1475,6 +1664,7 @@
  
      // Decoder and link restart; core resends its configuration on entering RUN
      eq.reset();
@@ -377,7 +391,65 @@
      core.clear_all();
      eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
      fork
-@@ -1656,6 +1845,8 @@
+@@ -1581,6 +1771,11 @@
+     for (int attempt = 0; attempt < 50; attempt++) begin
+       bits = codec.frame_bits(info, frame % 2 == 1);
+       flipped = '0;
++      foreach (planned_errors[n]) begin
++        flipped[planned_errors[n]] = 1'b1;
++        bits[planned_errors[n]] = ~bits[planned_errors[n]];
++      end
++
+       // Errors spread evenly over the four residues of the position, so that each of the decoder's four
+       // parallel lanes meets some
+       for (int e = 0; e < errors; e++) begin
+@@ -1598,9 +1793,11 @@
+         break;
+       end
+     end
+-    if (errors > 0 && errors <= 8 && !clean) begin
+-      fail($sformatf("frame %0d with %0d bit errors is not correctable by the model", frame, errors));
++    if (errors + planned_errors.size() > 0 && errors + planned_errors.size() <= 8 && !clean) begin
++      fail($sformatf("frame %0d with %0d bit errors is not correctable by the model", frame,
++                     errors + planned_errors.size()));
+     end
++    planned_errors.delete();
+     if (errors > 8 && clean) begin
+       fail($sformatf("frame %0d: no uncorrectable error pattern found", frame));
+     end
+@@ -1616,6 +1813,31 @@
+     end
+   endtask
+ 
++  // Eight errors, seven of them on checks of code position 'position', whose vote then counts 10 against the
++  // threshold of 9. Two checks of each of the first three groups of four are hit and one of the fourth, so that
++  // every group keeps two or three failed checks.
++  function automatic void plan_vote_errors(int position);
++    int hit_checks[7] = '{0, 1, 4, 5, 8, 9, 12};
++    int other;
++    bit found;
++    planned_errors.delete();
++    planned_errors.push_back(203 - position);
++    foreach (hit_checks[n]) begin
++      found = 1'b0;
++      foreach (TMCC_DIFFERENCE_SET[d]) begin
++        other = (position + TMCC_DIFFERENCE_SET[d] - TMCC_DIFFERENCE_SET[hit_checks[n]] + CODE_LENGTH) %
++                CODE_LENGTH;
++        if (!found && d != hit_checks[n] && other < CODE_USED) begin
++          planned_errors.push_back(203 - other);
++          found = 1'b1;
++        end
++      end
++      if (!found) begin
++        fail($sformatf("no code position on check %0d of position %0d", hit_checks[n], position));
++      end
++    end
++  endfunction
++
+   // Clean bits after the last frame that matters
+   task automatic queue_tail(int frame, layer_set_m current, int symbols);
+     logic [101:0] info;
+@@ -1656,6 +1878,8 @@
      layer_set_m set_c0;
      layer_set_m set_c1;
      int base;
@@ -386,7 +458,15 @@
      watchdog_us = 9000.0;
      start_design();
      set_c0 = {1'b1, layer_param(QAM16, 1, 1, 1), layer_param(QAM64, 2, 1, 2)};
-@@ -1692,30 +1883,45 @@
+@@ -1664,6 +1888,7 @@
+     // One segment, mode 1: acquisition, bit errors, a failed decode, sync loss and reacquisition
+     write_config(1, 1'b0, 1'b0, 1'b1, 13'h0401, 13'h0D02);
+     queue_frame(0, set_c0, set_c0, 15, 0, 1'b0);
++    plan_vote_errors(2);
+     queue_frame(1, set_c0, set_c0, 15, 0, 1'b0);
+     queue_frame(2, set_c0, set_c0, 15, 8, 1'b0);
+     queue_frame(3, set_c0, set_c0, 15, 10, 1'b0);
+@@ -1692,30 +1917,45 @@
      check_tmcc_status("after a frame with correctable errors");
      wait_frame(4, 80);
      check_tmcc_status("held after a failed decode");
@@ -433,7 +513,7 @@
  
      base = symbol_serial;
      for (int n = 10; n < 650; n += 7) begin
-@@ -1735,6 +1941,38 @@
+@@ -1735,6 +1975,38 @@
      wait_traffic();
      wait_drained();
      check_counters();
@@ -472,7 +552,7 @@
    endtask
  
    // PARAMETERS
-@@ -1863,10 +2101,15 @@
+@@ -1863,10 +2135,15 @@
      cfg_b = 13'h0000;
      eq.configure(cfg_mode, cfg_three, cfg_override, written_set());
  
@@ -490,7 +570,7 @@
      start_traffic(8);
      while (symbols_to_send > 0) begin
        register_expect(REG_STATUS, 16'hFFF9, 16'h0001, "link up in traffic");
-@@ -1876,13 +2119,56 @@
+@@ -1876,13 +2153,56 @@
      end
      wait_drained();
      check_counters();
@@ -548,7 +628,7 @@
  
      // CONTROL written in the middle of a symbol applies from the next symbol
      start_traffic(8);
-@@ -1900,8 +2186,198 @@
+@@ -1900,8 +2220,198 @@
      wait_drained();
      check_counters();
      register_expect(REG_STATUS, 16'hFFFF, 16'h0001, "link up, idle");
@@ -644,8 +724,8 @@
 +    trigger_serial = -1;
 +    wait_traffic();
 +    wait_drained();
-+  endtask
-+
+   endtask
+ 
 +  // First offset, from 1 to 32, at which a read sees the trigger's effect: the lock flag low in TMCC_STATUS, or
 +  // the tag gap counted in ERRORS. The search halves the range, taking an effect once seen to stay seen.
 +  task automatic find_first_offset(int kind, output int first);
@@ -673,8 +753,8 @@
 +      fail($sformatf("no read up to 32 core_clk edges after the trigger saw its effect (%s)",
 +                     kind == TRIAL_LOSS ? "lock loss" : "tag gap"));
 +    end
-   endtask
- 
++  endtask
++
 +  // A write meets a lock loss as it meets a tag gap. Both are compared at the same distance from the first read
 +  // that shows them in ERRORS, which for bit 8 is one edge after the first read of the low lock flag.
 +  task automatic check_errors_meetings();

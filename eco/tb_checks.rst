@@ -91,6 +91,11 @@ Checks
      - The existing counter reads after each phase.
      - Bit 8 from the decoder model and the tag-gap count.
      - Failed in registers and tmcc.
+   * - majority vote one above its threshold
+     - tmcc
+     - Frame 1 carries eight bit errors, seven of them on checks of code position 2, whose vote counts 10.
+     - Frame 1 decodes clean, and the set is applied after frames 0 and 1.
+     - Not run. Failed on the release 1.2 RTL with code position 2's count of checks 12 to 15 losing its 2 bit.
 
 The meeting trials need some checks of their own. Each failed once on the input given here.
 
