@@ -86,6 +86,9 @@ proc trim_row_fill {masters keep min_run} {
   }
   # A row loses only what the row sharing its n-well loses too, so that the two wells end together: a
   # well that ends in one row where the other's begins, less than a cell apart, breaks the kit's NW.b.
+  # Each row removes whole cells only, so the two rows' gaps differ by up to a cell at each end. A common
+  # stretch shorter than keep is left alone: where it held one cell of each row, the two gaps overlapped
+  # by under a micron and cut the well with a notch that NW.b takes (so-eco-top).
   set removed 0
   dict for {y items} $lines {
     set own [dict get $windows $y]
@@ -96,7 +99,7 @@ proc trim_row_fill {masters keep min_run} {
         foreach b [dict get $windows $other] {
           set from [expr {max([lindex $a 0], [lindex $b 0])}]
           set to [expr {min([lindex $a 1], [lindex $b 1])}]
-          if {$to > $from} {
+          if {$to - $from >= $keep_dbu} {
             lappend common [list $from $to]
           }
         }
