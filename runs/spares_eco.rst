@@ -263,3 +263,55 @@ Every target still holds. The top's setup slack rose by 0.48 ns and its hold by 
 and repaired again with the spares among its cells, and its worst paths came out shorter. The spare cells' own
 power is their leakage, since every input is tied. The rise of 0.7 mW in the partition and 2.8 mW at the top was
 not traced further: both levels' clock and repair trees were built again around the spares.
+
+so-eco-top: the whole sign-off of the changed top, and what it found
+--------------------------------------------------------------------
+
+``signoff run signoff/deint_top_eco.toml --record -j 8``, whole, on eco-r01 (the change on be-r24's top), from
+21:29:49 to 23:20:42, after so-base-part and beside so-base-top::
+
+   PASS  equiv        6 of 6 items passed          (against the patched RTL's own synthesis)
+   PASS  frozen       4 of 4 items passed
+   PASS  bench        18 of 18 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent, 1 set aside)
+   FAIL  drc          3 of 4 items passed
+           fail rule/NW.b: 1 of '5.1.NW.b : Min. NWell space or notch (same net). ...' at (1240.80, 1489.32)
+   PASS  levels       1 of 1 items passed
+   PASS  goals        5 of 5 items passed
+           note: nets_rerouted = 18, with no bound
+   SIGNOFF FAIL deint_top_eco (not signed off): 29 passed; failed: drc; open: mutants
+
+The goals held cells added, moved and resized at 0 (the command also reports cells_removed = 1, which we did not
+trace: the stage removed no instance and checks that the count of instances is the base's). Setup +2.394 ns,
+hold +0.119 ns, wire length 2,076,906 um and power 114.88 mW lie within a few thousandths of the base's, and the
+IR drop is the base's 0.073%. The kit's density deck took 3185 s (53 minutes) of the drc check on one thread,
+under the aim of 90 minutes, and found no density marker.
+
+Two findings followed.
+
+* NW.b at (1240.80, 1489.32): no logic stands within 6 um, only decap cells. Of two rows that share an n-well,
+  the lower (R0) had lost one ``decap_8`` at 1237.92 to 1241.28 um and the upper (MX) one at 1240.32 to 1243.68 um.
+  The trimming of row fill removes whole cells within the stretch common to both rows, so a short common stretch
+  left each row one cell gap of its own, and the two gaps overlapped by 0.96 um, which cut the shared well with a
+  notch. Since the layout is the base's, the base top has it too; so-base-top-drc was stopped when it was found.
+  A common stretch shorter than the kept length (10 um) is now left alone (``flow/common/trim_fill.tcl``), which
+  keeps an overlap of at least 3.3 um wherever both rows lose cells. The partition's sign-off had passed drc, but
+  its trimming changed with the rule too.
+* Mutant 13 of the draw, a stuck bit in the TMCC majority vote's adder, survived the patched bench although the
+  base bench catches it. The base bench caught it by chance in a random frame, and the patch's extra accesses
+  moved the shared random sequence. The patched bench now places errors that put one code position's vote one
+  above its threshold; the exact mutant survives the earlier patch and fails the new one (``eco/tb_checks.rst``).
+  The changed top's whole mutant check has not been run again.
+
+be-r25 and eco-r02: the layouts with the trimming rule, and the change again
+----------------------------------------------------------------------------
+
+Both levels were laid out again with the new rule (be-r25, eight threads, 1 min 54 s to the final databases). The
+partition's final DEF and timing model changed, so the top was synthesized again with other cell names. The ECO
+stage stopped on its master check (``_18482_ (errors_select) is a sg13g2_a22oi_1, not a sg13g2_nor3_1``), as it
+is meant to on a rebuilt base. With the names of be-r25 it stopped again on its fan-out check, since
+``errors_clear`` now drives eight pins; one of its loads (``_18502_``, an inverter) moves behind the group's spare
+buffer, which also drives the new NOR. eco-r02 then took group ``spare_021``, 37.4 um from ``errors_clear``: both
+flops, the buffer and six gates, 18 nets routed again, no router or antenna violation, no cell added, moved or
+resized, and the flow's core_clk slack went from +2.142 to +2.135 ns with hold at +0.14 ns.

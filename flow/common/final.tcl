@@ -8,7 +8,7 @@ set reports $::env(REPORT_DIR)
 # stage emptied are emptied again (trim_fill.tcl).
 filler_placement $filler_cells
 source flow/common/trim_fill.tcl
-set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run]
+set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run $row_fill_min_common]
 utl::info FLW 51 "Removed $removed filler cells more than $row_fill_keep um from logic."
 global_connect
 check_placement -verbose

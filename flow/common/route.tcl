@@ -51,7 +51,7 @@ if {[check_antennas -report_file $reports/5_2_route_antennas.rpt]} {
 if {[llength $decap_cells] > 0} {
   filler_placement $decap_cells
   source flow/common/trim_fill.tcl
-  set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run]
+  set removed [trim_row_fill [concat $decap_cells $filler_cells] $row_fill_keep $row_fill_min_run $row_fill_min_common]
   utl::info FLW 50 "Removed $removed decap and filler cells more than $row_fill_keep um from logic."
   global_connect
   check_placement -verbose

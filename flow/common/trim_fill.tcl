@@ -9,12 +9,13 @@
 # layouts, and on the partition two fifths of that went on the Metal1 of decap cells far from any logic,
 # whose plates join the rails into combs a row long (density-r05 in the run records).
 #
-#   trim_row_fill MASTERS KEEP_UM MIN_RUN_UM   returns the number of cells removed
-proc trim_row_fill {masters keep min_run} {
+#   trim_row_fill MASTERS KEEP_UM MIN_RUN_UM ?MIN_COMMON_UM?   returns the number of cells removed
+proc trim_row_fill {masters keep min_run {min_common 0.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set keep_dbu [expr {round($keep * $dbu)}]
   set min_dbu [expr {round($min_run * $dbu)}]
+  set common_dbu [expr {round($min_common * $dbu)}]
   if {$min_dbu < 2 * $keep_dbu} {
     error "trim_row_fill: a run of $min_run um can't keep $keep um at each end"
   }
@@ -87,8 +88,8 @@ proc trim_row_fill {masters keep min_run} {
   # A row loses only what the row sharing its n-well loses too, so that the two wells end together: a
   # well that ends in one row where the other's begins, less than a cell apart, breaks the kit's NW.b.
   # Each row removes whole cells only, so the two rows' gaps differ by up to a cell at each end. A common
-  # stretch shorter than keep is left alone: where it held one cell of each row, the two gaps overlapped
-  # by under a micron and cut the well with a notch that NW.b takes (so-eco-top).
+  # stretch shorter than min_common is left alone: where it held one cell of each row, the two gaps
+  # overlapped by under a micron and cut the well with a notch that NW.b takes (so-eco-top).
   set removed 0
   dict for {y items} $lines {
     set own [dict get $windows $y]
@@ -99,7 +100,7 @@ proc trim_row_fill {masters keep min_run} {
         foreach b [dict get $windows $other] {
           set from [expr {max([lindex $a 0], [lindex $b 0])}]
           set to [expr {min([lindex $a 1], [lindex $b 1])}]
-          if {$to - $from >= $keep_dbu} {
+          if {$to > $from && $to - $from >= $common_dbu} {
             lappend common [list $from $to]
           }
         }

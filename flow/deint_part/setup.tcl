@@ -46,3 +46,4 @@ set decap_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}   ;#
 # empty for the fill (trim_fill.tcl).
 set row_fill_keep 10.0
 set row_fill_min_run 40.0
+set row_fill_min_common 0.0      ;# as signed off in release 1.2's base; the top's rule would change the timing model

@@ -16,9 +16,8 @@ set spare_extra {u_registers.* 2}
 set eco_cells {
   locked_flop {u_link_core.tmcc_current\[5\]$_DFFE_PP0P_ sg13g2_sdfrbpq_1}
   clear_flop {u_registers.errors_clear$_DFF_PP0_ sg13g2_sdfrbpq_1}
-  errors_select {_18307_ sg13g2_nor3_1}
-  read_gate {_18391_ sg13g2_a22oi_1}
-  clear_load {_18502_ sg13g2_inv_1}
+  errors_select {_18482_ sg13g2_nor3_1}
+  read_gate {_18567_ sg13g2_a22oi_1}
 }
 set eco_group_near clear_flop
 
@@ -32,8 +31,7 @@ set eco_connections {
   and2 A {spare flop0 Q}
   and2 B {spare inv Y}
   nor2 A {spare flop1 Q_N}
-  buf A {net clear_flop Q}
-  nor2 B {spare buf X}
+  nor2 B {net clear_flop Q}
   or2 A {spare and2 X}
   or2 B {spare nor2 Y}
   flop1 D {spare or2 X}
@@ -50,9 +48,7 @@ set eco_net_names {
   flop1 Q u_registers.lock_lost
 }
 
-# Base cell, pin, and the net it moves to. errors_clear already drives eight pins, so one of its loads moves
-# behind the spare buffer, which then drives the new gate too.
+# Base cell, pin, and the net it moves to.
 set eco_rewires {
   read_gate A1 {spare mux2 X}
-  clear_load A {spare buf X}
 }
