@@ -1206,3 +1206,113 @@ them now come from release-4 (commit bddef68), release 1.1.
      - 21.63e6 die
      - bddef68
      - ``release.rst``
+   * - so-base-part
+     - part
+     - whole sign-off of release 1.2's base partition (be-r24) with --record: SIGNOFF PASS, 29 passed, density deck 637 s
+     - +1.146
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 2.25e6
+     - 829da94 (layout), ccbaf29
+     - ``spares_eco.rst``
+   * - so-base-top
+     - top
+     - every check of the base top (be-r24) but mutants and drc, --record, four threads: 28 passed; flat, clock report and power on its views (base-flat, base-power-signoff)
+     - +2.394 (top), +1.146 (flat)
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - 829da94 (layout), ccbaf29
+     - ``spares_eco.rst``
+   * - so-base-top-drc
+     - top
+     - the base top's drc alone, two threads; stopped at 23:20 when so-eco-top had found the NW.b notch in the same layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ccbaf29
+     - ``spares_eco.rst``
+   * - so-eco-top
+     - top
+     - whole sign-off of the changed top (eco-r01) with --record: 29 passed; FAIL drc (one NW.b notch in trimmed decap rows), OPEN mutants 23 of 30; goals 0 added, moved, resized; density deck 3185 s
+     - +2.394
+     - 0
+     - +0.119
+     - -
+     - 1 (NW.b)
+     - 21.63e6 die
+     - ccbaf29
+     - ``spares_eco.rst``
+   * - be-r25
+     - both
+     - trimming rule at both levels: the partition and the top's synthesis changed; top slew misses (4 pins, 2.547 ns against 2.507); dropped
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
+   * - eco-r02
+     - top
+     - change list on be-r25's names: stopped on the master check, then on errors_clear's fan-out; spare_021 with a buffer, 18 nets; dropped with be-r25
+     - +2.135 (flow)
+     - 0
+     - +0.14
+     - -
+     - 0
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
+   * - be-r26
+     - top
+     - trimming rule at the top alone: partition and top synthesis equal be-r24's, top decap rows differ; so-base-r26 electrical, slack, routing PASS
+     - +2.394
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - eco-r03
+     - top
+     - eco-r01's change on be-r26: spare_010, 17 nets, no cell added, moved or resized
+     - +2.612 (flow)
+     - 0
+     - +0.13
+     - -
+     - 0
+     - -
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - wells-r02
+     - top
+     - the kit's n-well and buried n-layer rules alone on eco-r03's filled top, partitions inside, six threads: 0 markers in 9 categories (NW.b among them)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - ci-r12
+     - both
+     - ``make ci`` on a clean clone (one job, three threads), 17 of 17 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53c4beb
+     - -

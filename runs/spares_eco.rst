@@ -315,3 +315,32 @@ is meant to on a rebuilt base. With the names of be-r25 it stopped again on its 
 buffer, which also drives the new NOR. eco-r02 then took group ``spare_021``, 37.4 um from ``errors_clear``: both
 flops, the buffer and six gates, 18 nets routed again, no router or antenna violation, no cell added, moved or
 resized, and the flow's core_clk slack went from +2.142 to +2.135 ns with hold at +0.14 ns.
+
+be-r26 and eco-r03: the rule at the top alone
+---------------------------------------------
+
+The rule took a minimum common stretch as a setting of each level instead: 10 um at the top, where the notch was
+found, and none in the partition, whose rows the kit's deck had passed in so-base-part. With it (be-r26) the
+partition's final DEF, its timing models and the top's synthesis equal be-r24's byte for byte, and only the top's
+trimmed decap rows differ. be-r25 was dropped: besides new names it had four slew misses at the top
+(``rebuffer873/A`` 2.547 ns against 2.507 in so-base-r25-el). eco-r03, with eco-r01's change list, took
+``spare_010`` again: 17 nets routed again, no router or antenna violation, no cell added, moved or resized.
+
+* so-base-r26: ``signoff run signoff/deint_top.toml --only electrical,slack,routing,placement,size,power,exceptions
+  --record -j 4`` on be-r26, 23:33 to 23:46: all seven PASS, and the figures equal be-r24's (setup +2.394 ns, hold
+  +0.119 ns, wire length 2,076,376 um, power 114.87 mW).
+* wells-r02: the kit's DRC deck with its n-well and buried n-layer tables alone (``tables=nwell nbulay``, deep
+  mode, six threads), run by hand on eco-r03's filled top GDS with the four partitions inside, 23:32:52 to
+  23:53:38: 0 markers in 9 categories, NW.b among them. It is a probe of the one rule that failed, not sign-off's
+  drc check, which has not run on be-r26.
+* so-eco-r03: ``signoff run signoff/deint_top_eco.toml --only`` electrical, slack, routing, placement, size, power,
+  exceptions, equiv, frozen and goals ``--record -j 4`` on eco-r03, 23:46 to 23:59: the first nine PASS, equivalence
+  and frozen among them, with setup +2.394 ns, hold +0.119 ns and wire length 2,076,906 um as in so-eco-top. The
+  goals check passed the ECO's own goals (cells added, moved and resized 0; nets_rerouted 18) and could not judge
+  the locked latency goal, whose figure comes from the bench, which the run left out.
+
+What is left for release 1.2's run from a clean checkout: the changed top's drc and mutant checks on be-r26 with
+the new bench, the base top's drc and the whole runs of all three configurations, and the project's checks on the
+changed top with sign-off's views (they ran on the flow's views: scan shift through all 12 chains, the four-state
+reset on the patched RTL and the routed netlists, flat timing and the clock report, all PASS; idle over full load
+10.41% by the estimate).
