@@ -343,4 +343,4 @@ What is left for release 1.2's run from a clean checkout: the changed top's drc 
 the new bench, the base top's drc and the whole runs of all three configurations, and the project's checks on the
 changed top with sign-off's views (they ran on the flow's views: scan shift through all 12 chains, the four-state
 reset on the patched RTL and the routed netlists, flat timing and the clock report, all PASS; idle over full load
-10.41% by the estimate).
+10.48% at slow by the estimate, on eco-r01, whose logic and cells eco-r03 repeats).
