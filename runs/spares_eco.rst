@@ -344,3 +344,11 @@ the new bench, the base top's drc and the whole runs of all three configurations
 changed top with sign-off's views (they ran on the flow's views: scan shift through all 12 chains, the four-state
 reset on the patched RTL and the routed netlists, flat timing and the clock report, all PASS; idle over full load
 10.48% at slow by the estimate, on eco-r01, whose logic and cells eco-r03 repeats).
+
+Two more runs of this part decided nothing that stands: so-eco-r02 (equiv, frozen and structure PASS, electrical
+FAIL on the same four slew misses as the base) on eco-r02, and wells-r01, the well rules on eco-r02's GDS, stopped
+when be-r25 was dropped.
+
+The verdict lines of so-base-part, so-base-top, so-eco-top, so-base-r26 and so-eco-r03 are in
+``runs/excerpts/release12_*.txt``, filtered from each run's log as ``make excerpts`` filters a release's logs
+(``grep -E '^(signoff |PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures| +fail )'``, without the check times).
