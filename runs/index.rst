@@ -1,23 +1,12 @@
 
-   * - so-eco-r02
-     - top
-     - equiv, frozen, structure PASS and electrical FAIL (four slew misses of be-r25) on eco-r02; dropped with be-r25
+   * - ci-r13
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 00:00 to 00:12; the later commit changes this record and the README only
      - -
      - -
      - -
      - -
      - -
      - -
-     - 79cb1b4
-     - ``spares_eco.rst``
-   * - wells-r01
-     - top
-     - the kit's well rules on eco-r02's GDS; stopped when be-r25 was dropped
+     - 9df399a
      - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - 79cb1b4
-     - ``spares_eco.rst``
