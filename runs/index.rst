@@ -1,3 +1,1345 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Timing is at the slow corner (1.08 V, 125 C)
+with 5% OCV, in ns on core_clk unless the row says otherwise. Hold is the worst of the slow and fast corners. Area
+is the design area as the layout tool reports it, macros included. Overflow counts global-route edges over the
+derated capacity. "Free tracks" means that the real tracks still cover every one of them. DRC is the router's count
+after detailed routing. A dash means that the stage did not produce the figure.
+
+Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
+commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
+activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
+of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and all of
+them now come from release-5 (commit f0eb2b2), release 1.2's run from a clean checkout; release-4's (release 1.1)
+stand in the tree of commit f0eb2b2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 6 14 10 6 9 10 5 12 12 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area um²
+     - commit or state
+     - record
+   * - part-r01
+     - part
+     - synthesis
+     - +1.81 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - 2.24e6
+     - RTL c5d3446
+     - ``part_first.rst``
+   * - part-r02
+     - part
+     - 3_place (ideal clock)
+     - +1.273
+     - 0
+     - -
+     - -
+     - -
+     - 51.9% utilization
+     - RTL c5d3446
+     - ``part_first.rst``
+   * - part-r03
+     - part
+     - synthesis (pipeline rework)
+     - +1.36 (estimate)
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 403f031
+     - ``part_pipeline.rst``
+   * - rob-r01
+     - part
+     - synthesis at ROB_DEPTH 16, 32, 64
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6666881
+     - ``rob_depth.rst``
+   * - top-r01
+     - top
+     - 3_place (estimated partition view)
+     - +2.09
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 7145728
+     - ``top_first_place.rst``
+   * - be-r01
+     - top
+     - 3_place, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - before efb47f5
+     - ``be_r01_r02.rst``
+   * - be-r02
+     - top
+     - 3_place and check
+     - +1.811
+     - 0
+     - -
+     - -
+     - -
+     - 18.33e6 (estimate)
+     - before efb47f5
+     - ``be_r01_r02.rst``
+   * - be-r03
+     - part
+     - 6_final
+     - +1.188
+     - 0
+     - -0.57 (no wires read)
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r04
+     - part
+     - 6_final and views
+     - +1.152
+     - 0
+     - +0.13
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r05
+     - part
+     - 6_final (port buffers)
+     - +1.135
+     - 0
+     - +0.14
+     - 0
+     - 0
+     - 2.26e6
+     - before efb47f5
+     - ``be_r03_r05.rst``
+   * - be-r06
+     - top
+     - 2_floorplan, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - before efb47f5
+     - ``be_r06.rst``
+   * - be-r07
+     - top
+     - 3_place
+     - -1.157
+     - -1.555
+     - -
+     - -
+     - -
+     - 18.35e6
+     - before efb47f5
+     - ``be_r07.rst``
+   * - be-r08
+     - top
+     - 4_cts (buf_8 every 350 um)
+     - +1.103
+     - 0
+     - -
+     - -
+     - -
+     - 18.36e6
+     - before efb47f5
+     - ``be_r08_r09.rst``
+   * - be-r09
+     - top
+     - 4_cts (buf_16 every 550 um)
+     - +1.748
+     - 0
+     - +0.21
+     - -
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r08_r09.rst``
+   * - be-r10
+     - top
+     - 5_1_grt
+     - +2.300
+     - 0
+     - +0.10
+     - 169 (free tracks)
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r10_r11.rst``
+   * - be-r11
+     - top
+     - 5_1_grt
+     - +1.654
+     - 0
+     - +0.10
+     - 45 (free tracks)
+     - -
+     - 18.37e6
+     - before efb47f5
+     - ``be_r10_r11.rst``
+   * - be-r12
+     - top
+     - 6_final
+     - +2.254
+     - 0
+     - +0.14
+     - 5 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r12_r13.rst``
+   * - be-r13
+     - top
+     - 6_final
+     - +2.037
+     - 0
+     - +0.13
+     - 5 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r12_r13.rst``, ``be_r13_r16.rst``
+   * - be-r14
+     - both
+     - 6_final
+     - top +2.417
+     - 0
+     - +0.14
+     - 104 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r13_r16.rst``
+   * - be-r15
+     - both
+     - 6_final
+     - top +2.417
+     - 0
+     - +0.14
+     - 104 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r13_r16.rst``
+   * - be-r16
+     - top
+     - 6_final
+     - +2.485
+     - 0
+     - +0.14
+     - 14 (free tracks)
+     - 0
+     - 18.37e6
+     - before efb47f5
+     - ``be_r16_r17.rst``
+   * - be-r17
+     - both
+     - 6_final and views
+     - top +1.714, part +1.151
+     - 0
+     - top +0.15, part +0.14
+     - top 1 (free tracks), part 0
+     - 0
+     - top 18.20e6, part 2.24e6
+     - efb47f5 with RTL 6666881
+     - ``be_r16_r17.rst``
+   * - bench-r01
+     - top
+     - RTL bench, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fd3ee40
+     - ``bench.rst``
+   * - bench-r02
+     - top
+     - RTL bench, 12 of 12 pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4
+     - ``bench.rst``
+   * - mut-top-r01
+     - top
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - fd3ee40
+     - ``mutants.rst``
+   * - mut-top-r02
+     - top
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4
+     - ``mutants.rst``
+   * - scan-r01
+     - both
+     - scan shift and four-state reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7f60513, placed at ROB_DEPTH 32
+     - ``own_checks.rst``
+   * - flat-r01
+     - both
+     - flat timing
+     - +1.150
+     - 0
+     - +0.123
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - clock-r01
+     - both
+     - clock report on flat timing
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - power-r01
+     - both
+     - idle and full-load power (estimate)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r16 top, be-r15 partition
+     - ``own_checks.rst``
+   * - chains-r01
+     - both
+     - scan chain trace
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - be-r17 layouts
+     - ``own_checks.rst``
+   * - signoff-part-1
+     - part
+     - whole sign-off, failed
+     - +1.141
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 4.32e6 die
+     - be-r17 layout, bench before c0367d4
+     - ``signoff_part_1.rst``
+   * - signoff-top-1
+     - top
+     - whole sign-off, stopped after LVS, failed
+     - pass (45 of 45)
+     - 0
+     - pass
+     - -
+     - -
+     - -
+     - be-r17 layout
+     - ``signoff_top_1.rst``
+   * - top-fix-1
+     - top
+     - partial sign-off, failed equiv, gatesim, lvs
+     - +1.607
+     - 0
+     - +0.124
+     - -
+     - -
+     - -
+     - f97b280
+     - ``signoff_top_1.rst``
+   * - top-fix-2
+     - top
+     - partial sign-off (equiv, gatesim), passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4a5c18b
+     - ``signoff_top_1.rst``
+   * - mut-part-r02
+     - part
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c0367d4 bench
+     - ``mutants.rst``
+   * - mut-r03
+     - both
+     - mutants, failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 9f562be bench
+     - ``mutants.rst``
+   * - signoff-part-2
+     - part
+     - whole sign-off, open (mutants)
+     - +1.141
+     - 0
+     - +0.125
+     - 0
+     - 0
+     - 4.32e6 die
+     - final partition layout, bench 9f562be
+     - ``signoff_part_2.rst``
+   * - signoff-top-2
+     - top
+     - whole sign-off, open (mutants, levels)
+     - +2.109
+     - 0
+     - +0.139
+     - -
+     - 0
+     - 21.63e6 die
+     - 4a5c18b, RTL 6666881
+     - ``signoff_top_2.rst``
+   * - own-final
+     - both
+     - flat timing, clock report, power (estimate)
+     - +1.151
+     - 0
+     - +0.108
+     - -
+     - -
+     - -
+     - signoff-top-2 top, final partition
+     - ``own_final.rst``
+   * - ci-r01
+     - both
+     - ``make ci`` on a clean clone, 15 of 16 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4a5c18b
+     - ``ci_r01.rst``
+   * - be-r18
+     - part
+     - 6_final (chains end on reset flops)
+     - +1.155
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 4.32e6 die
+     - c81c3c8
+     - ``be_r18_r20.rst``
+   * - be-r19
+     - top
+     - 6_final (scheduler's local gate on a leaf)
+     - +2.232
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 21.63e6 die
+     - 5b573e6
+     - ``be_r18_r20.rst``
+   * - be-r20
+     - top
+     - 6_final (local gate rooted beside the ungated tree)
+     - +2.560
+     - 0
+     - +0.14
+     - -
+     - 0
+     - 21.63e6 die
+     - ecc8e04
+     - ``be_r18_r20.rst``
+   * - power-r01 to r03
+     - both
+     - sign-off power runs over the load and idle windows, slow corner
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - so-top-power, so-top-idle, so-top-power2, so-top-idle2, so-part-ctx2, so-part-own
+     - ``power_idle.rst``
+   * - mut-r04
+     - both
+     - mutants with the partition's own bench and the top's fourth round
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - so-part-tb, so-top-tb
+     - ``mutants.rst``
+   * - ci-r02
+     - both
+     - ``make ci`` on a clean clone, 16 of 16 passed in 811 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 412e4da
+     - -
+   * - release-1
+     - both
+     - ``make signoff`` from a clean checkout; part FAIL, top FAIL on recorded figures
+     - +1.145 (part)
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 21.63e6 die
+     - 0ab1b7d
+     - ``release.rst``
+   * - release-2
+     - both
+     - ``make signoff`` from a clean checkout; part PASS, top OPEN (mutants)
+     - +1.145 (part), +2.133 (top), +1.143 (flat)
+     - 0
+     - +0.108
+     - -
+     - 0
+     - 21.63e6 die
+     - c63b346
+     - ``release.rst``
+   * - ci-r03
+     - both
+     - ``make ci`` on a clean clone, 16 of 16 passed in 911 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ca87ce4
+     - -
+   * - drc-r01, drc-r02
+     - part
+     - the kit's density and full decks on release-2's GDS, outside sign-off
+     - -
+     - -
+     - -
+     - -
+     - density fails; 37 of 38 tables clean
+     - -
+     - c63b346
+     - ``drc_kit.rst``
+   * - ci-r04
+     - both
+     - ``.ci/run`` on a clean clone with an empty environment, 16 of 16 passed in 874 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 4c31179
+     - -
+   * - handoff-r01
+     - both
+     - steps after sign-off replayed with stand-in tools, no stage ran again, and the hand-off check failed a changed model
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - working tree on ebef60c
+     - ``handoff_check.rst``
+   * - fill-timing-r01
+     - both
+     - final databases extracted without and with the metal fill of 6_filled.gds, each level timed in both modes; all
+       slack positive after fill
+     - +1.125 (part), +1.200 (top), after fill
+     - 0
+     - +0.127 (fast)
+     - -
+     - -
+     - -
+     - working tree on ebef60c
+     - ``fill_timing.rst``
+   * - be-r21
+     - both
+     - 6_final with decap cells before the last route, top TopMetal2 offset 20.46 um
+     - +1.155 (part), +1.770 (top), flow
+     - 0
+     - -
+     - -
+     - 0
+     - 4.32e6, 21.63e6 die
+     - 05ec618
+     - ``fill.rst``
+   * - fill-r01, fill-r02
+     - both
+     - fill stage on be-r21; r02 with Metal2 at 0.6 um, every global and window density in range
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b1c2757
+     - ``fill.rst``
+   * - drc-r03
+     - part
+     - ``--only drc`` with density on fill-r01: one Metal2 window at 23.5%
+     - -
+     - -
+     - -
+     - -
+     - 1 (density)
+     - -
+     - 309e7ba
+     - ``drc_fill.rst``
+   * - drc-r04
+     - part
+     - ``make extra-rules-deint_part`` on fill-r02: main, extra and density decks, no marker, 3,876 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - b1c2757
+     - ``drc_fill.rst``
+   * - so-rec3
+     - both
+     - ``--only`` runs with ``--record`` on be-r21 (placement, routing, timing, power)
+     - +1.145 (part), +1.491 (top)
+     - 0
+     - +0.113
+     - -
+     - -
+     - -
+     - 5e0239d
+     - ``fill.rst``
+   * - so-part-r3
+     - part
+     - whole sign-off on be-r21 and fill-r02, density on: SIGNOFF PASS, 30 passed, 3,648 s
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - 5e0239d
+     - ``fill.rst``
+   * - ci-r05
+     - both
+     - ``.ci/run`` on a clean clone, 16 of 16 passed in about 18 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 6fa4495
+     - -
+   * - repro-r01
+     - both
+     - ``make signoff-step-layout`` on a clean clone: layouts, views and filled GDS equal the working build's byte for byte, 6 min 56 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 82d1484
+     - ``release.rst``
+   * - own-r21
+     - both
+     - scan shift, four-state reset, clock report and flat timing on be-r21 (top on the flow's extraction), all pass
+     - +1.143 (flat)
+     - 0
+     - +0.127
+     - -
+     - -
+     - -
+     - 5e0239d
+     - -
+   * - drc-r05
+     - top
+     - ``make extra-rules-deint_top`` on fill-r02: main deck and every extra rule part ended with no marker; stopped at 09:45 with the density deck at its Metal1 windows
+     - -
+     - -
+     - -
+     - -
+     - 0 (density open)
+     - -
+     - 5e0239d
+     - ``drc_fill.rst``
+   * - so-top-r3
+     - top
+     - whole sign-off on be-r21 and fill-r02, density on: stopped unfinished at 09:45; every check that ended passed
+     - +1.491 (so-rec3)
+     - 0
+     - +0.113
+     - -
+     - -
+     - 21.63e6 die
+     - 5e0239d
+     - ``drc_fill.rst``
+   * - ci-r06
+     - both
+     - ``.ci/run`` on a clean clone with an empty environment, 16 of 16 passed in about 17 minutes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2ac6ca3
+     - -
+   * - antenna-r01
+     - top
+     - the kit's antenna deck without its credit for higher-metal drivers, on the filled top: 31 rules, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e0239d
+     - ``drc_fill.rst``
+   * - density-r01
+     - part
+     - the kit's density deck alone, one thread, on so-part-r3's GDS (be-r21, fill-r02): 1604 s, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e0239d
+     - ``density_time.rst``
+   * - density-r02
+     - top
+     - the same on so-top-r3's GDS: 7375 s, Metal1 windows 4955 s; M3Fil.h in two windows (22.59%, 24.56%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - 5e0239d
+     - ``density_time.rst``
+   * - density-r03
+     - both
+     - shape census of the filled GDS files of be-r21, be-r22 and be-r23 by kind of cell: SRAMs 95% of the Metal1 shapes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103, b23ce21
+     - ``density_time.rst``
+   * - density-r04
+     - top
+     - the deck on three 800 um crops of so-top-r3's GDS and their variants: a window of rows costs twice an SRAM's; without decaps 60% less
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r05
+     - part
+     - Metal1 window probe on variants of so-part-r3's GDS: decaps 40% of the rule's time, SRAMs 55%, fill none
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - be-r22
+     - both
+     - rows near logic only, GatPoly and row-pitched Metal1 fill (fill-r03), to 6_filled
+     - +1.155 part, +1.924 top (flow)
+     - 0
+     - +0.13, +0.15
+     - -
+     - -
+     - 4.32e6, 21.63e6 die
+     - 60bd103
+     - ``density_time.rst``
+   * - so-part-r4
+     - part
+     - whole sign-off on be-r22: 29 passed, drc failed on one NW.b marker
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 1
+     - 4.32e6 die
+     - 60bd103
+     - ``density_time.rst``
+   * - drc-r06
+     - part
+     - the kit's extra rules with main deck and density on be-r22: NW.b alone; every extra part and density no marker
+     - -
+     - -
+     - -
+     - -
+     - 1
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - fill-timing-r02
+     - both
+     - be-r22 with fill tied to ground: part +1.140 to +1.125, top +1.528 to +1.293, hold +0.126 or better
+     - +1.125, +1.293
+     - 0
+     - +0.126
+     - -
+     - -
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r06
+     - part
+     - the kit's density deck alone on be-r22 (fill-r03): 906 s, no marker
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - density-r07
+     - top
+     - the same on be-r22 (fill-r03): 4251 s; M3Fil.h in two windows (23.38%, 24.57%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - 60bd103
+     - ``density_time.rst``
+   * - be-r23
+     - both
+     - row trim by n-well pair, to 6_filled (fill-r03)
+     - +1.155 part, +2.196 top (flow)
+     - 0
+     - +0.13, +0.14
+     - -
+     - -
+     - 4.32e6, 21.63e6 die
+     - b23ce21
+     - ``density_time.rst``
+   * - so-part-r5
+     - part
+     - whole sign-off on be-r23 (fill-r03), density on: SIGNOFF PASS, 30 passed
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - b23ce21
+     - ``density_time.rst``
+   * - own-r23
+     - both
+     - scan shift (2 and 12 chains) and four-state reset (RTL, synthesized and routed netlists) on be-r23: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - fill-timing-r03
+     - both
+     - be-r23 (fill-r03) with fill tied to ground: part +1.140 to +1.125, top +1.839 to +1.695, hold +0.043 or better
+     - +1.125, +1.695
+     - 0
+     - +0.043
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - density-r08
+     - top
+     - the kit's density deck alone on be-r23 (fill-r03): 4391 s; M3Fil.h in two windows (23.24%, 24.84%)
+     - -
+     - -
+     - -
+     - -
+     - 2
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - so-top-r4
+     - top
+     - whole sign-off on be-r23 (fill-r03), stopped at 12:20 after density-r07's Metal3 finding; 21 checks passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b23ce21
+     - ``density_time.rst``
+   * - fill-r04
+     - both
+     - Metal3 fill at 0.6 um from wiring: the top's two windows 26.69% and 28.59%, the partition's 29.30% to 53.38%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c122cdf
+     - ``density_time.rst``
+   * - so-part-r6
+     - part
+     - whole sign-off on be-r23 and fill-r04, density on: SIGNOFF PASS, 30 passed; density deck 940 s
+     - +1.145
+     - 0
+     - +0.127
+     - -
+     - 0
+     - 4.32e6 die
+     - c122cdf
+     - ``density_time.rst``
+   * - fill-timing-r04
+     - both
+     - be-r23 and fill-r04 with fill tied to ground: part +1.140 to +1.125, top +1.839 to +1.695, hold +0.043 or better
+     - +1.125, +1.695
+     - 0
+     - +0.043
+     - -
+     - -
+     - -
+     - c122cdf
+     - ``density_time.rst``
+   * - so-top-r5
+     - top
+     - whole sign-off of the top, cut off by the machine's shutdown; 24 checks had passed, drc had not ended
+     - -
+     - 0
+     - -
+     - -
+     - not ended
+     - 21.63e6 die
+     - c122cdf
+     - ``density_time.rst``
+   * - release-3
+     - both
+     - ``make signoff`` from a clean checkout, 2 h 33 min; part PASS with density, top FAIL on record (two figures of be-r21) and OPEN on mutants; every project step passed
+     - +1.145 (part), +1.918 (top), +1.143 (flat)
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 21.63e6 die
+     - 5e75983
+     - ``release.rst``
+   * - density-r09
+     - top
+     - the kit's density deck alone, one thread, on release-3's top density GDS: 4361 s, no marker (4405 s inside release-3's sign-off)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``density_time.rst``
+   * - so-top-rec4
+     - top
+     - ``--only slack,routing --record`` on release-3's build: the top's setup, hold and wire length recorded on be-r23 (slack 57 s, routing 903 s)
+     - +1.918
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - 5e75983
+     - ``release.rst``
+   * - ci-r07
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 14 minutes (sign-off top step 843 s); a first start under ``env -i`` failed at synthesis (no FLOW_HOME, so no Liberty path) and was stopped, since CI keeps the machine's environment and empties only HOME
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ea71edf
+     - -
+   * - drc-r07
+     - top
+     - the kit's extra rules with main deck and density on release-3's top GDS: 3 of 3, no marker, 5214 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
+   * - drc-r08
+     - part
+     - the kit's extra rules with main deck and density on release-3's partition GDS: 3 of 3, no marker, 1683 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
+   * - fill-r05
+     - top
+     - fill stage again with window measure on release-3's top: same GDS byte for byte; windows 26.69% (Metal3) to 70.49% (Metal2)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5e75983
+     - ``drc_fill.rst``
+   * - ci-r08
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed in 12 minutes (sign-off top step 713 s)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0ce7960
+     - -
+   * - ci-r09
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 16 of 16 passed (sign-off top step 692 s); later commits change this record only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - c78110d
+     - -
+   * - spare-r01
+     - both
+     - spare group count against lattice pitch on release-3's placed databases: 185 um gives 37 and 66 groups, farthest cell 106 um
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bddef68 (probe)
+     - ``spares_eco.rst``
+   * - be-r24
+     - both
+     - both levels with spare groups, floorplan to final: 38 and 78 groups (3.26%, 5.10% of standard cells), farthest logic cell 107.6 and 106.5 um
+     - +1.169 (part), +2.612 (top)
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 2.248e6 (part), 18.20e6 (top)
+     - 829da94
+     - ``spares_eco.rst``
+   * - eco-r01
+     - top
+     - ERRORS bit 8 on spare_010 of be-r24's top: 17 nets routed again, no cell added, moved or resized; equiv, frozen, structure, crossings, electrical, constrained PASS; patched bench and coverage PASS
+     - +2.612
+     - 0
+     - +0.13
+     - -
+     - 0
+     - 18.20e6
+     - 35ff07a
+     - ``spares_eco.rst``
+   * - fill-timing-r05
+     - both
+     - be-r24 with fill tied to ground: part +1.145 to +1.126, top +2.317 to +2.109, hold +0.130 or better
+     - +1.126, +2.109
+     - 0
+     - +0.105
+     - -
+     - -
+     - -
+     - 829da94
+     - ``spares_eco.rst``
+   * - fill-r06
+     - top
+     - window measure on be-r24's top: same GDS byte for byte; least margin Metal3 26.09% against 25%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 829da94
+     - ``drc_fill.rst``
+   * - antenna-r02
+     - top
+     - ``make antenna-strict-deint_top`` on release-4's final top: 0 markers in 31 categories, 35 minutes on one thread
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - bddef68 (GDS), 1417914 (target)
+     - ``drc_fill.rst``
+   * - fill-msg-r01
+     - top
+     - fill.py --measure with a block report written without it: stops with the message that names the figure
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1417914
+     - ``drc_fill.rst``
+   * - ci-r10
+     - both
+     - ``make ci`` on a clean clone (one job, four threads), 17 of 17 passed with the spare check and its negative run
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 829da94
+     - -
+   * - ci-r11
+     - both
+     - ``make ci`` on a clean clone (one job, four threads), 17 of 17 passed with the ECO stage in the tree
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3a9ec9e
+     - -
+   * - release-4
+     - both
+     - ``make signoff`` from a clean checkout, 2 h 20 min: part PASS with density, top OPEN on mutants alone (record 22 of 22); every project step passed; layouts and figures equal to release-3's; release 1.1
+     - +1.145 (part), +1.918 (top), +1.143 (flat)
+     - 0
+     - +0.071
+     - -
+     - 0
+     - 21.63e6 die
+     - bddef68
+     - ``release.rst``
+   * - so-base-part
+     - part
+     - whole sign-off of release 1.2's base partition (be-r24) with --record: SIGNOFF PASS, 29 passed, density deck 637 s
+     - +1.146
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 2.25e6
+     - 829da94 (layout), ccbaf29
+     - ``spares_eco.rst``
+   * - so-base-top
+     - top
+     - every check of the base top (be-r24) but mutants and drc, --record, four threads: 28 passed; flat, clock report and power on its views (base-flat, base-power-signoff)
+     - +2.394 (top), +1.146 (flat)
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - 829da94 (layout), ccbaf29
+     - ``spares_eco.rst``
+   * - so-base-top-drc
+     - top
+     - the base top's drc alone, two threads; stopped at 23:20 when so-eco-top had found the NW.b notch in the same layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ccbaf29
+     - ``spares_eco.rst``
+   * - so-eco-top
+     - top
+     - whole sign-off of the changed top (eco-r01) with --record: 29 passed; FAIL drc (one NW.b notch in trimmed decap rows), OPEN mutants 23 of 30; goals 0 added, moved, resized; density deck 3185 s
+     - +2.394
+     - 0
+     - +0.119
+     - -
+     - 1 (NW.b)
+     - 21.63e6 die
+     - ccbaf29
+     - ``spares_eco.rst``
+   * - be-r25
+     - both
+     - trimming rule at both levels: the partition and the top's synthesis changed; top slew misses (4 pins, 2.547 ns against 2.507); dropped
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
+   * - eco-r02
+     - top
+     - change list on be-r25's names: stopped on the master check, then on errors_clear's fan-out; spare_021 with a buffer, 18 nets; dropped with be-r25
+     - +2.135 (flow)
+     - 0
+     - +0.14
+     - -
+     - 0
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
+   * - be-r26
+     - top
+     - trimming rule at the top alone: partition and top synthesis equal be-r24's, top decap rows differ; so-base-r26 electrical, slack, routing PASS
+     - +2.394
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - eco-r03
+     - top
+     - eco-r01's change on be-r26: spare_010, 17 nets, no cell added, moved or resized
+     - +2.612 (flow)
+     - 0
+     - +0.13
+     - -
+     - 0
+     - -
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - wells-r02
+     - top
+     - the kit's n-well and buried n-layer rules alone on eco-r03's filled top, partitions inside, six threads: 0 markers in 9 categories (NW.b among them)
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 53c4beb
+     - ``spares_eco.rst``
+   * - ci-r12
+     - both
+     - ``make ci`` on a clean clone (one job, three threads), 17 of 17 passed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 53c4beb
+     - -
+
+   * - so-eco-r02
+     - top
+     - equiv, frozen, structure PASS and electrical FAIL (four slew misses of be-r25) on eco-r02; dropped with be-r25
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
+   * - wells-r01
+     - top
+     - the kit's well rules on eco-r02's GDS; stopped when be-r25 was dropped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 79cb1b4
+     - ``spares_eco.rst``
 
    * - ci-r13
      - both
@@ -10,3 +1352,14 @@
      - -
      - 9df399a
      - -
+   * - release-5
+     - both
+     - ``make signoff`` from a clean checkout, 4 h 24 min: part PASS, base top OPEN on mutants alone (drc with be-r26's trimming PASS), changed top FAIL on a stale pending row alone (drc 0 markers; mutants 24 of 30; frozen, equiv, goals PASS); every project step passed for both tops; release 1.2 not cut
+     - +1.146 (part), +2.394 (both tops), +1.146 (flat)
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - f0eb2b2
+     - ``release.rst``

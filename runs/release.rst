@@ -445,3 +445,101 @@ Judged against release-3, figure by figure:
 The layouts and every sign-off figure repeat exactly. The density deck's time differs with what ran beside it:
 release-3 had density-r09's copy of the same deck beside its top's drc, release-4 had lighter work. Release 1.1
 is commit bddef68, cut on this run.
+
+release-5 (commit f0eb2b2): release 1.2
+---------------------------------------
+
+release-5 cloned commit f0eb2b2 beside the locked limits with the locked files copied in (they equal the committed
+copies), made the build folder an empty folder of its own and ran, at the very start of a session (00:26:13), the
+same command as release-3 and release-4, which from release 1.2 builds the base levels and the ECO and signs off
+three configurations::
+
+   make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
+
+Nothing else ran on the machine while it ran, apart from reading its files.
+
+It took 4 h 24 min 15 s, from 00:26:13 to 04:50:28, and ended with::
+
+   make signoff: not met: signoff-deint_top signoff-deint_top_eco
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - from, to
+     - time
+   * - layout: synthesis, both levels to GDS with spares, abstract, three timing models, fill, pictures; the
+       patched RTL's synthesis, the ECO stage on the routed top, its GDS and fill, the ECO pictures
+     - 00:26:13, 00:31:57
+     - 5 min 44 s
+   * - sign-off of ``deint_part`` (8 threads)
+     - 00:31:57, 00:55:50
+     - 23 min 53 s (its density deck 00:44:54 to 00:55:49, 655 s)
+   * - sign-off of ``deint_top``, the base (8 threads)
+     - 00:55:50, 02:35:59
+     - 1 h 40 min 9 s (drc 6004 s; its density deck 01:38:01 to 02:35:56, 3475 s)
+   * - sign-off of ``deint_top_eco``, the changed top (8 threads)
+     - 02:35:59, 04:34:01
+     - 1 h 58 min 2 s (drc 7074 s; its density deck 03:24:44 to 04:33:56, 4152 s)
+   * - power-signoff, scan shift, four-state reset, flat timing, clock report, power estimate, each for the base
+       and again for the changed top; hand-off of the changed top
+     - 04:34:01, 04:50:28
+     - 16 min 27 s
+
+Every layout file equals the one that the working build made from the same commits (be-r26 for both levels,
+eco-r03 for the change): the partition's final DEF, netlist and fast timing model, the top's final DEF, netlist and
+filled GDS, and the changed top's final DEF and netlist have the same sha256.
+
+The verdicts (``runs/excerpts/``, written by ``make excerpts`` from this run)::
+
+   SIGNOFF PASS deint_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN deint_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   PASS  frozen       4 of 4 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   FAIL  drc          3 of 4 items passed
+           fail pending/rule/NW.b: nothing fails under the pending row deint_top_eco:drc:rule/NW.b: remove the row
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF FAIL deint_top_eco (not signed off): 30 passed; failed: drc; open: mutants; not applicable: rebuilt, faults
+
+What it shows:
+
+* The partition: SIGNOFF PASS, with the same figures as so-base-part (setup +1.146 ns, hold +0.131 ns, power
+  25.873 mW, IR 0.060%, wire length 849,688 um); its record check passed 17 of 17.
+* The base top: open on its listed mutant row alone (the same six survivors as release-4). Its drc check passed
+  with density on, which judges be-r26's trimming rule in sign-off for the first time: no NW.b marker. Setup
+  +2.394 ns, hold +0.119 ns, power 114.87 mW, IR 0.073%, wire length 2,076,376 um; record 22 of 22.
+* The changed top: 30 checks passed, frozen, equivalence against the patched RTL's own synthesis, bench, lvs, ir
+  and goals among them (cells added, moved and resized 0; nets_rerouted 18). Its mutant draw caught 24 of 30, the
+  base top's six survivors and no other: mutant 13, which survived so-eco-top, is caught by the patched bench's
+  planned TMCC frame. Its drc check found no marker in any of its four rule groups (front, back, wells, density):
+  the one item that failed is the pending row for the NW.b notch that so-eco-top had found, which sign-off fails
+  once nothing fails under it. The row was left in at the run's commit because sign-off's drc had not yet judged
+  the fix. It is removed in the commit that records this run.
+* Every project step passed, for the base top and again for the changed top on sign-off's views: scan shift
+  through 2 chains of the partition and 12 of the top (1,298 bits each), the four-state reset on the RTL, the
+  netlist and the routed netlist, flat timing (changed top: func slow setup +1.146, +2.282, +7.632 ns for
+  core_clk, eq_clk, reg_clk; func fast hold +0.127, +0.131, +0.171 ns; shift fast hold +0.124 ns), the clock
+  report (core_clk latest sink 4.290 ns, skew 0.246 ns over 12,134 sinks with the two new flops, gate spread
+  0.047 ns, SRAM offset 0.060 ns, eq_clk 2.348 and 0.124 ns, worst gate enable slack 5.419 ns), the sign-off
+  power runs (changed top idle over full load 10.22% at slow, 10.12% typical; base 10.19%, 10.09%), the power
+  estimate (10.43% changed, 10.41% base) and the hand-off check of the changed top's views, 21 of 21.
+* The density deck took 655 s on the partition, 3475 s (57.9 minutes) on the base top and 4152 s (69.2 minutes)
+  on the changed top, on one thread each, under the aim of 90 minutes.
+
+Release 1.2 is therefore not cut by this run. Everything that it judged holds, and the only miss is a pending
+row that had outlived its fault. The next clean ``make signoff``, from the commit without the row, at the start of
+a session, is due to cut it.
+
+After the run had ended, ``make doc-pictures BUILD=...`` from the main checkout, aimed at this run's build folder
+for the pictures, laid out both levels and the ECO again in that folder (04:50:55 to 04:53:24, eight threads),
+because each stage's input sum names its files by path and the paths differed. Every rebuilt file that sign-off
+or the hand-off had read came out equal to the run's own (final DEF and netlist of both levels and of the changed
+top, the abstract and three timing models, checked against the hand-off's MANIFEST and the hashes taken before),
+and the pictures come from those files.

@@ -352,3 +352,47 @@ when be-r25 was dropped.
 The verdict lines of so-base-part, so-base-top, so-eco-top, so-base-r26 and so-eco-r03 are in
 ``runs/excerpts/release12_*.txt``, filtered from each run's log as ``make excerpts`` filters a release's logs
 (``grep -E '^(signoff |PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures| +fail )'``, without the check times).
+
+release-5: the whole runs from a clean checkout
+-----------------------------------------------
+
+release-5 (``make signoff`` on commit f0eb2b2, runs/release.rst) did what was left above, on layouts byte for byte
+equal to be-r26 and eco-r03: the base top's drc passed with density and be-r26's trimming, the changed top's drc
+found no marker in any rule group (so the trimming rule is judged by sign-off), the patched bench's mutant draw
+caught 24 of 30 with mutant 13 caught, and every project check passed on the changed top with sign-off's views
+(scan shift 12 chains, four-state reset on the RTL, netlist and routed netlist, flat timing +1.146 ns setup and
++0.124 ns hold, clock report 4.290 ns insertion and 0.246 ns skew over 12,134 sinks, idle over full load 10.22%
+at slow by sign-off and 10.43% by the estimate). The changed top's verdict was FAIL all the same, on its pending
+row for the NW.b notch, which sign-off fails once nothing fails under it. The row is removed in the commit that
+records the run.
+
+Slack before and after the change, from release-5's sign-off runs of the base and the changed top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base top (be-r26)
+     - changed top (eco-r03)
+   * - setup slack, hold slack (ns)
+     - +2.394, +0.119
+     - +2.394, +0.119
+   * - wire length (um)
+     - 2,076,376
+     - 2,076,906 (+530)
+   * - timed endpoints
+     - 15,057
+     - 15,063
+   * - power (mW), IR drop
+     - 114.87, 0.073%
+     - 114.88, 0.073%
+   * - flat func slow setup core, eq, reg; fast hold core (ns)
+     - +1.146, +2.282, +7.632; +0.127
+     - the same
+   * - core_clk sinks, latest, skew (ns)
+     - 12,132, 4.290, 0.246
+     - 12,134, 4.290, 0.246
+   * - density deck, one thread
+     - 3475 s
+     - 4152 s
