@@ -1363,3 +1363,14 @@ stand in the tree of commit f0eb2b2.
      - 21.63e6 die
      - f0eb2b2
      - ``release.rst``
+   * - ci-r14
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 04:54 to 05:09; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - cd65146
+     - -
