@@ -1374,3 +1374,14 @@ stand in the tree of commit f0eb2b2.
      - -
      - cd65146
      - -
+   * - ci-r15
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 05:14 to 05:27; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - d861afc
+     - -
