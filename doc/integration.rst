@@ -11,9 +11,11 @@ the partition passed with the density rules on, and the top is open only on its 
 release-4). Its layouts are be-r23 with fill-r04, and every layout file and figure equals release-3's (commit
 5e75983), so figures marked release-3 hold for release 1.1. release-2 is the ``make signoff`` run of release 1.0
 (commit c63b346), and figures marked release-2 are those of the unfilled layouts. Release 1.2 adds spare cells and
-a change made on them (section Changes on the spare cells). Its ``make signoff`` from a clean checkout (release-5,
-commit f0eb2b2) judged it whole, but it is not cut yet: the changed top failed one item alone, a pending row left
-for a fault that its drc no longer found (see Open items).
+a change made on them (section Changes on the spare cells). Release 1.2 is commit 913b1f8, cut on release-6, the
+``make signoff`` of that commit from a clean checkout: the partition passed, and the base top and the changed top
+are open only on their listed mutant rows (run records, release-6). Its hand-off views are the changed top's with
+the base partition's (section Hand-off views). release-5 (commit f0eb2b2) had judged the same design and flow with the
+same figures and failed only on a stale pending row, removed since.
 
 Outline and pins
 ----------------
@@ -405,20 +407,22 @@ A change is made as follows.
 .. figure:: images/deint_top_eco_spares.png
    :width: 600
 
-   The changed top (eco-r03, as release-5 built it) with every spare group highlighted. The partitions' own groups
+   The changed top (eco-r03, as release-5 built it; release-6's picture is the same pixel for pixel) with every
+   spare group highlighted. The partitions' own groups
    lie inside them.
 
 .. figure:: images/deint_top_eco_change.png
    :width: 600
 
-   The change (eco-r03, as release-5 built it): group ``spare_010`` beside the register file, and the 17 nets
-   routed again.
+   The change (eco-r03, as release-5 built it; release-6's picture is the same pixel for pixel): group
+   ``spare_010`` beside the register file, and the 17 nets routed again.
 
 Release 1.2's change is ERRORS bit 8, TMCC lock lost (``eco/changes.rst``). It takes one group beside the register
 file, ``spare_010``: both flops and five gates, 17 nets routed again, and no cell added, moved or resized (eco-r01).
 The frozen check passed on the changed top, and the changed netlist is proved equal to the patched RTL's own
-synthesis (eco-r01; again in release-5 on eco-r03, with the goals of 0 cells added, moved and resized met and 18
-nets routed again as sign-off counts them). On sign-off's views of the changed top (release-5), scan shift through
+synthesis (eco-r01; again in release-5 and release-6 on eco-r03, with the goals of 0 cells added, moved and
+resized met and 18 nets routed again as sign-off counts them). On sign-off's views of the changed top (release-5,
+and release-6 with the same figures), scan shift through
 all 12 chains, the four-state reset, flat timing (func setup +1.146 ns, hold +0.124 ns in shift at fast) and the
 clock report pass: core_clk 4.290 ns at the latest sink and 0.246 ns of skew over 12,134 sinks, the two new flops
 among them, and 0.047 ns of spread at the regional gates. Idle over full load is 10.22% at slow. The partition has
@@ -442,7 +446,8 @@ gathers the base top's, and ``make eco-check-handoff`` the changed top's.
    * - file
      - made by
      - corner, mode
-     - used or checked by (release-4, release 1.1)
+     - used or checked by (release-4, release 1.1; release-6, release 1.2, the same files with the changed top's
+       in ``deint_top/``)
    * - ``deint_part/deint_part.gds``
      - GDS merge of the partition's final DEF with the kit's cells and SRAMs, and the partition's fill
        (``6_filled.gds``)
@@ -508,12 +513,12 @@ Open items
 ----------
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
-  says SIGNOFF PASS on the filled layout, and the top is open on that row alone (release-4, release 1.1).
-* Release 1.2 is not cut. Its views are the changed top's (``deint_top_eco``) with the base partition's, and the
-  table above then names them by the same file names. Its ``make signoff`` from a clean checkout (release-5,
-  f0eb2b2) passed the partition, left the base top open on its mutant row alone, and failed the changed top only
-  on the pending row of an NW.b notch that its drc no longer found (the row is removed); the changed top's mutant
-  bar is open like the base top's (24 of 30). One more clean run cuts the release.
+  says SIGNOFF PASS on the filled layout, and the top is open on that row alone (release-4, release 1.1; release-6,
+  release 1.2, where the base top's run counted 25 of 30 with one survivor proved equivalent, and the changed
+  top's 24 of 30).
+* Release 1.2 (commit 913b1f8, release-6) is cut but not signed off. Its views are the changed top's
+  (``deint_top_eco``) with the base partition's, and the table above names them by the same file names; the
+  hand-off check passed 21 of 21.
 * The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
   drc-r08), outside the daily sign-off. The stricter antenna deck found no marker on release 1.1's top
   (antenna-r02, ``make antenna-strict-deint_top``).

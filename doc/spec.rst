@@ -807,6 +807,10 @@ A change is made by the ECO stage on the routed database (flow/common/eco.tcl wi
 integration notes, section Changes on the spare cells): spare pins are moved from their ties to the nets of the
 change, and only the touched nets are routed again.
 
+Release 1.2 is commit 913b1f8, cut on release-6, its ``make signoff`` from a clean checkout (run records,
+release-6): these groups at both levels, ERRORS bit 8 made on group ``spare_010`` of the top, the partition
+SIGNOFF PASS, and both tops open on their listed mutant rows alone.
+
 Floorplan
 ---------
 

@@ -11,8 +11,8 @@ Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the work
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
 of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and all of
-them now come from release-5 (commit f0eb2b2), release 1.2's run from a clean checkout; release-4's (release 1.1)
-stand in the tree of commit f0eb2b2.
+them now come from release-6 (commit 913b1f8), the run that cut release 1.2 from a clean checkout; release-5's
+stand in the tree of commit 913b1f8, and release-4's (release 1.1) in the tree of commit f0eb2b2.
 
 .. list-table::
    :header-rows: 1
@@ -1385,3 +1385,14 @@ stand in the tree of commit f0eb2b2.
      - -
      - d861afc
      - -
+   * - release-6
+     - both
+     - ``make signoff`` from a clean checkout, 1 h 55 min on a faster machine: part PASS, base top OPEN on mutants alone (25 of 30, mutant 0 proved equivalent within the command's time limit), changed top OPEN on mutants alone (24 of 30; frozen, equiv, goals, drc with density PASS); every project step passed for both tops; release 1.2 cut
+     - +1.146 (part), +2.394 (both tops), +1.146 (flat)
+     - 0
+     - +0.119
+     - -
+     - 0
+     - 21.63e6 die
+     - 913b1f8
+     - ``release.rst``

@@ -543,3 +543,123 @@ because each stage's input sum names its files by path and the paths differed. E
 or the hand-off had read came out equal to the run's own (final DEF and netlist of both levels and of the changed
 top, the abstract and three timing models, checked against the hand-off's MANIFEST and the hashes taken before),
 and the pictures come from those files.
+
+release-6 (commit 913b1f8): release 1.2
+---------------------------------------
+
+release-6 cloned commit 913b1f8 (release-5's commit f0eb2b2 with the stale NW.b pending row removed and run
+records added; no design, flow or constraint file differs) beside the locked limits with the locked files copied
+in (they equal the committed copies), made the build folder an empty folder of its own and ran, at the start of a
+session (11:41:37, 17 minutes after the session's first step), the same command as release-3 to release-5::
+
+   make signoff SYNTH_THREADS=8 PNR_THREADS=8 SIGNOFF_THREADS=8 FLAT_THREADS=4 SIM_THREADS=4 EQ_THREADS=4
+
+Nothing else ran on the machine while it ran, apart from reading its files. This session's machine is faster
+than release-5's: the same steps took 1 h 55 min in place of 4 h 24 min.
+
+It took 1 h 54 min 31 s, from 11:41:37 to 13:36:08, and ended with::
+
+   make signoff: not met: signoff-deint_top signoff-deint_top_eco
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - step
+     - from, to
+     - time
+   * - layout: synthesis, both levels to GDS with spares, abstract, three timing models, fill, pictures; the
+       patched RTL's synthesis, the ECO stage on the routed top, its GDS and fill, the ECO pictures
+     - 11:41:37, 11:44:08
+     - 2 min 31 s
+   * - sign-off of ``deint_part`` (8 threads)
+     - 11:44:08, 11:54:12
+     - 10 min 4 s (drc 603 s; its density deck 11:49:06 to 11:54:11, 303 s)
+   * - sign-off of ``deint_top``, the base (8 threads)
+     - 11:54:13, 12:42:38
+     - 48 min 25 s (drc 2904 s; its density deck 12:15:57 to 12:42:37, 1599 s)
+   * - sign-off of ``deint_top_eco``, the changed top (8 threads)
+     - 12:42:42, 13:29:44
+     - 47 min 2 s (drc 2821 s; its density deck 13:03:44 to 13:29:43, 1557 s)
+   * - power-signoff, scan shift, four-state reset, flat timing, clock report, power estimate, each for the base
+       and again for the changed top; hand-off of the changed top
+     - 13:29:44, 13:36:08
+     - 6 min 24 s
+
+The layout files have these sha256 (first 12 digits), for later runs to compare against. release-5's build
+folder did not survive to this session, so they were not compared file by file with release-5's; the sign-off
+figures, the project reports and the pictures were (below).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - file
+     - sha256
+   * - deint_part 6_final.def, 6_final.v
+     - 81ff975c4b52, 5a5c0fce66e6
+   * - deint_part 6_final.gds, 6_filled.gds
+     - 684798612131, 82f5154b0638
+   * - deint_part.lef, _slow.lib, _typ.lib, _fast.lib
+     - 335e754d5a5b, b442c53223a5, 4304962ec29c, 30a9e137ae18
+   * - deint_top 6_final.def, 6_final.v
+     - fa86e3530a62, 6d767e6b0905
+   * - deint_top 6_final.gds, 6_filled.gds
+     - 738d8a4ccdd1, 46a044d4016f
+   * - deint_top_eco 6_final.def, 6_final.v
+     - 3ffe42c66eb9, 48b2575310fc
+   * - deint_top_eco 6_final.gds, 6_filled.gds
+     - da3aea5bd4ea, a3d2f3e70dc6
+
+The verdicts (``runs/excerpts/``, written by ``make excerpts`` from this run)::
+
+   SIGNOFF PASS deint_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   OPEN  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN deint_top (not signed off): 30 passed; open: mutants; not applicable: frozen, rebuilt, faults
+   PASS  frozen       4 of 4 items passed
+   OPEN  mutants      1 of 2 items passed
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed
+   PASS  goals        5 of 5 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF OPEN deint_top_eco (not signed off): 31 passed; open: mutants; not applicable: rebuilt, faults
+
+What it shows:
+
+* The partition: SIGNOFF PASS, 30 passed, with the same figures as release-5 (setup +1.146 ns, hold +0.131 ns,
+  power 25.873 mW, IR 0.060%, wire length 849,688 um); record 17 of 17.
+* The base top: open on its listed mutant row alone; 30 passed, drc with density among them. Setup +2.394 ns,
+  hold +0.119 ns, power 114.87 mW, IR 0.073%, wire length 2,076,376 um; record 22 of 22.
+* The changed top: open on its listed mutant row alone; 31 passed: frozen, equivalence against the patched RTL's
+  own synthesis, bench, lvs, ir, drc with density (no marker in any of its rule groups) and goals (cells added,
+  moved and resized 0; nets_rerouted 18) among them. Setup +2.394 ns, hold +0.119 ns, power 114.88 mW, wire
+  length 2,076,906 um; record 22 of 22.
+* The uncaught mutants carry the same numbers and places as release-5's survivors (0, 1, 3, 10, 28 and 29 over
+  all modules, 20 set aside). The base top's run proved mutant 0 (``deint_scheduler.sv:259``, the constant of
+  ``step <= STEP_OPEN`` in the logic of ``started``) equivalent, which the testbench notes had traced as invisible
+  at the ports: its property check (``mutants/proofs/spread0.log``, the command's own PDR run under a CPU limit of
+  31 s) ended "Property proved" after 15.9 s. The changed top's run of the same check on the same mutant was still
+  working at 23.9 s when the limit stopped it, so there mutant 0 stays a survivor. The base top's figure is
+  therefore 25 of 30 (83.3%) and the changed top's 24 of 30 (80%), both under the bar of 26; release-5 had
+  reported none proved equivalent. The verdict of this proof depends on the machine's speed, and it is recorded
+  here as read, not as a gain of the testbench.
+* Every project step passed, for the base top and again for the changed top on sign-off's views. The clock
+  report, flat timing and sign-off power excerpts of both tops equal release-5's line for line (``make excerpts``
+  from this run changed only the three sign-off excerpts), and the other steps give release-5's figures: scan shift through 2 chains of the partition and 12 of the top (1,298 bits
+  each), the four-state reset on the RTL, the netlist and the routed netlist (115,497 samples), flat timing
+  (changed top: func slow setup +1.146 ns, shift fast hold +0.124 ns), the clock report (core_clk latest sink
+  4.290 ns, skew 0.246 ns over 12,134 sinks, gate spread 0.047 ns, SRAM offset 0.060 ns), the sign-off power runs
+  (changed top idle over full load 10.22% at slow), the power estimate (10.43%) and the hand-off check of the
+  changed top's views, 21 of 21.
+* The pictures that the run wrote (the routed base top, the changed top with its spare groups, the change) are
+  pixel for pixel those committed from release-5 (ImageMagick ``compare -metric AE``: 0 pixels differ after the
+  same resizing), so the committed pictures stand for release 1.2.
+* The density deck took 303 s on the partition, 1599 s (26.6 minutes) on the base top and 1557 s (26.0 minutes)
+  on the changed top, one thread each, under the aim of 90 minutes.
+
+Release 1.2 is commit 913b1f8, cut on this run. Its hand-off views are the changed top's with the base
+partition's (``build/handoff`` of this run, 21 of 21 checked). It is not signed off: both tops stay open on their
+mutant rows (tb/pending).

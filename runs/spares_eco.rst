@@ -396,3 +396,15 @@ Slack before and after the change, from release-5's sign-off runs of the base an
    * - density deck, one thread
      - 3475 s
      - 4152 s
+
+release-6: the run that cut release 1.2
+---------------------------------------
+
+release-6 (``make signoff`` on commit 913b1f8, runs/release.rst), the same command on a commit whose design, flow
+and constraint files equal f0eb2b2's, passed the partition and left both tops open on their mutant rows alone:
+the changed top passed 31 checks, frozen, equivalence, drc with density and its goals (nets_rerouted 18) among
+them. Its figures equal release-5's in the table above (setup +2.394 ns and hold +0.119 ns at both tops, wire
+length 2,076,376 and 2,076,906 um, IR drop 0.073%, 15,057 and 15,063 timed endpoints, the same
+flat timing and clock report), and its pictures of the spare groups and the change equal release-5's pixel for
+pixel. The density deck took 1599 s on the base top and 1557 s on the changed top on that session's faster
+machine. Release 1.2 is commit 913b1f8.
