@@ -1396,3 +1396,14 @@ stand in the tree of commit 913b1f8, and release-4's (release 1.1) in the tree o
      - 21.63e6 die
      - 913b1f8
      - ``release.rst``
+   * - ci-r16
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 15:31 to 15:40; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 05aa76a
+     - -
