@@ -200,11 +200,9 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/common/picture.tcl
 	  $(OPENROAD) flow/common/picture.tcl > $(basename $@)_picture.log 2>&1
 
 # The small pictures in doc/images, from the final pictures of both levels.
-doc-pictures: $(BUILD)/$(PART)/6_final.png $(BUILD)/$(TOP)/6_final.png $(BUILD)/$(ECO)/eco.png
+doc-pictures: $(BUILD)/$(PART)/6_final.png $(BUILD)/$(TOP)/6_final.png
 	convert $(BUILD)/$(PART)/6_final.png -resize 700x -colors 64 doc/images/$(PART).png
 	convert $(BUILD)/$(TOP)/6_final.png -resize 700x -colors 64 doc/images/$(TOP).png
-	convert $(BUILD)/$(ECO)/eco.png -resize 800x -colors 64 doc/images/$(ECO)_spares.png
-	convert $(BUILD)/$(ECO)/eco_zoom.png -resize 900x -colors 64 doc/images/$(ECO)_change.png
 
 .PHONY: doc-pictures
 
@@ -289,14 +287,13 @@ handoff:
 # Every level from its RTL to GDS, the sign-off command on each, then the project's own checks on the
 # routed netlists and on sign-off's parasitics. Each step runs even when an earlier one fails, and the
 # target fails unless every step passes.
-SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top signoff-deint_top_eco power-signoff scan-shift-part \
-  scan-shift-top reset-x reset-x-netlist reset-x-final flat-timing clock-report power eco-power-signoff \
-  eco-scan-shift-top eco-reset-x eco-reset-x-final eco-flat-timing eco-clock-report eco-power handoff
+SIGNOFF_STEPS := layout signoff-deint_part signoff-deint_top power-signoff scan-shift-part scan-shift-top reset-x \
+  reset-x-netlist reset-x-final flat-timing clock-report power handoff
 SIGNOFF_THREADS ?= 8
 
 signoff-step-layout:
 	$(MAKE) --no-print-directory part-views top-final top-picture $(BUILD)/$(PART)/$(HANDOFF_GDS) \
-	  $(BUILD)/$(TOP)/$(HANDOFF_GDS) eco-synth eco-final eco-picture
+	  $(BUILD)/$(TOP)/$(HANDOFF_GDS)
 
 signoff-step-signoff-%:
 	signoff run signoff/$*.toml -j $(SIGNOFF_THREADS) > $(BUILD)/signoff_$*.log 2>&1; tail -n 1 $(BUILD)/signoff_$*.log; \
@@ -307,19 +304,6 @@ signoff-step-scan-shift-%:
 
 signoff-step-flat-timing signoff-step-clock-report signoff-step-power:
 	$(MAKE) --no-print-directory $(patsubst signoff-step-%,%,$@) FLAT_VIEWS=signoff
-
-# The checks of the changed top, and the hand-off of release 1.2: the changed top with the base partition.
-signoff-step-eco-scan-shift-top:
-	$(MAKE) --no-print-directory scan-shift-top SCAN_STAGE_PART=6_final SCAN_STAGE_TOP=6_final $(eco_check_vars)
-
-signoff-step-eco-flat-timing signoff-step-eco-clock-report signoff-step-eco-power:
-	$(MAKE) --no-print-directory $(patsubst signoff-step-eco-%,%,$@) FLAT_VIEWS=signoff $(eco_check_vars)
-
-signoff-step-eco-%:
-	$(MAKE) --no-print-directory $* $(eco_check_vars)
-
-signoff-step-handoff:
-	$(MAKE) --no-print-directory handoff $(eco_check_vars)
 
 signoff-step-%:
 	$(MAKE) --no-print-directory $*

@@ -388,45 +388,43 @@ top has two more among the register file's flops (specification, Spare cells).
 A change is made as follows.
 
 * The frozen design's RTL and scripts stay as they are, so that make rebuilds the base's database. The RTL and
-  testbench change go into ``eco/`` as patches, which make applies to a copy in ``build/deint_top_eco/source``.
+  testbench change go into ``eco/`` as patches, which make applies to a copy in ``build/deint_top_eco/source``
+  (``flow/common/eco.mk``).
 * The patched RTL is synthesized on its own as the reference for equivalence.
 * The level's ECO file (``flow/deint_top/eco.tcl``, ``flow/deint_part/eco.tcl``) names the base cells that the
   change reads, each with its master, the spare pins and the nets they join, and the base pins that move to a spare's
-  output. New registers' output nets take the RTL's register names.
+  output. New registers' output nets take the RTL's register names. Both files hold an empty change list now.
 * The ECO stage (``flow/common/eco.tcl``) takes the unused group nearest a named cell, moves each listed pin off its
   tie, joins new flops to clock leaves beside the named register's own and to the reset tree, takes the wires off the
   touched nets, and routes those nets again. It writes the database, netlist, SPEF and DEF, and make writes the GDS
   and the fill.
-* The changed top has its own sign-off configuration (``signoff/deint_top_eco.toml``), with the top's locked
-  limits, the patched RTL and testbench, and a [frozen] table that keeps the base's placement, its cells and their
-  places (a metal-only change), the pins and the outline. Its goals hold cells added, moved and resized at 0 and
-  record the nets routed again.
+* The changed level gets its own sign-off configuration with the level's locked limits, the patched RTL and
+  testbench, and a [frozen] table that keeps the base's placement, its cells and their places (a metal-only
+  change), the pins and the outline. Its goals hold cells added, moved and resized at 0 and record the nets routed
+  again.
 * The project's checks run on the changed top too: flat timing, the clock report, scan shift, the four-state reset
   and the power figures (``make eco-check-TARGET``).
 
 .. figure:: images/deint_top_eco_spares.png
    :width: 600
 
-   The changed top (eco-r03, as release-5 built it; release-6's picture is the same pixel for pixel) with every
-   spare group highlighted. The partitions' own groups
-   lie inside them.
+   Release 1.2's changed top (eco-r03, as release-5 and release-6 built it) with every spare group highlighted.
+   The partitions' own groups lie inside them.
 
 .. figure:: images/deint_top_eco_change.png
    :width: 600
 
-   The change (eco-r03, as release-5 built it; release-6's picture is the same pixel for pixel): group
-   ``spare_010`` beside the register file, and the 17 nets routed again.
+   Release 1.2's change (eco-r03, release-6): group ``spare_010`` beside the register file, and the 17 nets routed
+   again.
 
-Release 1.2's change is ERRORS bit 8, TMCC lock lost (``eco/changes.rst``). It takes one group beside the register
-file, ``spare_010``: both flops and five gates, 17 nets routed again, and no cell added, moved or resized (eco-r01).
-The frozen check passed on the changed top, and the changed netlist is proved equal to the patched RTL's own
-synthesis (eco-r01; again in release-5 and release-6 on eco-r03, with the goals of 0 cells added, moved and
-resized met and 18 nets routed again as sign-off counts them). On sign-off's views of the changed top (release-5,
-and release-6 with the same figures), scan shift through
-all 12 chains, the four-state reset, flat timing (func setup +1.146 ns, hold +0.124 ns in shift at fast) and the
-clock report pass: core_clk 4.290 ns at the latest sink and 0.246 ns of skew over 12,134 sinks, the two new flops
-among them, and 0.047 ns of spread at the regional gates. Idle over full load is 10.22% at slow. The partition has
-no change in release 1.2.
+Release 1.2 made one change this way: ERRORS bit 8, TMCC lock lost (interface specification, Registers). It took
+one group beside the register file, ``spare_010``: both flops and five gates, 17 nets routed again, and no cell
+added, moved or resized (eco-r01). The frozen check passed on the changed top, and the changed netlist was proved
+equal to the patched RTL's own synthesis (eco-r01; again in release-5 and release-6 on eco-r03, with 18 nets
+routed again as sign-off counts them). Its patches, change list and sign-off configuration (``eco/``,
+``flow/deint_top/eco.tcl``, ``signoff/deint_top_eco.toml``) stand in release 1.2's commit, 913b1f8. Release 1.3
+takes the change into the RTL, as a full-layer revision does with a metal fix, and the testbench that checks it
+is the locked one (``tb/lock_loss_checks.rst``).
 
 Hand-off views
 --------------

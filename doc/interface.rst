@@ -381,7 +381,7 @@ read 0 and ignore writes, and a write to a read-only register is ignored.
      - ERRORS
      - RW
      - 0x0000
-     - [7:0] tag gaps, saturating at 255, [8] TMCC lock lost (release 1.2). Any write clears the register
+     - [7:0] tag gaps, saturating at 255, [8] TMCC lock lost. Any write clears the register
 
 A layer set (OVERRIDE_A, OVERRIDE_B, TMCC_A, TMCC_B) has the TMCC bit order.
 
@@ -400,9 +400,10 @@ A layer set (OVERRIDE_A, OVERRIDE_B, TMCC_A, TMCC_B) has the TMCC bit order.
    * - [3:0]
      - number of segments, 15 for an unused layer
 
-From release 1.2, ERRORS[8] is set in the core_clk cycle after TMCC_STATUS[0] (locked) falls from 1 to 0, and it
-stays set until a write to ERRORS or a core reset. A host that polls TMCC_STATUS misses a loss of lock that is
-shorter than its poll interval, and this bit keeps it. Release 1.1 reads 0 there. A write clears ERRORS at the end
+ERRORS[8] is set in the core_clk cycle after TMCC_STATUS[0] (locked) falls from 1 to 0, and it stays set until a
+write to ERRORS or a core reset. A host that polls TMCC_STATUS misses a loss of lock that is shorter than its poll
+interval, and this bit keeps it. Release 1.2 made the bit on the spare cells in metal alone; from release 1.3 it is
+part of the RTL. Release 1.1 reads 0 there. A write clears ERRORS at the end
 of the core_clk cycle after the one in which it is performed, and a fall of the lock flag or a tag gap in that
 cycle is kept.
 
@@ -486,7 +487,7 @@ Where two requests can meet on one register or resource, the outcome is as follo
        The host writes OVERRIDE_* before it sets ``CONTROL.override``, or stops the carriers for the change
    * - write to ERRORS in the cycle of a tag-gap increment
      - ERRORS becomes 1
-   * - write to ERRORS in the cycle in which the lock flag falls (release 1.2)
+   * - write to ERRORS in the cycle in which the lock flag falls
      - ERRORS[8] is set, and the tag-gap count is cleared
    * - TMCC report arriving during a register read
      - The read returns the value of the core_clk cycle in which it is performed. A report updates TMCC_STATUS,

@@ -309,16 +309,14 @@ power-signoff:
 
 
 # EXCERPTS
-# Short excerpts of the sign-off and project reports of a make signoff run, for runs/excerpts, of the partition,
-# the base top and the changed top (from release 1.2): the verdict
-# lines of each check and their failures, the clock report without its indented per-bank lines (a summary line
-# that names a bank's register stays), flat timing and the
-# power figures. The lock check's N/A line (a checkout without the locked limits beside it) is left out.
+# Short excerpts of the sign-off and project reports of a make signoff run, for runs/excerpts, of the partition
+# and the top: the verdict lines of each check and their failures, the clock report without its indented per-bank
+# lines (a summary line that names a bank's register stays), flat timing and the power figures. The lock check's N/A line (a checkout without the locked limits beside it) is left out.
 EXCERPTS := runs/excerpts
 excerpt_lines := ^(signoff |PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures| +fail )
 
 excerpts:
-	@for level in $(PART) $(TOP) $(ECO); do \
+	@for level in $(PART) $(TOP); do \
 	  grep -E '$(excerpt_lines)' $(BUILD)/signoff_$$level.log | grep -v '^N/A   lock' \
 	    | sed -E 's/, [0-9]+ s$$//; s/; logs in .*//' \
 	    > $(EXCERPTS)/signoff_$${level#deint_}.txt || exit 1; \
@@ -326,9 +324,6 @@ excerpts:
 	grep -v '^  .*g_bank' $(BUILD)/reports/clock_report.rpt > $(EXCERPTS)/clock_report.txt
 	cp $(BUILD)/reports/flat_timing.rpt $(EXCERPTS)/flat_timing.txt
 	cat $(BUILD)/reports/power_signoff_slow.rpt $(BUILD)/reports/power_signoff_typ.rpt > $(EXCERPTS)/power_signoff.txt
-	grep -v '^  .*g_bank' $(ECO_REPORTS)/clock_report.rpt > $(EXCERPTS)/clock_report_eco.txt
-	cp $(ECO_REPORTS)/flat_timing.rpt $(EXCERPTS)/flat_timing_eco.txt
-	cat $(ECO_REPORTS)/power_signoff_slow.rpt $(ECO_REPORTS)/power_signoff_typ.rpt > $(EXCERPTS)/power_signoff_eco.txt
 
 .PHONY: excerpts
 

@@ -1,11 +1,13 @@
 # ECO
 # A functional change made on the spare cells of the top's routed database, which stays as make builds
-# it. The patches in eco/ apply to a copy of the RTL, testbench and model; the patched RTL is
+# it. A change's patches go into eco/ and apply to a copy of the RTL, testbench and model; the patched RTL is
 # synthesized as the reference for equivalence, and the ECO stage (flow/common/eco.tcl with the change
 # list of flow/deint_top/eco.tcl) writes the changed database, netlist, parasitics and GDS into
 # $(BUILD)/deint_top_eco.
 ECO := $(TOP)_eco
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
+# No change is pending: release 1.2's (ERRORS bit 8) is part of the RTL from release 1.3 on, and its patches,
+# change list and sign-off configuration stand in release 1.2's commit.
+ECO_PATCHES ?= $(wildcard eco/*.patch)
 ECO_SOURCE := $(BUILD)/$(ECO)/source
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_$(TOP)))
 

@@ -6,7 +6,7 @@ set spare_reach 110.0
 set spare_extra {}
 
 # ECO STAGE
-# No change in release 1.2. A change list here takes the form of the top's (flow/deint_top/eco.tcl).
+# No change is pending. A change list here takes the form that the top's (flow/deint_top/eco.tcl) describes.
 set eco_cells {}
 set eco_connections {}
 set eco_net_names {}
