@@ -180,3 +180,52 @@ timing rather than by a field or state of its own, the specification, section Sy
 
 The model was run against the protocol with its valid flag and its rule that eq frees only buffers handed to core.
 The RTL keeps those two points by timing instead, and the model has not been run in that form.
+
+Release 1.3 power change
+------------------------
+
+The local gates, trunk and tree changes of release 1.3 (specification, Regional gates and trunk, and Power) were
+reviewed before their RTL by a reviewer who had only the specification, the interface specification and the
+change. The reviewer worked a symbol hand-over as a local gate closes, a register write and read in the first
+cycle after each reset, scan shift through every gate, each reset alone in mid-traffic, a TMCC report or
+configuration arriving at a closed gate, the UP_WAIT counter, the link leaving RUN, the crossing captures into
+gated registers, each local gate's enable timing and the trunk change against the clock limits, and found no fault
+in how the plan works. The findings concern figures and text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - The release 1.2 table's full-load column holds the ping-pong SRAMs (1.31 mW) among the top's cells, so the
+       planned block full load of 28.37 mW counted them into standard cells. The sum gives about 27.05 mW.
+     - minor
+     - The SRAMs have a row of their own, and the planned figures are 1.44 mW idle and 27.05 mW full load in
+       standard cells.
+     - make power-signoff on the release's layouts
+   * - P2
+     - In shift mode scan_clk reaches the core_clk registers through the trunk, which comes about 0.3 ns later
+       with sg13g2_buf_8. The delay stages that bring eq_clk and reg_clk to the core_clk arrival in shift mode were
+       not revised, against a least shift hold slack of 0.071 ns.
+     - minor
+     - The flow counts those stages on each layout's extracted wires after detailed routing, so they follow the
+       trunk. The specification says so.
+     - flat timing in shift mode, make scan-shift-top
+   * - P3
+     - The tag-gap counter was kept ungated because a gate with its chain would cost about as much, but the
+       table shows a gate with its chain at half the counter's 0.024 mW.
+     - note
+     - Kept ungated. The reason is now the small saving against a change to the scheduler's gate enable.
+     - -
+   * - P4
+     - The text still gave gate arrivals of about 2.2 ns and the same stage count at the ungated roots as at the
+       partition pins.
+     - note
+     - The text gives about 2.5 ns from release 1.3 and says that the roots match in delay, not in stage count.
+       The clock report's table gives the release's arrivals.
+     - make clock-report

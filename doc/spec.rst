@@ -3,7 +3,10 @@ Brocken-DEINT specification
 
 **RTL freeze: declared.** The RTL is frozen as of commit 6666881 (ROB_DEPTH 18), which the first whole sign-off
 runs of both levels used. From then on an RTL change needs a reason from a report, a review or a failing test, and
-coverage runs in CI. The measured outlines that join the limits as die-area goals are the partition's 3,228.48 um by
+coverage runs in CI. Release 1.3 changes the RTL for two such reasons. ERRORS bit 8 (TMCC lock lost), which release
+1.2 made on the spare cells in metal alone, enters the RTL as a full-layer revision takes in a metal fix. Three local
+clock gates stop event-loaded registers of the link and the register file, because the idle power breakdown
+(power-r05) put most of the top's idle power into clocks that never stop (Power). The measured outlines that join the limits as die-area goals are the partition's 3,228.48 um by
 1,338.12 um (4,320,094 um²) and the top's 6,576.96 um by 3,288.48 um (21,628,201 um², 2:1).
 
 Brocken-DEINT is the layer demultiplexer and deinterleaver of our ISDB-T one- and three-segment receiver, built
@@ -548,11 +551,13 @@ Regional gates and trunk
 
 The block is busy for a few percent of each symbol. Five regional gates (``deint_clock_gate``, sg13g2_slgcp_1 with
 its test enable on ``scan_en``) stop core_clk elsewhere between symbols: ``u_gate_part0`` to ``u_gate_part3`` at
-the clock pin of each partition and ``u_gate_top`` for the top's datapath. The scheduler's sequence, status and
-gate-enable flops, the register file and the link stay on the ungated clock. The rest of the scheduler (the symbol
+the clock pin of each partition and ``u_gate_top`` for the top's datapath. The rest of the scheduler (the symbol
 record, the history, the modulation queues, the symbol counter, the partition configuration and the TMCC sideband,
 about 360 flops) changes only outside its idle step, so a local gate ``u_scheduler.u_gate_record`` stops it between
-symbols. Its enable is any step other than idle, or reset.
+symbols. Its enable is any step other than idle, or reset. From release 1.3, three more local gates stop registers
+of the link and the register file that load only on an event (Power). The scheduler's sequence, status and
+gate-enable flops, the synchronizers, the link states and toggles, the register handshake and write strobes stay
+on the ungated clock.
 
 core_clk enters at the south-west corner. The trunk runs east along the south channel to the 40 um channel between
 the two south partitions, then north to a tap at the center of the strip. From the tap an H of equal branches
@@ -584,22 +589,30 @@ We therefore aim for a spread near 0.3 ns so that spread and OCV together stay w
 insertion and gate arrivals are measured by our own script on flat timing, because the sign-off tool counts one
 level's registers only.
 
-As built (be-r09 to be-r20), the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took 0.42 ns/mm and
-left the top's leaves at 4.96 ns (be-r08). The H arms are of equal length and end at junctions at mid-strip height
+As built from be-r09 to release 1.2, the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took
+0.42 ns/mm and left the top's leaves at 4.96 ns (be-r08), before the trees were shortened. From release 1.3 the
+trunk, the H and the chains to the local gates are sg13g2_buf_8 every 550 um, and the trees use buffers up to
+sg13g2_buf_8 (Power). The H arms are of equal length and end at junctions at mid-strip height
 across from the partition clock pins, and the third arm is folded beside the tap for ``u_gate_top`` and the ungated
-root. The trunk reaches the gates at about 2.2 ns, later than planned, and the trees are shorter to match:
+root. The trunk reaches the gates at about 2.2 ns (about 2.5 ns from release 1.3), later than planned, and the trees
+are shorter to match:
 
-* Delay stages (sg13g2_buf_4) at the roots of the ungated trees, and the same number between each partition gate
-  and its pin, bring each group's mean arrival to that of the gated datapath tree. Partition registers count at
-  the pin plus 0.90 ns.
-* The scheduler's local gate hangs on a buffer chain of its own from the top arm's junction, beside the ungated
-  root, and its tree is brought to the gated datapath tree in the same way. On a leaf of the ungated tree it put
-  its registers 0.7 ns late (be-r19).
+* Delay stages at the roots of the ungated trees, and between each partition gate and its pin (the same number for
+  all four), bring each group's mean arrival to that of the gated datapath tree. The roots match that tree in delay,
+  not in stage count. Partition registers count at the pin plus
+  0.90 ns. The stages between gate and pin are sg13g2_buf_4, stopped with the gate. From release 1.3 the stages
+  ahead of the always-running roots are delay cells (sg13g2_dlygate4sd1_1), which give one buffer's delay
+  several times over for less switched charge.
+* Each local gate of core_clk hangs on a buffer chain of its own from the top arm's junction, beside the ungated
+  root, and its tree is brought to the gated datapath tree in the same way. On a leaf of the ungated tree the
+  scheduler's gate put its registers 0.7 ns late (be-r19). The local gate of eq_clk hangs at the end of the eq_clk
+  chain beside the eq_clk gate, and its tree is brought to that gate's tree.
 * Each SRAM clock pin hangs on a copy of the leaf buffer of the nearest register of its own clock and gating level,
   on that register's parent net. The ping-pong buffers' read ports stay behind the top datapath gate, and their
   write ports on the ungated eq_clk branch, as in the RTL.
 * In shift mode, delay stages (sg13g2_dlygate4sd3_1) ahead of the scan inputs of the eq_clk and reg_clk muxes bring
-  those domains to the core_clk arrival, balanced on the extracted wires.
+  those domains to the core_clk arrival, balanced on the extracted wires. The flow counts them again on each
+  layout's own wires after detailed routing, so a later trunk (release 1.3) gets more of them.
 
 The routed arrival report (``make clock-report``, kept in ``runs/excerpts/clock_report.txt``) times both levels
 flat, with sign-off's netlists and parasitics of the final layouts, at the slow corner:
@@ -654,6 +667,125 @@ resets to 1, as its complement with an inverter before the gate, so one inverter
 the plan. The flop launches at leaf latency (about 4 ns) into a gate that the trunk reaches at about 2.2 ns, so the
 enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 7.8 ns of
 slack (release-3). Hold on this path is safe because launch is later than capture.
+
+Power
+-----
+
+The block is busy for a few percent of each symbol, so its average power is mostly idle power: the standard
+cells' power with every regional gate closed and no carriers. The requirement bounds idle at 15% of full load.
+Release 1.3 also bounds the block's standard-cell idle power at 2.0 mW (aim 1.5 mW), with full load no higher than
+release 1.2's 28.51 mW. Every figure is at the slow corner over the workload run's own full-load and idle windows
+(``make power-signoff``), with the partition counted where it stands in the top's run.
+
+In release 1.2 the partitions drew 0.018 mW each at idle, their leakage, and the top's standard cells drew
+2.83 mW (release-6). Most of the top's idle power went to clocks that never stop. The table breaks down the sign-off
+power runs of both windows on the top with ERRORS bit 8 in its RTL (power-r05), which draws 2.80 mW at idle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 12 18 18
+
+   * - group, top, slow corner
+     - cells
+     - idle mW
+     - full load mW
+   * - core_clk trunk, mux to tap (sg13g2_buf_16)
+     - 9
+     - 0.166
+     - 0.166
+   * - core_clk H arms (sg13g2_buf_16)
+     - 12
+     - 0.216
+     - 0.216
+   * - ungated root buffer and its delay stages
+     - 6
+     - 0.031
+     - 0.031
+   * - ungated core_clk tree
+     - 67
+     - 0.795
+     - 0.794
+   * - ungated core_clk flops: link, register file, scheduler, reset
+     - 179, 54, 47, 2
+     - 0.542, 0.163, 0.142, 0.006
+     - 0.535, 0.163, 0.132, 0.006
+   * - scheduler's local gate, its chain and delay stages
+     - 2
+     - 0.012
+     - 0.013
+   * - eq_clk chain to its gate, ungated root and delay stages
+     - 6
+     - 0.057
+     - 0.057
+   * - ungated eq_clk tree and flops
+     - 35, 126
+     - 0.227, 0.282
+     - 0.227, 0.278
+   * - reg_clk tree and flops
+     - 13, 46
+     - 0.042, 0.032
+     - 0.042, 0.032
+   * - gated trees and flops, other logic, muxes, gates
+     -
+     - 0.047
+     - 7.334
+   * - ping-pong SRAMs (not standard cells)
+     - 2
+     - 0.000
+     - 1.312
+   * - leakage
+     -
+     - 0.042
+     - 0.042
+
+Release 1.3 recovers idle power with the function at the ports and registers unchanged:
+
+* Local gates stop registers that load only on an event. A register moves behind a local gate only where every
+  condition under which it loads lies inside the gate's enable, and it keeps its own load condition in the RTL, so
+  that it takes exactly the values that it took before. Each gate is a ``deint_clock_gate`` with its test enable on
+  ``scan_en``, open during reset through a flop that resets to 1, as the scheduler's gate is.
+* The trunk, the H and the local chains use sg13g2_buf_8 every 550 um, which halves the buffers' own power and
+  adds about 0.3 ns at the gates (power-r06). The insertion limit of 5.1 ns had about 0.8 ns to spare.
+* The trees use buffers up to sg13g2_buf_8, so the ungated trees, whose sinks lie far apart, take no sg13g2_buf_16
+  (power-r07).
+* The delay stages ahead of the always-running roots are delay cells, one of which replaces several buffers.
+* The eq_clk chain to its gate stays: three buffers over 1.2 mm from the eq_clk pin, 0.03 mW. The eq_clk gate's
+  enable must see every carrier, so the chain can't stop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 36 24
+
+   * - local gate
+     - clock
+     - registers
+     - enable
+   * - ``u_link_core.u_gate_data``
+     - core_clk
+     - symbol queue (84), TMCC report copy and its toggle reference (35), configuration record (31), UP_WAIT
+       counter (12)
+     - a queue push or pop, a new TMCC toggle, a configuration send, UP_WAIT, a nonzero counter, or reset
+   * - ``u_registers.u_gate_access``
+     - core_clk
+     - writable registers (31), read data (16)
+     - an access (synchronized request high, acknowledge low), or reset
+   * - ``u_eq_path.u_link_eq.u_gate_hold``
+     - eq_clk
+     - configuration copy (31), TMCC report holding register (34)
+     - a configuration arrival, a report load, or reset
+
+The counter counts only in UP_WAIT and is loaded with 0 in every other state, so outside UP_WAIT with a zero count
+its clock may stop. The synchronizer flops must sample every edge and stay ungated, and so do the link states,
+the toggles and their pending flags, the acknowledge, the write strobes, the two flops of ERRORS[8], which compare
+the lock flag with its value one cycle earlier, and the scheduler's own flops. The scheduler's tag-gap counter
+(8 flops, 0.024 mW) stays ungated. Behind a gate of its own it would save about 0.01 mW, and behind the
+scheduler's gate only with the ERRORS write strobe added to that gate's enable, a change to the scheduler that we
+did not judge worth the saving.
+
+With these changes the top's standard cells draw 1.37 mW at idle and 8.60 mW at full load on the flow's final
+layout (power-r09, the ping-pong SRAMs' 1.31 mW taken out), so the block's standard cells would draw about 1.44 mW at
+idle and 27.05 mW at full load. The release's figures come from ``make power-signoff`` on sign-off's views
+(runs/power_idle.rst).
 
 Resets
 ------
