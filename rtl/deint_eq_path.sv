@@ -172,6 +172,7 @@ module deint_eq_path
     .eq_clk(eq_clk),
     .eq_clk_gated(eq_clk_gated),
     .eq_reset_n(eq_reset_n),
+    .scan_en(scan_en),
     .eq_up(eq_up),
     .core_up(core_up),
     .done_toggle(done_toggle),

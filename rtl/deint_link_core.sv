@@ -4,6 +4,7 @@ module deint_link_core
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Link crossing
   input  logic eq_up,
@@ -53,6 +54,10 @@ module deint_link_core
   logic config_send;
   logic config_toggle_pending;
   logic enter_run;
+  logic tmcc_arrived;
+  logic data_gate_open;
+  logic data_load;
+  logic data_clock;
 
   // SYNCHRONIZERS
   deint_sync_set u_sync_eq_up (
@@ -88,7 +93,7 @@ module deint_link_core
 
   assign up_wait_expired = (up_wait_count == 12'hFFF);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       up_wait_count <= 12'd0;
     end else if (state == LINK_UP_WAIT) begin
@@ -163,7 +168,7 @@ module deint_link_core
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     if (queue_pop) begin
       if (queue_valid[1]) begin
         queue_data[0] <= queue_data[1];
@@ -182,11 +187,13 @@ module deint_link_core
   assign symbol_head = queue_data[0];
 
   // TMCC REPORT RECEIVER
-  always_ff @(posedge clock or negedge reset_n) begin
+  assign tmcc_arrived = tmcc_sync != tmcc_reference;
+
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       tmcc_reference <= 1'b0;
       tmcc_current <= '0;
-    end else if (tmcc_sync != tmcc_reference) begin
+    end else if (tmcc_arrived) begin
       tmcc_reference <= tmcc_sync;
       tmcc_current <= tmcc_report;
     end
@@ -196,20 +203,46 @@ module deint_link_core
   // The record is loaded one cycle ahead of its toggle and then held until the next send.
   assign config_send = config_changed | enter_run;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge data_clock or negedge reset_n) begin
     if (!reset_n) begin
       config_data <= '0;
+    end else if (config_send) begin
+      config_data <= config_current;
+    end
+  end
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
       config_toggle_pending <= 1'b0;
       config_toggle <= 1'b0;
     end else begin
       config_toggle_pending <= config_send;
-      if (config_send) begin
-        config_data <= config_current;
-      end
       if (config_toggle_pending) begin
         config_toggle <= ~config_toggle;
       end
     end
   end
+
+  // DATA CLOCK
+  // The symbol queue, the TMCC report, the configuration record and the UP_WAIT counter load only on a
+  // link event, so their clock stops in between. The counter holds 0 outside UP_WAIT once cleared. Like
+  // the regional gates, this gate is open during reset, so that its registers see the reset at a clock
+  // edge in simulation when the reset input is low from time zero.
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      data_gate_open <= 1'b1;
+    end else begin
+      data_gate_open <= 1'b0;
+    end
+  end
+
+  assign data_load = queue_push | queue_pop | tmcc_arrived | config_send | (state == LINK_UP_WAIT) | (up_wait_count != 12'd0);
+
+  deint_clock_gate u_gate_data (
+    .clock_in(clock),
+    .enable(data_gate_open | data_load),
+    .test_enable(scan_en),
+    .clock_out(data_clock)
+  );
 
 endmodule

@@ -5,6 +5,7 @@ module deint_link_eq
   input  logic eq_clk,
   input  logic eq_clk_gated,
   input  logic eq_reset_n,
+  input  logic scan_en,
 
   output logic eq_up,
   input  logic core_up,
@@ -45,6 +46,8 @@ module deint_link_eq
     LINK_DOWN_SEEN = 2'b01,
     LINK_RUN = 2'b10
   } link_state_t;
+
+  logic hold_clock;
 
   // SYNCHRONIZERS
 
@@ -130,16 +133,20 @@ module deint_link_eq
   assign start_mode = pending_config.mode;
   assign start_three_segment = pending_config.three_segment;
 
+  always_ff @(posedge hold_clock or negedge eq_reset_n) begin
+    if (!eq_reset_n) begin
+      pending_config <= '0;
+    end else if (config_arrived) begin
+      pending_config <= config_data;
+    end
+  end
+
   always_ff @(posedge eq_clk or negedge eq_reset_n) begin
     if (!eq_reset_n) begin
       config_reference <= 1'b0;
-      pending_config <= '0;
       configured <= 1'b0;
     end else begin
       config_reference <= config_seen;
-      if (config_arrived) begin
-        pending_config <= config_data;
-      end
       if (!run) begin
         configured <= 1'b0;
       end else if (config_arrived) begin
@@ -272,21 +279,27 @@ module deint_link_eq
 
   assign report_load = report_pending & (report_wait == 3'd0);
 
+  always_ff @(posedge hold_clock or negedge eq_reset_n) begin
+    if (!eq_reset_n) begin
+      tmcc_report <= '0;
+    end else if (report_load) begin
+      tmcc_report.set <= applied_set;
+      tmcc_report.set_valid <= applied_valid;
+      tmcc_report.locked <= locked;
+      tmcc_report.held <= held;
+      tmcc_report.countdown <= countdown;
+    end
+  end
+
   always_ff @(posedge eq_clk or negedge eq_reset_n) begin
     if (!eq_reset_n) begin
       report_pending <= 1'b0;
       report_wait <= 3'd0;
       tmcc_toggle <= 1'b0;
-      tmcc_report <= '0;
     end else begin
       report_pending <= (report_pending & ~report_load) | report_request | run_entry;
       if (report_load) begin
         report_wait <= 3'd7;
-        tmcc_report.set <= applied_set;
-        tmcc_report.set_valid <= applied_valid;
-        tmcc_report.locked <= locked;
-        tmcc_report.held <= held;
-        tmcc_report.countdown <= countdown;
       end else if (report_wait != 3'd0) begin
         report_wait <= report_wait - 3'd1;
       end
@@ -295,5 +308,27 @@ module deint_link_eq
       end
     end
   end
+
+  // HOLD CLOCK
+  // The configuration copy and the TMCC report's holding register load only when a configuration arrives
+  // or a report is sent, so their clock stops in between. Like the regional gates, this gate is open
+  // during reset, so that its registers see the reset at a clock edge in simulation when the reset input
+  // is low from time zero.
+  logic hold_gate_open;
+
+  always_ff @(posedge eq_clk or negedge eq_reset_n) begin
+    if (!eq_reset_n) begin
+      hold_gate_open <= 1'b1;
+    end else begin
+      hold_gate_open <= 1'b0;
+    end
+  end
+
+  deint_clock_gate u_gate_hold (
+    .clock_in(eq_clk),
+    .enable(hold_gate_open | config_arrived | report_load),
+    .test_enable(scan_en),
+    .clock_out(hold_clock)
+  );
 
 endmodule

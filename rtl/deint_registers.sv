@@ -4,6 +4,7 @@ module deint_registers
 (
   input  logic clock,
   input  logic reset_n,
+  input  logic scan_en,
 
   // Register port front end
   input  logic request,
@@ -59,6 +60,8 @@ module deint_registers
   logic override_partial;
   logic locked_previous;
   logic lock_lost;  // ERRORS[8]
+  logic access_gate_open;
+  logic access_clock;
 
   deint_sync u_sync_request (
     .clock(clock),
@@ -83,8 +86,27 @@ module deint_registers
     end
   end
 
-  // WRITABLE REGISTERS
+  // ACCESS CLOCK
+  // The writable registers and the read data load only on an access, so their clock stops in between.
+  // Like the regional gates, this gate is open during reset, so that its registers see the reset at a
+  // clock edge in simulation when the reset input is low from time zero.
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      access_gate_open <= 1'b1;
+    end else begin
+      access_gate_open <= 1'b0;
+    end
+  end
+
+  deint_clock_gate u_gate_access (
+    .clock_in(clock),
+    .enable(access_gate_open | access),
+    .test_enable(scan_en),
+    .clock_out(access_clock)
+  );
+
+  // WRITABLE REGISTERS
+  always_ff @(posedge access_clock or negedge reset_n) begin
     if (!reset_n) begin
       control_mode <= 2'd3;
       control_three_segment <= 1'b1;
@@ -170,7 +192,7 @@ module deint_registers
   end
 
   // Reads return the value; writes return 0. The result stays until the next access.
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge access_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_data <= 16'd0;
     end else if (access) begin

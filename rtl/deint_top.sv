@@ -305,6 +305,7 @@ module deint_top
   deint_link_core u_link_core (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .eq_up(eq_up),
     .core_up(core_up),
     .done_toggle(done_toggle),
@@ -347,6 +348,7 @@ module deint_top
   deint_registers u_registers (
     .clock(core_clock),
     .reset_n(core_reset_n),
+    .scan_en(scan_en),
     .request(register_request),
     .request_write(register_write),
     .request_address(register_address),

@@ -89,19 +89,26 @@ foreach iterm $local_gates {
 }
 
 # OTHER GATED CLOCKS
-# Where a scan clock mux also feeds a clock gate, a chain of buffers carries the clock from the mux to the
-# gate, and the mux's other sinks move behind a buffer beside the gate, so that the gated and ungated
-# trees start together.
+# Where a scan clock mux also feeds clock gates, a chain of buffers carries the clock from the mux to the
+# gate with the most registers, and the mux's other sinks move behind a buffer beside that gate, so that
+# the gated and ungated trees start together. Smaller gates of that clock hang on the chain's end beside
+# the large one, and are balanced to its tree below.
 set mux_roots {}
+set mux_local_gates {}
 foreach inst [$block getInsts] {
   if {![string match u_clock_mux_* [$inst getName]] || $inst eq $mux} {
     continue
   }
   set net [[$inst findITerm X] getNet]
   set gate ""
+  set most -1
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm GCLK] ne "NULL"} {
-      set gate [$iterm getInst]
+      set count [llength [clock_sinks [[[$iterm getInst] findITerm GCLK] getNet]]]
+      if {$count > $most} {
+        set gate [$iterm getInst]
+        set most $count
+      }
     }
   }
   if {$gate eq ""} {
@@ -126,7 +133,12 @@ foreach inst [$block getInsts] {
   $gate_clock connect $root
   set ungated_root [clock_chain $root [list $gate_point] ${prefix}_ungated]
   foreach iterm $others {
-    $iterm connect $ungated_root
+    if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
+      $iterm connect $root
+      lappend mux_local_gates [list [$gate getName] $iterm]
+    } else {
+      $iterm connect $ungated_root
+    }
   }
   lappend mux_roots [$ungated_root getName]
 }
@@ -209,8 +221,8 @@ foreach inst [$block getInsts] {
 }
 clock_tree_synthesis \
   -clk_nets $tree_nets \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
   -sink_clustering_size 7 \
   -max_skew $clock_max_skew
 
@@ -274,9 +286,9 @@ foreach pin $sram_clock_pins {
 set_propagated_clock [all_clocks]
 set gated_top_net [[[$block findInst u_gate_top.u_cell] findITerm GCLK] getNet]
 clock_balance $gated_top_net [list $ungated_net] [list [[$block findInst clock_ungated_0] findITerm A]] 0.0 \
-  clock_delay_ungated
+  clock_delay_ungated "" $root_delay_cell
 foreach net $local_gated_nets iterm $local_gates {
-  clock_balance $gated_top_net [list $net] [list $iterm] 0.0 clock_delay_local
+  clock_balance $gated_top_net [list $net] [list $iterm] 0.0 clock_delay_local "" $root_delay_cell
 }
 set partition_nets {}
 set partition_pins {}
@@ -289,6 +301,12 @@ if {[$block findInst clock_eq_ungated_0] ne "NULL"} {
   set eq_gated_net [[[$block findInst u_eq_path.u_gate_eq.u_cell] findITerm GCLK] getNet]
   set eq_ungated [$block findInst clock_eq_ungated_0]
   clock_balance $eq_gated_net [list [[$eq_ungated findITerm X] getNet]] [list [$eq_ungated findITerm A]] 0.0 \
-    clock_delay_eq
+    clock_delay_eq "" $root_delay_cell
+}
+foreach item $mux_local_gates {
+  lassign $item large_gate iterm
+  set large_net [[[$block findInst $large_gate] findITerm GCLK] getNet]
+  clock_balance $large_net [list [[[$iterm getInst] findITerm GCLK] getNet]] [list $iterm] 0.0 clock_delay_local \
+    "" $root_delay_cell
 }
 detailed_placement

@@ -49,10 +49,11 @@ set trunk_row_offset 15.0        ;# trunk row in the south channel
 set gate_offset 15.0             ;# regional gates from the partition's pin edge
 set tap_offset 20.0              ;# tap from the foot of the strip
 set fold_gap 20.0                ;# rows of the folded third arm
-set trunk_buffer sg13g2_buf_16
+set trunk_buffer sg13g2_buf_8
 set trunk_spacing 550.0
 set clock_max_skew 0.25
 set clock_delay_buffer sg13g2_buf_4
+set root_delay_cell sg13g2_dlygate4sd1_1   ;# ahead of the always-running roots, where a buffer chain would toggle
 set clock_delay_stages 8
 set scan_delay_cell sg13g2_dlygate4sd3_1
 set partition_clock_latency 0.90  ;# partition tree, slow corner, from its timing model (max_clock_tree_path)
