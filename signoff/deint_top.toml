@@ -17,3 +17,10 @@ gds = "build/deint_top/6_filled.gds"
 [decks]
 density = true
 extra_rules = false
+
+# A bench of its own beside the locked one: every writable register after a core reset alone. It catches a lost
+# reset on CONTROL's three-segment flag, which the locked bench's random starts can miss (tb/README.rst).
+[[extra_bench]]
+top = "reset_registers_tb"
+files = ["tests/reset_registers_tb.sv"]
+plusargs = ["+seed=1"]
