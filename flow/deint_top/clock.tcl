@@ -6,12 +6,17 @@ set buffer_master [[ord::get_db] findMaster $trunk_buffer]
 
 # Buffers at the given points in um, in a chain from the net; returns the net of the last one. They are
 # fixed and kept from repair.
-proc clock_chain {net points prefix} {
+proc clock_chain {net points prefix {master ""}} {
   set block [ord::get_db_block]
+  if {$master eq ""} {
+    set master $::buffer_master
+  } else {
+    set master [[ord::get_db] findMaster $master]
+  }
   set index 0
   foreach point $points {
     set name ${prefix}_$index
-    set buffer [odb::dbInst_create $block $::buffer_master $name]
+    set buffer [odb::dbInst_create $block $master $name]
     clock_place $buffer {*}$point FIRM
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_out]
@@ -129,9 +134,9 @@ foreach inst [$block getInsts] {
     [list [lindex $gate_point 0] [expr {double($mux_y) / $dbu}]] $gate_point]
   set gate_clock [$gate findITerm CLK]
   $gate_clock disconnect
-  set root [clock_chain $net [clock_path_points $path $trunk_spacing] ${prefix}_trunk]
+  set root [clock_chain $net [clock_path_points $path $trunk_spacing] ${prefix}_trunk $mux_chain_buffer]
   $gate_clock connect $root
-  set ungated_root [clock_chain $root [list $gate_point] ${prefix}_ungated]
+  set ungated_root [clock_chain $root [list $gate_point] ${prefix}_ungated $mux_chain_buffer]
   foreach iterm $others {
     if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
       $iterm connect $root
