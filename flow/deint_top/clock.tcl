@@ -136,7 +136,7 @@ foreach inst [$block getInsts] {
   $gate_clock disconnect
   set root [clock_chain $net [clock_path_points $path $trunk_spacing] ${prefix}_trunk $mux_chain_buffer]
   $gate_clock connect $root
-  set ungated_root [clock_chain $root [list $gate_point] ${prefix}_ungated $mux_chain_buffer]
+  set ungated_root [clock_chain $root [list $gate_point] ${prefix}_ungated]
   foreach iterm $others {
     if {[[$iterm getInst] findITerm GCLK] ne "NULL"} {
       $iterm connect $root

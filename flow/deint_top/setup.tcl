@@ -51,7 +51,7 @@ set tap_offset 20.0              ;# tap from the foot of the strip
 set fold_gap 20.0                ;# rows of the folded third arm
 set trunk_buffer sg13g2_buf_8
 set trunk_spacing 550.0
-set mux_chain_buffer sg13g2_buf_16  ;# eq_clk's chain to its gate, short and with little insertion to spare
+set mux_chain_buffer sg13g2_buf_16  ;# eq_clk's chain to its gate, which has little insertion to spare
 set clock_max_skew 0.25
 set clock_delay_buffer sg13g2_buf_4
 set root_delay_cell sg13g2_dlygate4sd1_1   ;# ahead of the always-running roots, where a buffer chain would toggle
