@@ -149,6 +149,147 @@ release-2 gives the figures with ``make power-signoff`` (``runs/excerpts/power_s
 
 The own estimate in the same run gives 20.82 and 2.20 mW at slow (10.55%), now on sign-off's parasitics.
 
+power-r05 to power-r09: release 1.3's idle power
+------------------------------------------------
+
+Release 1.2 left the block's standard cells at 28.51 mW at full load and 2.906 mW at idle (release-6), and the top
+drew 2.834 mW of that idle figure. ``scripts/power_breakdown.py`` follows each clock from its scan clock mux through
+buffers, delay cells and gates in the routed netlist, and sums each instance's internal and switching power from a
+sign-off power run into the group of the clock branch that it sits on, with leakage apart. Each run below is the
+top's layout from the flow (``make top-final``, eight or four threads on the same inputs but the one named),
+sign-off's power check alone over the idle window and the full-load window at the slow corner
+(``signoff run signoff/deint_top.toml --only power``, with ``-D power_window=signoff/power/deint_top_idle.toml``
+for idle), and the flat clock report on the flow's views. The power figures include the ping-pong SRAMs (1.31 mW at
+full load, 0.008 mW at idle).
+
+* power-r05: the folded base, release 1.2's layout scripts on the RTL with ERRORS bit 8 (commit 1287cf1's content).
+* power-r06: power-r05 with the trunk, H and chains on sg13g2_buf_8 every 550 um.
+* power-r07: power-r05 with the trees built from buffers up to sg13g2_buf_8.
+* power-r08: both, with the three local gates in the RTL.
+* power-r09: power-r08 with delay cells ahead of the always-running roots and the eq_clk local gate beside the
+  eq_clk gate (commit ecf49cb's content).
+* power-r10 and power-r11: below the tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - top, slow corner, idle mW
+     - r05
+     - r06
+     - r07
+     - r08
+     - r09
+   * - core_clk trunk and H
+     - 0.382
+     - 0.256
+     - 0.384
+     - 0.262
+     - 0.257
+   * - ungated core_clk tree
+     - 0.795
+     - 0.628
+     - 0.588
+     - 0.375
+     - 0.377
+   * - ungated core_clk flops
+     - 0.854
+     - 0.846
+     - 0.847
+     - 0.227
+     - 0.227
+   * - ungated roots, local chains and their delay stages
+     - 0.065
+     - 0.039
+     - 0.073
+     - 0.083
+     - 0.060
+   * - ungated eq_clk tree and flops
+     - 0.509
+     - 0.524
+     - 0.505
+     - 0.262
+     - 0.260
+   * - whole top, SRAMs included
+     - 2.800
+     - 2.486
+     - 2.590
+     - 1.404
+     - 1.379
+   * - whole top at full load, SRAMs included
+     - 11.379
+     - 11.052
+     - 11.031
+     - 9.937
+     - 9.916
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 12 12
+
+   * - flat clock report, flow views, slow
+     - r05
+     - r06
+     - r07
+     - r08
+     - r09
+   * - core_clk insertion, ns
+     - 3.984
+     - 4.155
+     - 4.175
+     - 4.382
+     - 4.440
+   * - core_clk skew, ns
+     - 0.221
+     - 0.236
+     - 0.267
+     - 0.170
+     - 0.257
+   * - arrival at the five gates, ns
+     - 2.081 to 2.101
+     - 2.347 to 2.398
+     - 2.092 to 2.122
+     - 2.372 to 2.437
+     - 2.343 to 2.419
+   * - eq_clk insertion and skew, ns
+     - 2.021, 0.164
+     - 2.194, 0.148
+     - 2.223, 0.146
+     - 2.687, 0.874
+     - 2.538, 0.210
+
+What each run decided:
+
+* The trunk on sg13g2_buf_8 (power-r06) saves 0.13 mW in the trunk and H and costs 0.27 ns at the gates, against the
+  0.8 ns that the insertion limit had to spare on sign-off's views (4.29 of 5.1 ns in release-6). Kept.
+* Trees without sg13g2_buf_16 (power-r07) cut the ungated trees, whose sinks lie far apart, from 20 large buffers
+  to none. The ungated core_clk tree moves by 0.1 to 0.2 mW between runs that change only the placement of the
+  clock cells (r05 against r06), so a single run can't rank it closely. Kept, since it also cuts full load.
+* The local gates (power-r08) take 0.62 mW off the core_clk flops, 0.14 mW off the eq_clk flops, and shrink the
+  ungated trees to 75 and 62 sinks. But the eq_clk local gate hung below the ungated eq_clk root, after that root's
+  delay, and its registers came 0.87 ns late against a skew limit of 0.5 ns.
+* power-r09 hangs that gate at the end of the eq_clk chain beside the eq_clk gate and balances it to that gate's
+  tree (eq_clk skew 0.210 ns), and puts one sg13g2_dlygate4sd1_1 where two to four sg13g2_buf_4 stood ahead of the
+  always-running roots: those stages fall from 0.054 to 0.031 mW.
+* The delay stages ahead of the ungated roots were 0.017 (core_clk) and 0.005 mW (eq_clk) in power-r05, much less
+  than expected, because the partitions' stages stand behind their gates. The eq_clk chain ahead of its gate is
+  0.03 to 0.04 mW and stays, since the eq_clk gate's enable must see every carrier.
+
+The top's whole sign-off on power-r09's layout (so13-top-a, commit ecf49cb) then timed eq_clk's latest sink, the
+write clock of ``u_pingpong1``, at 2.683 ns against the 2.7 ns limit, 0.145 ns later than the flow's views had
+shown. Two more layouts took eq_clk's chain back to sg13g2_buf_16, each with the idle window only:
+
+* power-r10 (commit 0c70b7a): the chain from the eq_clk mux to its gate and the ungated root beside it on
+  sg13g2_buf_16. eq_clk insertion 2.305 ns on flow views, but the top's idle power rose to 1.443 mW, 0.035 mW of
+  it in a larger ungated eq_clk tree below the faster root.
+* power-r11 (commit 68fe967): the chain alone on sg13g2_buf_16, the root on sg13g2_buf_8. eq_clk insertion
+  2.417 ns and skew 0.215 ns on flow views, core_clk 4.450 ns, and the top draws 1.402 mW at idle. These are the
+  release's layout scripts, signed off as so13-top.
+
+Left as it is: the ungated core_clk tree (0.38 mW) still reaches flops that stand beside each partition's pins and
+the east port edge (the gate enables, the partition clears and status flops, ``tmcc_valid``, ``symbol_start``),
+which the floorplan places there for timing. The tag-gap counter stays ungated (specification, Power).
+
 Not run or not checked
 ----------------------
 

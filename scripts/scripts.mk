@@ -307,11 +307,25 @@ power-signoff:
 
 .PHONY: power-signoff
 
+# The top's power by clock group and unit, from the per-instance tables of the sign-off power runs above and the
+# netlist that sign-off read.
+power-breakdown:
+	python3 scripts/power_breakdown.py --netlist $(BUILD)/signoff/$(TOP_LAYOUT)/layout/final.v \
+	  --instances idle=$(POWER_SIGNOFF)/deint_top_idle/power/instances.tsv \
+	  --instances load=$(BUILD)/signoff/$(TOP_LAYOUT)/power/instances.tsv \
+	  --instances idle_typ=$(POWER_SIGNOFF)/deint_top_idle_typ/power/instances.tsv \
+	  --instances load_typ=$(POWER_SIGNOFF)/deint_top_load_typ/power/instances.tsv \
+	  --out $(FLAT_REPORTS)/power_breakdown.rpt
+	@cat $(FLAT_REPORTS)/power_breakdown.rpt
+
+.PHONY: power-breakdown
+
 
 # EXCERPTS
 # Short excerpts of the sign-off and project reports of a make signoff run, for runs/excerpts, of the partition
 # and the top: the verdict lines of each check and their failures, the clock report without its indented per-bank
-# lines (a summary line that names a bank's register stays), flat timing and the power figures. The lock check's N/A line (a checkout without the locked limits beside it) is left out.
+# lines (a summary line that names a bank's register stays), flat timing and the power figures. The lock check's
+# N/A line (a checkout without the locked limits beside it) is left out.
 EXCERPTS := runs/excerpts
 excerpt_lines := ^(signoff |PASS|FAIL|OPEN|ERROR|N/A|SIGNOFF|figures| +fail )
 
