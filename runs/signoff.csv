@@ -21,36 +21,16 @@ deint_top,bench_load_end_ns,284631
 deint_top,bench_load_start_ns,75739
 deint_top,bench_one_layer_latency_cycles,1187
 deint_top,bench_symbol_latency_cycles,805
-deint_top,cell_area_um2,395530
+deint_top,cell_area_um2,405384
 deint_top,core_area_um2,2.15355e+07
 deint_top,die_area_um2,2.16282e+07
 deint_top,excepted_endpoints,470
 deint_top,exceptions,40
-deint_top,hold_slack_ns,0.1185
+deint_top,hold_slack_ns,0.130065
 deint_top,max_delays_ns,116.808
 deint_top,period_ns,11.428
-deint_top,power_mw,114.872
-deint_top,setup_slack_ns,2.39393
-deint_top,synth_cells,15737
-deint_top,timed_endpoints,15057
-deint_top,wire_length_um,2.07638e+06
-deint_top_eco,bench_idle_end_ns,306631
-deint_top_eco,bench_idle_gap_latency_cycles,801
-deint_top_eco,bench_idle_start_ns,286631
-deint_top_eco,bench_load_end_ns,284631
-deint_top_eco,bench_load_start_ns,75739
-deint_top_eco,bench_one_layer_latency_cycles,1187
-deint_top_eco,bench_symbol_latency_cycles,805
-deint_top_eco,cell_area_um2,395530
-deint_top_eco,core_area_um2,2.15355e+07
-deint_top_eco,die_area_um2,2.16282e+07
-deint_top_eco,excepted_endpoints,470
-deint_top_eco,exceptions,40
-deint_top_eco,hold_slack_ns,0.118538
-deint_top_eco,max_delays_ns,116.808
-deint_top_eco,period_ns,11.428
-deint_top_eco,power_mw,114.88
-deint_top_eco,setup_slack_ns,2.39393
-deint_top_eco,synth_cells,15733
-deint_top_eco,timed_endpoints,15063
-deint_top_eco,wire_length_um,2.07691e+06
+deint_top,power_mw,113.459
+deint_top,setup_slack_ns,2.36417
+deint_top,synth_cells,15736
+deint_top,timed_endpoints,15082
+deint_top,wire_length_um,2.07986e+06
