@@ -6,16 +6,13 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them. Release 1.1 is commit bddef68, cut on release-4, the ``make signoff`` of that commit from a clean checkout:
-the partition passed with the density rules on, and the top is open only on its listed mutant row (run records,
-release-4). Its layouts are be-r23 with fill-r04, and every layout file and figure equals release-3's (commit
-5e75983), so figures marked release-3 hold for release 1.1. release-2 is the ``make signoff`` run of release 1.0
-(commit c63b346), and figures marked release-2 are those of the unfilled layouts. Release 1.2 adds spare cells and
-a change made on them (section Changes on the spare cells). Release 1.2 is commit 913b1f8, cut on release-6, the
-``make signoff`` of that commit from a clean checkout: the partition passed, and the base top and the changed top
-are open only on their listed mutant rows (run records, release-6). Its hand-off views are the changed top's with
-the base partition's (section Hand-off views). release-5 (commit f0eb2b2) had judged the same design and flow with the
-same figures and failed only on a stale pending row, removed since.
+them. Release 1.3 is built and judged but not cut: it takes release 1.2's metal change (ERRORS bit 8) into the
+RTL and stops more of the clock between symbols. Its figures come from the sign-off of the partition (so13-part) and
+of the top (so13-top, commit 68fe967) and the project's steps on their views (steps13, pw13). The partition says
+SIGNOFF PASS and is the same layout as in releases 1.1 and 1.2. The top is open on its listed mutant row alone.
+Release 1.2 is commit 913b1f8 (release-6), whose hand-off was its changed top with the base partition, and release
+1.1 is commit bddef68 (release-4). Figures marked release-3 are of release 1.1's layouts, which release 1.2 and 1.3
+keep where the section says nothing else (fill, outline, pins). The run records give the history.
 
 Outline and pins
 ----------------
@@ -73,21 +70,21 @@ arrival for that clock, given below with its spread, or take the difference from
    * - clock
      - frequency
      - enters
-     - inside the block (release-3, flat timing on sign-off's parasitics, slow corner)
+     - inside the block (release 1.3, steps13: flat timing on sign-off's parasitics, slow corner)
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates at 2.222 to 2.252 ns; registers and SRAM pins at 3.915 to 4.083 ns
-       (4.288 ns at the latest with the late derate), at most 5.1 ns
+     - trunk to five regional gates at 2.518 to 2.591 ns; registers and SRAM pins at 4.193 to 4.433 ns
+       (4.654 ns at the latest with the late derate), at most 5.1 ns
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports; sinks at 1.926 to 2.041 ns (2.143 ns at the latest with the
+     - local tree near the ping-pong write ports; sinks at 2.164 to 2.447 ns (2.569 ns at the latest with the
        late derate), at most 2.7 ns
    * - reg_clk
      - 20 MHz
      - north edge
-     - register port front end only; sinks at 1.549 to 1.586 ns (1.666 ns at the latest)
+     - register port front end only; sinks at 1.592 to 1.624 ns (1.706 ns at the latest)
    * - scan_clk
      - 25 MHz
      - south-west corner
@@ -210,12 +207,12 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
      - run
    * - partition
      - 1.5%
-     - 0.063%
-     - release-3
+     - 0.060%
+     - so13-part
    * - top
      - 1.5%
-     - 0.033%
-     - release-3
+     - 0.026%
+     - so13-top
 
 Fill
 ----
@@ -277,45 +274,60 @@ timing models were written without fill.
 Power
 -----
 
+The block is busy for a few percent of each symbol, so its average power is mostly idle power. Release 1.3 stops
+more of the clock between symbols (specification, Power). The figures are the standard cells' power from the sign-off
+command's power check on the final netlists with sign-off's extraction, over the windows of the testbench's
+workload run (full load: back-to-back mode 3 symbols at one carrier per eq_clk cycle, outputs always ready; idle:
+regional gates closed, no carriers). The partition is taken where it stands in the top's workload run, and its idle
+figure is its leakage, because its regional gate stops its clock. ``make power-signoff`` writes them into
+``build/reports/power_signoff_slow.rpt`` and ``_typ.rpt``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 15 15 15
 
-   * - figure (release-3)
-     - slow corner
-     - typical corner
-     - rests on
-   * - standard cells, full load
-     - 27.34 mW
-     - 33.99 mW
-     - A
-   * - standard cells, idle
-     - 2.90 mW
-     - 3.58 mW
-     - A, B
+   * - standard cells, mW
+     - release 1.2, slow
+     - release 1.3, slow
+     - release 1.2, typical
+     - release 1.3, typical
+   * - whole block, full load
+     - 28.51
+     - 27.10
+     - 35.47
+     - 33.69
+   * - whole block, idle
+     - 2.906
+     - 1.467
+     - 3.580
+     - 1.772
    * - idle over full load (limit 15% at slow)
-     - 10.61%
-     - 10.52%
-     - A, B
-   * - of which the top's cells, full load and idle
-     - 10.12, 2.83 mW
-     - 12.52, 3.52 mW
-     - A
-   * - of which each partition's cells, full load and idle
-     - 4.30, 0.017 mW
-     - 5.37, 0.015 mW
-     - A, B
-   * - SRAM macros, full load and idle (shown apart)
-     - 6.60, 0.18 mW
-     - 8.04, 0.03 mW
-     - A, B
+     - 10.19%
+     - 5.41%
+     - 10.09%
+     - 5.26%
+   * - top, full load and idle
+     - 10.06, 2.834
+     - 8.65, 1.395
+     - 12.45, 3.519
+     - 10.67, 1.712
+   * - each partition, full load and idle
+     - 4.61, 0.018
+     - 4.61, 0.018
+     - 5.76, 0.015
+     - 5.76, 0.015
+   * - average over a mode 3 symbol, 1.9% busy
+     - 3.40
+     - 1.96
+     - 4.19
+     - 2.39
 
-A: the final netlists of both levels with sign-off's extraction, and the activity of the sign-off command's run
-of the testbench's workload on those netlists, over the full-load window (75,739 to 284,631 ns) or the idle
-window (286,631 to 306,631 ns). The partition's full-load figure comes from the same workload run with the
-partition as the design under test. B: a partition's idle figure is the leakage of its cells and SRAMs, taken from
-that run, because its regional gate stops its clock; the top's idle run shows no activity on the partition clock
-pins. The figures are in ``build/reports/power_signoff_slow.rpt`` and ``_typ.rpt``.
+Release 1.2's figures are release-6's, release 1.3's pw13's (commit 68fe967). The SRAM macros draw 6.60 mW at full
+load and 0.18 mW at idle at slow in both releases, apart from the figures above. The average takes the workload's
+busy time per symbol, 1,297 eq_clk cycles (19.95 us), against a mode 3 symbol of 1,008 us with the shortest guard
+interval (1/32), 1,039.5 us, which gives the highest duty, 1.92%. With the longest guard (1/4, 1,260 us) the duty is
+1.58% and release 1.3's average 1.87 mW at slow. Glitch power is not counted, since the activity comes from a run
+without cell delays.
 
 Scan
 ----
@@ -433,9 +445,8 @@ Hand-off views
 both sign-off runs, the clock report and the power figures are done. ``make signoff`` runs it last. It builds
 nothing, and it fails when a file that it gathers is not the one that sign-off read (the netlist: not the one
 written with the DEF that sign-off read) or was written again after that run (handoff-r01). No view is
-committed. From release 1.2, ``make signoff`` gathers the changed top's files (``build/deint_top_eco``, with its
-own sign-off run and reports) under the same names, beside the base partition's; ``make handoff`` alone still
-gathers the base top's, and ``make eco-check-handoff`` the changed top's.
+committed. Release 1.2's hand-off was its changed top (``build/deint_top_eco``) with the base partition, under the
+same names. From release 1.3 the top's own build is the hand-off again, since the change is in its RTL.
 
 .. list-table::
    :header-rows: 1
@@ -444,8 +455,7 @@ gathers the base top's, and ``make eco-check-handoff`` the changed top's.
    * - file
      - made by
      - corner, mode
-     - used or checked by (release-4, release 1.1; release-6, release 1.2, the same files with the changed top's
-       in ``deint_top/``)
+     - used or checked by
    * - ``deint_part/deint_part.gds``
      - GDS merge of the partition's final DEF with the kit's cells and SRAMs, and the partition's fill
        (``6_filled.gds``)
@@ -510,18 +520,15 @@ database, so their net names agree.
 Open items
 ----------
 
-* The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 (tb/pending). The partition
-  says SIGNOFF PASS on the filled layout, and the top is open on that row alone (release-4, release 1.1; release-6,
-  release 1.2, where the base top's run counted 25 of 30 with one survivor proved equivalent, and the changed
-  top's 24 of 30).
-* Release 1.2 (commit 913b1f8, release-6) is cut but not signed off. Its views are the changed top's
-  (``deint_top_eco``) with the base partition's, and the table above names them by the same file names; the
-  hand-off check passed 21 of 21.
+* The block is not signed off: the top's mutant bar stands at 25 of 30 against 26 with the bench beside the locked
+  one, 24 of 30 with the locked bench alone (tb/pending; so13-top). The partition says SIGNOFF PASS, and the top is
+  open on that row alone.
+* Release 1.3 is not cut: its ``make signoff`` from a clean checkout at the start of a session has not run yet.
 * The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
   drc-r08), outside the daily sign-off. The stricter antenna deck found no marker on release 1.1's top
   (antenna-r02, ``make antenna-strict-deint_top``).
-* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill), and the partitions'
-  timing models were written without it.
+* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill) on release 1.1's and 1.2's
+  layouts, not yet on release 1.3's top, and the partitions' timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.
 * Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).

@@ -592,7 +592,8 @@ level's registers only.
 As built from be-r09 to release 1.2, the trunk is sg13g2_buf_16 every 550 um. sg13g2_buf_8 every 350 um took
 0.42 ns/mm and left the top's leaves at 4.96 ns (be-r08), before the trees were shortened. From release 1.3 the
 trunk, the H and the chains to the local gates are sg13g2_buf_8 every 550 um, and the trees use buffers up to
-sg13g2_buf_8 (Power). The H arms are of equal length and end at junctions at mid-strip height
+sg13g2_buf_8 (Power). The chain from the eq_clk mux to its gate stays on sg13g2_buf_16, because eq_clk has little
+insertion to spare. The H arms are of equal length and end at junctions at mid-strip height
 across from the partition clock pins, and the third arm is folded beside the tap for ``u_gate_top`` and the ungated
 root. The trunk reaches the gates at about 2.2 ns (about 2.5 ns from release 1.3), later than planned, and the trees
 are shorter to match:
@@ -621,52 +622,56 @@ flat, with sign-off's netlists and parasitics of the final layouts, at the slow 
    :header-rows: 1
    :widths: 46 22 16 16
 
-   * - figure (release-3)
+   * - figure (release 1.3)
      - measured
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.288 ns
+     - 4.654 ns
      - 5.1 ns
-     - release-3
-   * - core_clk skew over top, partitions and SRAMs (12,132 sinks)
-     - 0.169 ns (3.915 to 4.083 ns)
+     - steps13
+   * - core_clk skew over top, partitions and SRAMs (12,136 sinks)
+     - 0.239 ns (4.193 to 4.433 ns)
      - 0.6 ns
-     - release-3
+     - steps13
    * - top registers, each partition's registers
-     - 3.915 to 4.073 ns; 3.946 to 4.083 ns
+     - 4.259 to 4.433 ns; 4.193 to 4.361 ns
      - -
-     - release-3
+     - steps13
    * - arrival at the five gates
-     - 2.222 to 2.252 ns, spread 0.030 ns
+     - 2.518 to 2.591 ns, spread 0.073 ns
      - 0.3 ns
-     - release-3
+     - steps13
    * - SRAM clock pin against its registers
-     - 0.045 ns (``u_pingpong1``); banks within 0.028 ns
+     - 0.020 ns (``u_pingpong0``)
      - 0.1 ns
-     - release-3
-   * - eq_clk insertion and skew (954 sinks)
-     - 2.143 ns, 0.114 ns
+     - steps13
+   * - eq_clk insertion and skew (955 sinks)
+     - 2.569 ns, 0.283 ns
      - 2.7 ns, 0.5 ns
-     - release-3
+     - steps13
    * - reg_clk insertion and skew (46 sinks)
-     - 1.666 ns, 0.037 ns
+     - 1.706 ns, 0.033 ns
      - -
-     - release-3
+     - steps13
    * - worst regional gate enable, from its scheduler flop
-     - 7.888 ns (``u_gate_part0``), the others up to 8.595 ns
+     - 8.286 ns (``u_gate_part0``), the others up to 8.553 ns
      - 0 ns
-     - release-3
-   * - scheduler's local gate enable, eq_clk gate enable
-     - 6.119 ns; 3.614 ns from ``carrier_valid``
+     - steps13
+   * - local gate enables, eq_clk gate enable
+     - 3.438 ns (``u_link_core.u_gate_data``) to 12.674 ns; 3.681 ns from ``carrier_valid``
      - 0 ns
-     - release-3
+     - steps13
+
+Release-3's figures, before release 1.3's trunk, trees and local gates, were 4.288 ns of insertion, 0.169 ns of skew
+over 12,132 sinks, gates at 2.222 to 2.252 ns and eq_clk at 2.143 ns and 0.114 ns. steps13 is the project's steps
+on so13-top's and so13-part's views (commit 68fe967).
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
-the plan. The flop launches at leaf latency (about 4 ns) into a gate that the trunk reaches at about 2.2 ns, so the
-enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 7.8 ns of
-slack (release-3). Hold on this path is safe because launch is later than capture.
+the plan. The flop launches at leaf latency (about 4.3 ns) into a gate that the trunk reaches at about 2.5 ns, so
+the enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 8.2 ns
+of slack (steps13). Hold on this path is safe because launch is later than capture.
 
 Power
 -----
@@ -749,8 +754,9 @@ Release 1.3 recovers idle power with the function at the ports and registers unc
 * The trees use buffers up to sg13g2_buf_8, so the ungated trees, whose sinks lie far apart, take no sg13g2_buf_16
   (power-r07).
 * The delay stages ahead of the always-running roots are delay cells, one of which replaces several buffers.
-* The eq_clk chain to its gate stays: three buffers over 1.2 mm from the eq_clk pin, 0.03 mW. The eq_clk gate's
-  enable must see every carrier, so the chain can't stop.
+* The eq_clk chain to its gate stays, on sg13g2_buf_16: about 1.2 mm from the eq_clk pin, 0.03 to 0.05 mW. The
+  eq_clk gate's enable must see every carrier, so the chain can't stop, and on sg13g2_buf_8 it left eq_clk's latest
+  sink 17 ps inside its 2.7 ns limit (so13-top-a).
 
 .. list-table::
    :header-rows: 1
@@ -784,8 +790,9 @@ did not judge worth the saving.
 
 With these changes the top's standard cells draw 1.37 mW at idle and 8.60 mW at full load on the flow's final
 layout (power-r09, the ping-pong SRAMs' 1.31 mW taken out), so the block's standard cells would draw about 1.44 mW at
-idle and 27.05 mW at full load. The release's figures come from ``make power-signoff`` on sign-off's views
-(runs/power_idle.rst).
+idle and 27.05 mW at full load. With eq_clk's chain back on sg13g2_buf_16 (power-r11), ``make power-signoff`` on
+sign-off's views gives 1.467 mW at idle and 27.10 mW at full load, 5.41% (pw13, commit 68fe967). The before-and-after
+figures by group are in runs/power_idle.rst.
 
 Resets
 ------
@@ -1181,7 +1188,7 @@ pins. The TopMetal2 straps run east-west across the whole die, 10 um wide, VDD a
 centred 24.24 um above each multiple of 40 um, so that each partition sees them at the same height (Fill).
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. Sign-off measures 0.063% on the partition and 0.033% at the top (release-3), each
+drop 1.5% and the top 1.5%. Sign-off measures 0.060% on the partition and 0.026% at the top (so13-part, so13-top), each
 with ideal supplies at its own supply pins and the partitions' power at their own full-rate figure.
 
 Timing budgets

@@ -10,9 +10,10 @@ after detailed routing. A dash means that the stage did not produce the figure.
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
-of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and all of
-them now come from release-6 (commit 913b1f8), the run that cut release 1.2 from a clean checkout; release-5's
-stand in the tree of commit 913b1f8, and release-4's (release 1.1) in the tree of commit f0eb2b2.
+of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and come
+from so13-part, so13-top and the project's steps after them (steps13, pw13, commit 68fe967), with the top's power
+breakdown beside them. Release-6's excerpts stand in the tree of commit 3c5f1d6, release-5's in that of 913b1f8,
+and release-4's in that of f0eb2b2.
 
 .. list-table::
    :header-rows: 1
@@ -1407,3 +1408,168 @@ stand in the tree of commit 913b1f8, and release-4's (release 1.1) in the tree o
      - -
      - 05aa76a
      - -
+   * - power-r05
+     - top
+     - final; power, both windows, slow (typical on a rebuild of 1287cf1)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1287cf1
+     - ``power_idle.rst``: top idle 2.800 mW, full load 11.379 mW, SRAMs included
+   * - power-r06
+     - top
+     - final; power and flow clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1287cf1 with the trunk on sg13g2_buf_8
+     - ``power_idle.rst``: idle 2.486 mW
+   * - power-r07
+     - top
+     - final; power and flow clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1287cf1 with trees up to sg13g2_buf_8
+     - ``power_idle.rst``: idle 2.590 mW
+   * - power-r08
+     - top
+     - final; power and flow clock report
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - local gates with both; eq_clk skew 0.874 ns, failed
+     - ``power_idle.rst``: idle 1.404 mW
+   * - power-r09
+     - top
+     - final; power, flow clock report, sign-off checks but mutants and DRC passed
+     - +2.657 (flow)
+     - 0
+     - +0.15 (flow)
+     - -
+     - 0
+     - 1.821e7
+     - ecf49cb
+     - ``power_idle.rst``: idle 1.379 mW
+   * - breakdown-neg-r01
+     - top
+     - power_breakdown.py on power-r09's table against power-r05's netlist: stops on the first missing instance
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 86677ab's script
+     - ``power_idle.rst``
+   * - so13-part
+     - part
+     - sign-off, whole: SIGNOFF PASS, 30 passed
+     - +1.146
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 4.320e6 die
+     - ecf49cb (partition unchanged since release 1.2)
+     - ``excerpts/signoff_part.txt``
+   * - so13-top-a
+     - top
+     - sign-off, whole, --record: OPEN on mutants alone (24 of 30, new survivor 5); eq_clk 2.683 ns in the clock report
+     - +2.500
+     - 0
+     - +0.144
+     - -
+     - 0
+     - 21.63e6 die
+     - ecf49cb
+     - ``power_idle.rst``, ``tb/README.rst``
+   * - ci-r17
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - ecf49cb
+     - -
+   * - xbench-r01
+     - top
+     - tests/reset_registers_tb.sv: BENCH PASS from five starts; BENCH FAIL from each on a copy without CONTROL's three-segment reset
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57d3010's bench
+     - ``tb/README.rst``
+   * - so13-mut
+     - top
+     - sign-off, mutants alone, with the bench beside the locked one: 25 of 30
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 57d3010
+     - ``tb/pending``
+   * - power-r10
+     - top
+     - final; power (idle) and flow clock report: eq_clk chain and root on sg13g2_buf_16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0c70b7a
+     - ``power_idle.rst``: idle 1.443 mW, eq_clk 2.305 ns
+   * - power-r11
+     - top
+     - final; power (idle) and flow clock report: eq_clk chain alone on sg13g2_buf_16
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 68fe967
+     - ``power_idle.rst``: idle 1.402 mW, eq_clk 2.417 ns
+   * - so13-top
+     - top
+     - sign-off, whole, --record: OPEN on mutants alone (25 of 30), 29 passed, drc with density 3024 s
+     - +2.364
+     - 0
+     - +0.130
+     - -
+     - 0
+     - 21.63e6 die
+     - 68fe967
+     - ``excerpts/signoff_top.txt``
+   * - pw13, steps13
+     - both
+     - make power-signoff, scan shift, four-state reset, flat timing, clock report, power estimate, hand-off, power breakdown: all passed
+     - +1.146 (flat)
+     - 0
+     - +0.130 (flat)
+     - -
+     - -
+     - -
+     - 68fe967
+     - ``excerpts/``, ``power_idle.rst``

@@ -290,10 +290,136 @@ Left as it is: the ungated core_clk tree (0.38 mW) still reaches flops that stan
 the east port edge (the gate enables, the partition clears and status flops, ``tmcc_valid``, ``symbol_start``),
 which the floorplan places there for timing. The tag-gap counter stays ungated (specification, Power).
 
+Release 1.3 against release 1.2
+-------------------------------
+
+"Before" is release 1.2. Its block figures are release-6's (commit 913b1f8); its groups are those of the same top
+with ERRORS bit 8 in its RTL (power-r05, whose typical-corner windows ran on a rebuild of commit 1287cf1 that gave
+the same slow figures to the last digit), because release-6's top had the bit on its spare cells. "After" is
+release 1.3 as signed off: so13-part and so13-top (commit 68fe967), ``make power-signoff`` (pw13) and ``make
+power-breakdown`` on their runs, and the project's steps on their views (steps13).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - top, mW, before / after
+     - idle, slow
+     - full load, slow
+     - idle, typical
+     - full load, typical
+   * - core_clk trunk and H
+     - 0.382 / 0.263
+     - 0.382 / 0.263
+     - 0.465 / 0.313
+     - 0.465 / 0.313
+   * - ungated roots, local chains, their delay stages, gates
+     - 0.120 / 0.140
+     - 0.127 / 0.145
+     - 0.148 / 0.173
+     - 0.158 / 0.180
+   * - ungated core_clk tree
+     - 0.795 / 0.375
+     - 0.794 / 0.375
+     - 0.982 / 0.454
+     - 0.982 / 0.454
+   * - ungated core_clk flops
+     - 0.854 / 0.227
+     - 0.836 / 0.214
+     - 1.069 / 0.284
+     - 1.046 / 0.268
+   * - ungated eq_clk tree and flops
+     - 0.509 / 0.260
+     - 0.505 / 0.253
+     - 0.632 / 0.322
+     - 0.626 / 0.313
+   * - reg_clk tree and flops
+     - 0.074 / 0.072
+     - 0.074 / 0.072
+     - 0.091 / 0.089
+     - 0.091 / 0.089
+   * - gated trees and flops, other logic
+     - 0.026 / 0.025
+     - 7.307 / 7.290
+     - 0.031 / 0.029
+     - 9.026 / 9.005
+   * - ping-pong SRAMs
+     - 0.000 / 0.000
+     - 1.312 / 1.312
+     - 0.000 / 0.000
+     - 1.683 / 1.683
+   * - leakage
+     - 0.042 / 0.042
+     - 0.042 / 0.041
+     - 0.048 / 0.049
+     - 0.048 / 0.049
+   * - whole top, SRAMs included
+     - 2.800 / 1.402
+     - 11.379 / 9.966
+     - 3.465 / 1.713
+     - 14.124 / 12.354
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release 1.2 (release-6)
+     - release 1.3 (so13, steps13, pw13)
+   * - block standard cells, idle and full load, slow
+     - 2.906, 28.512 mW (10.19%)
+     - 1.467, 27.099 mW (5.41%)
+   * - block standard cells, idle and full load, typical
+     - 3.580, 35.467 mW (10.09%)
+     - 1.772, 33.690 mW (5.26%)
+   * - top's cells after synthesis, placed cell area
+     - 15,737; 395,530 um²
+     - 15,736; 405,380 um²
+   * - top's design area and utilization (flow)
+     - 18,216,338 um², 85% (power-r05)
+     - 18,214,093 um², 85%
+   * - top's wire length
+     - 2,076,376 um
+     - 2,079,900 um
+   * - setup and hold, partition
+     - +1.146, +0.131 ns
+     - +1.146, +0.131 ns (same layout)
+   * - setup and hold, top
+     - +2.394, +0.119 ns
+     - +2.364, +0.130 ns
+   * - setup and hold, flat
+     - +1.146, +0.124 ns
+     - +1.146, +0.130 ns
+   * - core_clk insertion and skew
+     - 4.290 ns, 0.246 ns over 12,134 sinks
+     - 4.654 ns, 0.239 ns over 12,136 sinks
+   * - arrival at the five gates
+     - 2.200 to 2.247 ns (0.047 ns)
+     - 2.518 to 2.591 ns (0.073 ns)
+   * - SRAM clock pin against its registers
+     - 0.060 ns
+     - 0.020 ns
+   * - eq_clk insertion and skew
+     - 2.348 ns, 0.124 ns
+     - 2.569 ns, 0.283 ns
+   * - worst clock gate enable slack
+     - 5.419 ns (eq_clk gate)
+     - 3.438 ns (``u_link_core.u_gate_data``)
+   * - static IR drop, top
+     - 0.073%
+     - 0.026%
+
+The partition's layout is the same as release 1.2's, so its figures are too. The top's full-load power falls with
+its idle power, since the savings lie in clocks that never stop. The core_clk insertion rises by 0.36 ns with the
+sg13g2_buf_8 trunk and trees, and keeps 0.45 ns to its limit. eq_clk keeps 0.13 ns to its 2.7 ns limit with its
+chain on sg13g2_buf_16 (so13-top-a had 0.017 ns with it on sg13g2_buf_8). The top's IR drop falls with its clock
+power. The release-6 column of the clock report is release-6's changed top, whose figures its base top shared.
+
 Not run or not checked
 ----------------------
 
 * Glitch power: the sign-off activity comes from a run without cell delays.
+* The fill's coupling (make fill-timing) and the kit's extra DRC rules were not run on release 1.3's top.
 * The partition's idle figure is its cell and SRAM leakage, on the reasoning that its clock is stopped. The top's
   idle run shows no activity on the partition clock nets behind the gates; the partition's own runs were not made
   with a stopped clock.
