@@ -207,7 +207,7 @@ in how the plan works. The findings concern figures and text.
      - minor
      - The SRAMs have a row of their own, and the planned figures are 1.44 mW idle and 27.05 mW full load in
        standard cells.
-     - make power-signoff on the release's layouts
+     - pw13 (``make power-signoff``): 1.467 mW idle, 27.10 mW full load
    * - P2
      - In shift mode scan_clk reaches the core_clk registers through the trunk, which comes about 0.3 ns later
        with sg13g2_buf_8. The delay stages that bring eq_clk and reg_clk to the core_clk arrival in shift mode were
@@ -215,7 +215,7 @@ in how the plan works. The findings concern figures and text.
      - minor
      - The flow counts those stages on each layout's extracted wires after detailed routing, so they follow the
        trunk. The specification says so.
-     - flat timing in shift mode, make scan-shift-top
+     - steps13: flat timing in shift mode (hold +0.137 ns at fast), scan shift through all 12 chains
    * - P3
      - The tag-gap counter was kept ungated because a gate with its chain would cost about as much, but the
        table shows a gate with its chain at half the counter's 0.024 mW.
@@ -228,4 +228,4 @@ in how the plan works. The findings concern figures and text.
      - note
      - The text gives about 2.5 ns from release 1.3 and says that the roots match in delay, not in stage count.
        The clock report's table gives the release's arrivals.
-     - make clock-report
+     - steps13 (``make clock-report``): gates at 2.518 to 2.591 ns
