@@ -1573,3 +1573,14 @@ and release-4's in that of f0eb2b2.
      - -
      - 68fe967
      - ``excerpts/``, ``power_idle.rst``
+   * - ci-r18
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 21:27 to 21:35; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 25d1703
+     - -
