@@ -527,8 +527,9 @@ Open items
 * The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
   drc-r08), outside the daily sign-off. The stricter antenna deck found no marker on release 1.1's top
   (antenna-r02, ``make antenna-strict-deint_top``).
-* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill) on release 1.1's and 1.2's
-  layouts, not yet on release 1.3's top, and the partitions' timing models were written without it.
+* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill; on release 1.3's layouts
+  fill-timing-r06: top setup +2.267 to +2.153 ns, hold +0.123 ns or better, the trunk 0.27 ns later at the gates),
+  and the partitions' timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.
 * Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).

@@ -1584,3 +1584,14 @@ and release-4's in that of f0eb2b2.
      - -
      - 25d1703
      - -
+   * - fill-timing-r06
+     - both
+     - make fill-timing on so13's layouts with their fill tied to ground: every slack positive, gates 0.27 ns later
+     - +2.153 (top)
+     - 0
+     - +0.123
+     - -
+     - -
+     - -
+     - cc11ce6 (68fe967's layouts)
+     - ``power_idle.rst``

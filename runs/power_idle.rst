@@ -415,11 +415,29 @@ sg13g2_buf_8 trunk and trees, and keeps 0.45 ns to its limit. eq_clk keeps 0.13 
 chain on sg13g2_buf_16 (so13-top-a had 0.017 ns with it on sg13g2_buf_8). The top's IR drop falls with its clock
 power. The release-6 column of the clock report is release-6's changed top, whose figures its base top shared.
 
+fill-timing-r06: release 1.3's layouts with their fill
+------------------------------------------------------
+
+``make fill-timing`` (eight threads, 22 s) on so13-top's and so13-part's layouts (commit 68fe967, top DEF
+c29e236a276a, filled GDS e20677a85f66), with the fill tied to ground as in fill-timing-r04::
+
+   deint_top   func   slow_1p08V_125C  setup    2.267   2.153  -0.114  u_registers.read_data[1] (path_delay)
+   deint_top   func   fast_1p32V_m40C  hold     0.138   0.137  -0.001  u_eq_path.u_link_eq.symbol_set[23] (eq_clk)
+   deint_top   shift  fast_1p32V_m40C  hold     0.140   0.123  -0.017  u_merge_b.skid_valid (scan_clk)
+   deint_part  func   slow_1p08V_125C  setup    1.145   1.126  -0.019
+   gates insertion, slow            2.738 to 3.007 ns, skew 0.077 to 0.054 ns
+   RESULT PASS
+
+Every slack stays positive. The grounded fill, a bound on the floating fill's coupling, delays the trunk to the
+gates by 0.27 ns at slow in the router's extraction, 0.02 ns more than on release 1.2's base (fill-timing-r05), since
+the trunk's sg13g2_buf_8 drives the added capacitance more slowly. Added to so13-top's 4.654 ns that bounds core_clk
+insertion near 4.92 ns, inside 5.1 ns. eq_clk and the clock report were not rerun with fill.
+
 Not run or not checked
 ----------------------
 
 * Glitch power: the sign-off activity comes from a run without cell delays.
-* The fill's coupling (make fill-timing) and the kit's extra DRC rules were not run on release 1.3's top.
+* The kit's extra DRC rules were not run on release 1.3's top.
 * The partition's idle figure is its cell and SRAM leakage, on the reasoning that its clock is stopped. The top's
   idle run shows no activity on the partition clock nets behind the gates; the partition's own runs were not made
   with a stopped clock.
