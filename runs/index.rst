@@ -1595,3 +1595,14 @@ and release-4's in that of f0eb2b2.
      - -
      - cc11ce6 (68fe967's layouts)
      - ``power_idle.rst``
+   * - so13-top-b
+     - top
+     - sign-off, whole, on power-r10's layout: stopped by hand after about eight minutes, before any verdict, when power-r11 replaced that layout (the layout run before it was stopped once during synthesis and started again in the right order, partition first)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 0c70b7a
+     - -
