@@ -1606,3 +1606,14 @@ and release-4's in that of f0eb2b2.
      - -
      - 0c70b7a
      - -
+   * - ci-r19
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 21:48 to 21:57 (also passed on 30c79ee at 21:41 to 21:49); the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 845fb47
+     - -
