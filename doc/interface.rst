@@ -297,8 +297,9 @@ TMCC parameter sideband
    * - [28]
      - partial reception
    * - [29]
-     - held: the decoder's held flag when eq started the symbol, carried in the symbol's record, or 0 when the
-       symbol's set came from the override registers
+     - held: the decoder's held flag as left by every carrier before the symbol's first one, so a restart that
+       the first carrier brings shows from the next symbol. It is carried in the symbol's record, and it is 0 when
+       the symbol's set came from the override registers
    * - [30]
      - layer A unsupported (only a layer with cells in the symbol's arrangement is flagged)
    * - [31]
@@ -408,8 +409,8 @@ of the core_clk cycle after the one in which it is performed, and a fall of the 
 cycle is kept.
 
 TMCC_STATUS[2:0], [6:3], TMCC_A, TMCC_B and TMCC_FLAGS come from the latest TMCC report. They show the decoder's
-applied set even while the override is on. TMCC_STATUS[8:7] are the unsupported flags of the last processed symbol
-and change with ``tmcc_param``.
+applied set even while the override is on. While TMCC_STATUS[2] is 0, TMCC_A, TMCC_B and TMCC_FLAGS read 0.
+TMCC_STATUS[8:7] are the unsupported flags of the last processed symbol and change with ``tmcc_param``.
 
 Resets
 ------
@@ -443,6 +444,9 @@ effects.
   and brings the link up.
 * With the override on, symbols are passed again at once. Otherwise they are passed after two agreeing clean
   frames (or a countdown to 0).
+* Core keeps its last processed symbol, both modulation queues and the symbol count. A symbol that core has begun
+  when it sees ``eq_up`` low has its tag check and parameter comparison, but no ``tmcc_valid`` and no count in
+  SYMBOLS.
 
 ``reg_rst_n`` alone:
 
@@ -461,9 +465,10 @@ No port accepts a transfer while the logic behind it is in reset, clearing or no
 * ``ctl_ack`` never rises while the reg or core logic is in reset.
 * The partition's ``cell_ready`` is low while the partition is in reset or clearing.
 
-A carrier presented in the first cycle after ``eq_rst_n`` or ``core_rst_n`` is released is not accepted, because
-the link needs several cycles of both clocks to reach RUN. A register request in the first cycle after either
-``reg_rst_n`` or ``core_rst_n`` is released is performed once both sides are out of reset.
+A carrier presented in the first cycle after ``eq_rst_n`` is released is not accepted, because the link needs
+several cycles of both clocks to reach RUN. ``carrier_ready`` falls within four eq_clk cycles of the assertion of
+``core_rst_n``. A carrier accepted before that belongs to the symbol that eq abandons. A register request in the
+first cycle after either ``reg_rst_n`` or ``core_rst_n`` is released is performed once both sides are out of reset.
 
 Meeting requests
 ----------------

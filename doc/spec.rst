@@ -250,9 +250,9 @@ The applied set S is invalid after an eq reset. On a clean frame with current se
 2. else if C differs from S and the frame immediately before was clean with the same current set C, S takes C
 3. else S is unchanged
 
-A failed frame between two clean ones breaks the agreement. A changed S applies from the next symbol that eq
-starts after this frame's position 203. The held flag is set by a failed frame (bad sync word or not clean) or a
-loss of lock, and cleared by a clean frame.
+A failed frame or a loss of lock between two clean ones breaks the agreement. A changed S applies from the next
+symbol that eq starts after this frame's position 203. The held flag is set by a failed frame (bad sync word or not
+clean) or a loss of lock, and cleared by a clean frame.
 
 Besides an order error, three events restart the decoder: a symbol abandoned by a link restart, a tag gap seen at
 a symbol start, and a change of mode or reception applied at a symbol start. Each drops lock, sets the held flag if
@@ -283,8 +283,8 @@ The core side has three states:
 * UP_WAIT (``core_up`` = 1): no symbol is pending. When ``eq_up`` is seen 1 on two core_clk edges in a row it
   enters RUN and sends the configuration. When ``eq_up`` has not risen within 4,096 core_clk cycles it returns to
   DOWN and clears the banks again.
-* RUN: when ``eq_up`` is seen 0, stops reading, drops pending symbols, lets partitions and merges drain, returns
-  to DOWN and clears all banks again.
+* RUN: when ``eq_up`` is seen 0, returns to DOWN at once, stops reading and drops pending symbols. The clear of all
+  banks starts once the partitions and merges have drained.
 
 Core returns both release toggles to 0 on every entry to DOWN (core reset, loss of ``eq_up``, time-out), while eq
 is not in RUN and ignores them. The time-out covers an eq reset that strikes while core waits in UP_WAIT: eq then
@@ -294,14 +294,13 @@ resolve that edge one cycle apart. Core takes the synchronized done level as its
 queues only edges made in RUN.
 
 In RUN, eq writes a symbol into the next buffer only when that buffer is free. If it is not free when a symbol's
-first carrier arrives, ``carrier_ready`` stays low until it is released. When a symbol is complete and is passed on,
-eq writes the symbol-done record (buffer, tag, mode, three_segment, applied set, arrangement and the held flag) into
-a holding register and toggles ``done_toggle`` at least one eq_clk cycle later. The held flag is the decoder's
-flag when eq started the symbol, or 0 when the symbol's set came from the override registers, and it becomes
-``tmcc_param[29]``. Core owns that buffer from then on, and the
-next symbol goes to the other buffer. Core takes each toggle edge as a new symbol, captures the record and queues
-it (at most two pending). After it has read every word of the symbol it toggles ``release_toggle[buffer]``, and eq
-marks the buffer free when it sees the change.
+first carrier arrives, ``carrier_ready`` stays low until it is released. When a symbol is complete and is passed
+on, eq writes the symbol-done record (buffer, tag, mode, three_segment, applied set, arrangement and the held flag)
+into a holding register and toggles ``done_toggle`` at least one eq_clk cycle later. The held flag is the one that
+``tmcc_param[29]`` shows (interface specification, TMCC parameter sideband). Core owns that buffer from then on,
+and the next symbol goes to the other buffer. Core takes each toggle edge as a new symbol, captures the record and
+queues it (at most two pending). After it has read every word of the symbol it toggles ``release_toggle[buffer]``,
+and eq marks the buffer free when it sees the change.
 
 ``carrier_ready`` is low while eq is in reset, while eq is not in RUN or waits for core's configuration, while the
 next buffer is not free at a symbol start, in the cycle after a symbol's last carrier, and during the TMCC decode.
@@ -311,7 +310,7 @@ It never depends on ``carrier_valid``. Carriers are still accepted, for TMCC, wh
 Two more records cross with a toggle and a holding register:
 
 * TMCC report, eq to core: {applied set (27), set valid, locked, held, countdown (4) of the last clean frame}, sent
-  after every frame decode or change of lock and on entering RUN.
+  after every frame decode, sync word mismatch or change of lock and on entering RUN.
 * Configuration, core to eq: {mode (2), three_segment, override, override set (27)}, sent on every write to
   CONTROL or OVERRIDE_* and on entering RUN. eq applies it at the next symbol start.
 
@@ -336,7 +335,7 @@ The scheduler processes pending symbols in order. Every parameter comes from the
 the registers. For each symbol it does the following.
 
 1. Tag check. If the tag is not the previous processed symbol's tag + 1 mod 256, all banks are cleared and ERRORS
-   counts a tag gap. The first symbol after a full clear is not checked.
+   counts a tag gap. The first symbol after the link comes up is not checked.
 2. Parameter changes, against the last processed symbol:
 
    * mode, three_segment or arrangement changed: clear all banks and reset both modulation queues
@@ -359,9 +358,9 @@ Layer B uses slots 1 and 2 in the split arrangement.
 
 Each layer has a modulation queue of depth 2. When it is full, a new entry overwrites the newer entry. n counts
 processed symbols. The effective modulation and code rate of a layer for symbol n are those of the newest entry
-with apply_at <= n. Entries at or before n are retired into the current value. With I = 0 a change applies at
-once. Resetting a queue empties it and makes the symbol's own modulation and code rate current at once. A tag-gap
-clear does not touch the queues.
+with apply_at <= n. Entries at or before n are retired into the current value. With I = 0 or an unused interleave
+code, a change applies at once. Resetting a queue empties it and makes the symbol's own modulation and code rate
+current at once. A tag-gap clear does not touch the queues.
 
 The delay of 95·I symbols matches the deinterleaver. Every carrier leaves the deinterleaver 95·I symbols after it
 was mapped at the transmitter, whatever its own delay line, so a modulation change reaches the output exactly that
