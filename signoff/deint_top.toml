@@ -24,3 +24,18 @@ extra_rules = false
 top = "reset_registers_tb"
 files = ["tests/reset_registers_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Resets of one domain against the crossings: a configuration write aimed at the entry to RUN after an eq or a
+# core reset, a read cut by a core reset, and an eq reset just after a symbol (tb/README.rst).
+[[extra_bench]]
+top = "link_reset_tb"
+files = ["tests/link_reset_tb.sv"]
+plusargs = ["+test=config_eq_reset", "+test=config_core_reset", "+test=read_core_reset", "+test=done_eq_reset"]
+
+# The carrier port and the status flags: the low cycle after a symbol's last carrier, the configuration a symbol
+# starts with, a core reset against a symbol's first carriers, the held flag after an order error at a boundary,
+# an absent layer B, and TMCC_STATUS[8:7] against tmcc_param (tb/README.rst).
+[[extra_bench]]
+top = "symbol_start_tb"
+files = ["model/deint_model_pkg.sv", "tests/symbol_start_tb.sv"]
+plusargs = ["+test=ready_gap", "+test=start_config", "+test=start_reset", "+test=held_flag", "+test=absent_layer", "+test=status_flags"]
