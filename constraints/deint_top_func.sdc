@@ -109,7 +109,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [crossing_cells u_eq_p
 # link eq to core: symbol-done toggle, no hold relation between the clocks
 set_false_path -hold -from [crossing_cells u_eq_path.u_link_eq.done_toggle*] -to [crossing_pins u_link_core.u_sync_done.first_stage*/D]
 
-# link eq to core: symbol-done record, held from one eq_clk cycle before its toggle, taken into the symbol queue
+# link eq to core: symbol-done record, held from two eq_clk cycles before its toggle, taken into the symbol queue
 set_max_delay $crossing_bound -ignore_clock_latency -from [crossing_cells u_eq_path.u_link_eq.done_info*] -to [crossing_pins u_link_core.queue_data*/D]
 # link eq to core: symbol-done record, no hold relation between the clocks
 set_false_path -hold -from [crossing_cells u_eq_path.u_link_eq.done_info*] -to [crossing_pins u_link_core.queue_data*/D]
@@ -139,7 +139,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [crossing_cells u_link
 # link core to eq: configuration toggle, no hold relation between the clocks
 set_false_path -hold -from [crossing_cells u_link_core.config_toggle*] -to [crossing_pins u_eq_path.u_link_eq.u_sync_config.first_stage*/D]
 
-# link core to eq: configuration record, loaded one core_clk cycle before its toggle and held until the next
+# link core to eq: configuration record, loaded one core_clk cycle before its toggle and held at least eight cycles after it
 set_max_delay $crossing_bound -ignore_clock_latency -from [crossing_cells u_link_core.config_data*] -to [crossing_pins u_eq_path.u_link_eq.pending_config*/D]
 # link core to eq: configuration record, no hold relation between the clocks
 set_false_path -hold -from [crossing_cells u_link_core.config_data*] -to [crossing_pins u_eq_path.u_link_eq.pending_config*/D]
@@ -166,8 +166,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [crossing_cells u_regi
 set_false_path -hold -from [crossing_cells u_registers.read_data*] -to [crossing_pins u_register_port.ctl_rdata*/D]
 
 # RESETS
-# Each reset input is asynchronous and reaches only its domain's reset synchronizer, which releases it on its own
-# clock. The wire to it is bounded to one period of that clock and has no hold check.
+# Each reset input is asynchronous and reaches only its domain's reset synchronizer, and core_rst_n also the
+# register port's, each of which releases it on its own clock. The wire to it is bounded to one period of that
+# clock and has no hold check.
 set_max_delay 11.428 -ignore_clock_latency -from [get_ports core_rst_n] -to [crossing_pins u_reset_sync_core.*/RESET_B]
 # core reset input: asynchronous, no hold relation
 set_false_path -hold -from [get_ports core_rst_n] -to [crossing_pins u_reset_sync_core.*/RESET_B]
@@ -179,3 +180,7 @@ set_false_path -hold -from [get_ports eq_rst_n] -to [crossing_pins u_reset_sync_
 set_max_delay 50.0 -ignore_clock_latency -from [get_ports reg_rst_n] -to [crossing_pins u_reset_sync_reg.*/RESET_B]
 # reg reset input: asynchronous, no hold relation
 set_false_path -hold -from [get_ports reg_rst_n] -to [crossing_pins u_reset_sync_reg.*/RESET_B]
+# core reset input, second synchronizer on reg_clk for the register port: asynchronous, bounded to one reg_clk period
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports core_rst_n] -to [crossing_pins u_reset_sync_core_reg.*/RESET_B]
+# core reset input on reg_clk: asynchronous, no hold relation
+set_false_path -hold -from [get_ports core_rst_n] -to [crossing_pins u_reset_sync_core_reg.*/RESET_B]

@@ -155,12 +155,12 @@ timing rather than by a field or state of its own, the specification, section Sy
      - +test=reset_eq
    * - A core reset right after a release toggle returns the toggle to 0, which eq takes as a second release.
      - serious
-     - Release toggles return to 0 only on entering DOWN, together with ``core_up`` low, and eq frees both buffers
-       at the next link start.
+     - Release toggles return to 0 only in DOWN, after ``core_up`` has fallen, and eq frees both buffers at the next
+       link start.
      - +test=reset_core
    * - Release toggles cleared at UP_WAIT let eq start the link with a stale release still in flight.
      - serious
-     - Release toggles return to 0 on entering DOWN, not UP_WAIT.
+     - Release toggles return to 0 in DOWN, before the clear ends, not at UP_WAIT.
      - +test=reset_eq, link model
    * - A clear that ends while a link level is still in flight lets core take a stale ``eq_up`` low.
      - moderate

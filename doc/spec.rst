@@ -40,7 +40,7 @@ Units and pipeline
      - function
    * - ``deint_carrier_in``
      - eq_clk
-     - input skid buffer, order check, carrier classification, quantization
+     - order check at the port, carrier classification, quantization
    * - ``deint_tmcc_decoder``
      - eq_clk
      - differential demodulation, sync search, majority-logic decoding, applied set
@@ -286,8 +286,8 @@ The core side has three states:
 * RUN: when ``eq_up`` is seen 0, returns to DOWN at once, stops reading and drops pending symbols. The clear of all
   banks starts once the partitions and merges have drained.
 
-Core returns both release toggles to 0 on every entry to DOWN (core reset, loss of ``eq_up``, time-out), while eq
-is not in RUN and ignores them. The time-out covers an eq reset that strikes while core waits in UP_WAIT: eq then
+Core holds both release toggles at 0 while it is in DOWN (after a core reset, a loss of ``eq_up`` or a time-out),
+while eq is not in RUN and ignores them. A core reset itself does not move them. The time-out covers an eq reset that strikes while core waits in UP_WAIT: eq then
 waits for ``core_up`` low and core for ``eq_up`` high, and without it neither would move. RUN needs two samples of
 ``eq_up`` because eq sets its done toggle to 0 on the edge that raises ``eq_up``, and the two synchronizers may
 resolve that edge one cycle apart. Core takes the synchronized done level as its reference on entering RUN, so it
@@ -314,19 +314,35 @@ Two more records cross with a toggle and a holding register:
 * Configuration, core to eq: {mode (2), three_segment, override, override set (27)}, sent on every write to
   CONTROL or OVERRIDE_* and on entering RUN. eq applies it at the next symbol start.
 
-The hand-over was model-checked before its RTL was written (the link protocol model, its notes beside the
-model). The model led to the UP_WAIT time-out and to the release toggles returning to 0 on the way down, which the
-RTL has. Four more of its points are held by timing in the RTL rather than by a field or state of their own:
+The hand-over was model-checked before its RTL was written (the link protocol model, its notes beside the model),
+and again after the done toggle, its record and the release toggles lost their resets (model-r01). The model led to
+the UP_WAIT time-out and to the release toggles returning to 0 on the way down, which the RTL has. Four more of its
+points are held by timing in the RTL rather than by a field or state of their own:
 
-* eq frees a buffer on any release change. A change that only returns a toggle to 0 is made in the cycle in which
-  core drops ``core_up``, so eq leaves RUN within a cycle of seeing it, and the link start frees both buffers
-  anyway. Core then stays in DOWN for the 2,048-cycle clear.
-* ``done_info`` has no valid flag. The done toggle is set to 0 when the link starts, and core adopts the done level
-  on entering RUN, so a stale level is never taken as a symbol.
+* eq frees a buffer on any release change. A change that only returns a toggle to 0 is made while core is in DOWN,
+  at the earliest one cycle after core drops ``core_up``, so eq leaves RUN within a cycle of seeing it, and the link
+  start frees both buffers anyway. Core then stays in DOWN for the 2,048-cycle clear.
+* ``done_info`` has no valid flag. The done toggle is set to 0 on the edge that raises ``eq_up``, and core adopts
+  the done level on entering RUN, after two samples of ``eq_up``, by which time the done synchronizer shows that
+  0. A stale level is therefore never taken as a symbol.
 * A done edge that reaches core in UP_WAIT is not kept. eq cannot finish a symbol in the few cycles between raising
   ``eq_up`` and core's entry to RUN, since the shortest symbol takes 108 eq_clk cycles and eq waits for the
   configuration first.
 * ``done_info`` stays stable until core has captured it. eq writes the next record at least one symbol later.
+
+A reset of one side never changes what the other side may be capturing. The holding registers of the crossings
+(``done_info``, the TMCC report, the configuration record, core's read data and the front end's request fields)
+have no reset, so a reset leaves the last record in place. The done toggle and the release toggles have no reset
+either. The done toggle keeps its level through an eq reset and returns to 0 on the edge that enters RUN, and the
+release toggles return to 0 in DOWN. A TMCC or configuration toggle that its reset returns to 0 makes the receiver
+take the same record again. The front end takes core's acknowledge only while its own view of the core reset, a
+``deint_reset_sync`` of ``core_rst_n`` on reg_clk that asserts with it, is released, so an acknowledge that a core
+reset cuts short is never taken, and core performs the request again after the reset.
+
+Configuration sends are spaced by nine core_clk cycles. Each toggle level and its record then stand for eight
+cycles (91 ns), longer than the four eq_clk edges (62 ns) that eq needs to capture them. A write or the entry to
+RUN during the spacing is sent at its end with the registers as they are then. TMCC reports are spaced by eight
+eq_clk cycles (123 ns) in the same way, and the done and release toggles move at most once a symbol.
 
 Symbol processing
 -----------------
@@ -801,8 +817,9 @@ through a ``deint_reset_sync`` on its muxed clock, so it asserts at once and rel
 synchronizer sits at the center and its output is buffered to the partitions' ``core_rst_n`` pins. Recovery and
 removal are timed as normal paths. In shift mode ``scan_mode`` holds every reset inactive.
 
-Every control register has an asynchronous reset. Pure datapath storage (SRAM data registers, FIFO storage) may go
-without one. What a reset of one domain alone does at the ports is given in the interface specification, section
+Every control register has an asynchronous reset, except the done toggle and the two release toggles, which the
+link protocol sets before the other side uses them (section Symbol hand-over). Pure datapath storage (SRAM data
+registers, FIFO storage, the holding registers of the crossings) may go without one. What a reset of one domain alone does at the ports is given in the interface specification, section
 Resets.
 
 Clock-domain crossings
@@ -823,7 +840,7 @@ Clock-domain crossings
      - level, two flops resetting to 1 (``deint_sync_set``)
    * - ``done_toggle`` and symbol-done record
      - eq to core
-     - toggle through ``deint_sync``, record held from one eq_clk cycle before the toggle until the next toggle
+     - toggle through ``deint_sync``, record held from two eq_clk cycles before the toggle until the next toggle
    * - ``release_toggle[1:0]``
      - core to eq
      - one toggle for each buffer, each through ``deint_sync``
@@ -835,7 +852,7 @@ Clock-domain crossings
      - toggle through ``deint_sync`` with a holding register
    * - ``config_toggle`` and configuration
      - core to eq
-     - toggle through ``deint_sync`` with a holding register
+     - toggle through ``deint_sync`` with a holding register, sends spaced by nine core_clk cycles
    * - register request and its fields
      - reg to core
      - four-phase request through ``deint_sync``, write, address and data held by the front end until the
@@ -845,7 +862,7 @@ Clock-domain crossings
      - acknowledge through ``deint_sync_set``, read data held by core until the request drops
    * - ``core_rst_n``, ``eq_rst_n``, ``reg_rst_n``
      - into each domain
-     - ``deint_reset_sync``
+     - ``deint_reset_sync``, and ``core_rst_n`` a second time on reg_clk for the front end
 
 Every crossing path is bounded with a maximum delay that ignores clock latency and is excluded from hold checks,
 each with its written reason in the constraints. We use no clock groups.

@@ -83,8 +83,9 @@ begin
   end;
 end;
 
--- A reset may end a pulse before the receiver has sampled it, so the pulse is lost.
-procedure send_reset(var c: channel_t; swallow: boolean);
+-- A reset, or the return of a release toggle to 0 in DOWN, may end a pulse before the
+-- receiver has sampled it, so the pulse is lost.
+procedure send_low(var c: channel_t; swallow: boolean);
 begin
   if c.level then
     if swallow & !c.fresh & c.pending > 0 then
@@ -186,11 +187,11 @@ begin
   whole := false;
 end;
 
-procedure eq_reset(swallow_up: boolean; swallow_done: boolean);
+-- The done toggle and done_info have no reset and keep their levels.
+procedure eq_reset(swallow_up: boolean);
 begin
   eq_link := EQ_DOWN;
-  send_reset(eq_up, swallow_up);
-  send_reset(done, swallow_done);
+  send_low(eq_up, swallow_up);
   receiver_reset(core_up, UP_SYNC_RESET);
   for b: buffer_t do
     receiver_reset(release[b], false);
@@ -202,7 +203,6 @@ begin
   whole := false;
   next_buffer := 0;
   symbol_number := 0;
-  invalidate_done_info();
 end;
 
 -- CORE SIDE
@@ -219,12 +219,12 @@ procedure core_down();
 begin
   drop_queue();
   send(core_up, false);
-  send(release[0], false);
-  send(release[1], false);
   core_link := CORE_DOWN;
   clearing := true;
 end;
 
+-- The toggles and done_info have no reset. The model starts them at 0 and invalid, and
+-- does not explore other power-on levels.
 startstate "power on"
 begin
   power_on(eq_up, UP_SYNC_RESET);
@@ -233,7 +233,8 @@ begin
   for b: buffer_t do
     power_on(release[b], false);
   end;
-  eq_reset(false, false);
+  eq_reset(false);
+  invalidate_done_info();
   core_link := CORE_DOWN;
   clearing := true;
   done_reference := false;
@@ -244,23 +245,22 @@ begin
 end;
 
 -- RESETS
-ruleset swallow_up: boolean; swallow_done: boolean do
+ruleset swallow_up: boolean do
   rule "eq reset"
     !quiet
   ==>
   begin
-    eq_reset(swallow_up, swallow_done);
+    eq_reset(swallow_up);
   end;
 end;
 
-ruleset swallow_up: boolean; swallow_release_0: boolean; swallow_release_1: boolean do
+-- The release toggles have no reset and keep their levels.
+ruleset swallow_up: boolean do
   rule "core reset"
     !quiet
   ==>
   begin
-    send_reset(core_up, swallow_up);
-    send_reset(release[0], swallow_release_0);
-    send_reset(release[1], swallow_release_1);
+    send_low(core_up, swallow_up);
     receiver_reset(eq_up, UP_SYNC_RESET);
     receiver_reset(done, false);
     done_reference := false;
@@ -284,7 +284,8 @@ ruleset b: buffer_t do
 end;
 
 -- A link level may change twice before the receiver samples it, and then the pulse is
--- lost. The toggles change only once a symbol, apart from resets (see send_reset).
+-- lost. The toggles change at most once a symbol, and a release pulse cut short by its
+-- return to 0 is covered by send_low.
 rule "core misses an eq_up pulse" eq_up.pending >= 2 ==> begin eq_up.pending := eq_up.pending - 2; end;
 rule "eq misses a core_up pulse" core_up.pending >= 2 ==> begin core_up.pending := core_up.pending - 2; end;
 
@@ -380,17 +381,28 @@ ruleset b: buffer_t do
   ==>
   begin
     release_reference[b] := release[b].seen;
-    if owner[b] = OWNER_CORE then
-      owner[b] := OWNER_FREE;
-    else
+    if owner[b] != OWNER_CORE then
       assert core_link = CORE_DOWN "release of a buffer that core does not own";
     end;
+    owner[b] := OWNER_FREE;
   end;
 end;
 
 -- CORE LINK
+-- The release toggles return to 0 on the first core_clk edge in DOWN. The clear takes
+-- 2,048 edges, so it never ends before they are back at 0.
+ruleset swallow_0: boolean; swallow_1: boolean do
+  rule "core returns the releases to 0"
+    core_link = CORE_DOWN & (release[0].level | release[1].level)
+  ==>
+  begin
+    send_low(release[0], swallow_0);
+    send_low(release[1], swallow_1);
+  end;
+end;
+
 rule "core clear ends"
-  core_link = CORE_DOWN & clearing & settled()
+  core_link = CORE_DOWN & clearing & !release[0].level & !release[1].level & settled()
 ==>
 begin
   clearing := false;
@@ -405,8 +417,10 @@ begin
   core_link := CORE_UP_WAIT;
 end;
 
+-- eq lowers its done toggle on the edge that raises eq_up, and core enters RUN only after
+-- two samples of eq_up, so the done synchronizer has delivered that change by then.
 rule "core sees eq up"
-  core_link = CORE_UP_WAIT & eq_up.seen
+  core_link = CORE_UP_WAIT & eq_up.seen & !busy(done)
 ==>
 begin
   core_link := CORE_RUN;

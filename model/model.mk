@@ -11,7 +11,7 @@ LINK_MODEL_DIR := $(BUILD)/link_model
 LINK_NEGATIVE := sync_reset_low no_down_wait no_first_carrier
 
 link_edit_sync_reset_low := s/^  UP_SYNC_RESET: true;/  UP_SYNC_RESET: false;/
-link_expect_sync_reset_low := invariant "eq never writes a buffer that core owns" failed
+link_expect_sync_reset_low := symbol that eq did not complete since the link started
 
 link_edit_no_down_wait := s/^  EQ_WAITS_FOR_CORE_DOWN: true;/  EQ_WAITS_FOR_CORE_DOWN: false;/
 link_expect_no_down_wait := symbol taken twice or out of order

@@ -1,4 +1,4 @@
-// Carrier port: skid buffer, order check, carrier classification and quantization.
+// Carrier port: order check, carrier classification and quantization.
 module deint_carrier_in (
   input  logic eq_clk,
   input  logic eq_clk_gated,
@@ -14,8 +14,7 @@ module deint_carrier_in (
   input  logic [3:0] carrier_segment,
 
   input  logic link_run,
-  input  logic consume_enable,         // link up and no decode stall
-  input  logic start_enable,           // next buffer free
+  input  logic accept_next,            // eq can take a carrier in the next cycle
   input  logic [1:0] start_mode,       // configuration for the next symbol
   input  logic start_three_segment,
   input  logic [1:0] symbol_mode,
@@ -66,49 +65,30 @@ module deint_carrier_in (
     end
   endfunction
 
-  // SKID BUFFER
+  // PORT ENTRY
+  // The order check works on the carrier at the port, so a symbol starts in the cycle in which its first
+  // carrier is accepted. carrier_ready is set a cycle ahead from the link's next state, so every carrier
+  // that is accepted can be taken at once.
 
-  entry_t port_entry;
   entry_t head;
-  entry_t spare;
-  logic head_valid;
-  logic spare_valid;
-  logic head_valid_next;
-  logic spare_valid_next;
   logic consume;
+  logic ending;
 
-  // Cells are quantized ahead of the skid buffer to keep its entries narrow
-  assign port_entry.quantized = {quantize(carrier_i), quantize(carrier_q), carrier_class};
-  assign port_entry.sign = carrier_i[9];
-  assign port_entry.index = carrier_index;
-  assign port_entry.symbol = carrier_symbol;
-  assign port_entry.segment = carrier_segment;
+  // Cells are quantized at the port to keep the stage narrow
+  assign head.quantized = {quantize(carrier_i), quantize(carrier_q), carrier_class};
+  assign head.sign = carrier_i[9];
+  assign head.index = carrier_index;
+  assign head.symbol = carrier_symbol;
+  assign head.segment = carrier_segment;
 
   assign port_write = carrier_valid & carrier_ready;
-
-  assign head_valid_next = spare_valid | port_write | (head_valid & ~consume);
-  assign spare_valid_next = consume ? (spare_valid & port_write) : (head_valid & (spare_valid | port_write));
+  assign consume = port_write;
 
   always_ff @(posedge eq_clk or negedge eq_reset_n) begin
     if (!eq_reset_n) begin
-      head_valid <= 1'b0;
-      spare_valid <= 1'b0;
       carrier_ready <= 1'b0;
     end else begin
-      head_valid <= head_valid_next;
-      spare_valid <= spare_valid_next;
-      carrier_ready <= consume_enable & ~spare_valid_next;
-    end
-  end
-
-  always_ff @(posedge eq_clk_gated) begin
-    if (consume & spare_valid) begin
-      head <= spare;
-    end else if (port_write & (consume | ~head_valid)) begin
-      head <= port_entry;
-    end
-    if (port_write & (consume ? spare_valid : head_valid)) begin
-      spare <= port_entry;
+      carrier_ready <= accept_next & ~ending;
     end
   end
 
@@ -121,7 +101,6 @@ module deint_carrier_in (
   logic [3:0] pilot_phase;             // index mod 12
   logic [6:0] tmcc_phase;              // index mod 108
   logic [1:0] tmcc_number;             // index div 108
-  logic just_ended;
 
   logic [3:0] first_segment;
   logic head_first;
@@ -146,7 +125,7 @@ module deint_carrier_in (
 
   // Nothing is taken in the cycle after a symbol's last carrier, so that a TMCC decode and the buffer
   // hand-over are in place before the next symbol starts.
-  assign consume = head_valid & consume_enable & ~just_ended & (start_enable | ~head_starts);
+  assign ending = consume & head_expected & symbol_last;
   assign symbol_start = consume & head_starts;
 
   // A link restart abandons the symbol in progress like an order error, so its TMCC bit is never used.
@@ -184,9 +163,7 @@ module deint_carrier_in (
       pilot_phase <= 4'd0;
       tmcc_phase <= 7'd0;
       tmcc_number <= 2'd0;
-      just_ended <= 1'b0;
     end else begin
-      just_ended <= consume & head_expected & symbol_last;
       if (consume) begin
         if (head_starts) begin
           order_state <= ORDER_SYMBOL;
@@ -236,7 +213,7 @@ module deint_carrier_in (
   always_ff @(posedge eq_clk_gated) begin
     if (stage_load) begin
       stage_start <= consume & head_starts;
-      stage_end <= consume & head_expected & symbol_last;
+      stage_end <= ending;
       stage_order_error <= abandon | head_error | (head_starts & reception_changed);
       stage_data <= consume & (head_starts ? (head.symbol[1:0] != 2'd0) : (head_expected & ~expected_pilot & ~expected_tmcc & ~expected_auxiliary));
       stage_first <= head_starts | (expected_index == 9'd0);

@@ -41,6 +41,7 @@ module deint_eq_path
   logic stage_load;
   logic stage_valid;
   logic decode_busy;
+  logic decode_busy_next;
 
   assign gate_enable = port_write | stage_load | stage_valid | decode_busy;
 
@@ -54,8 +55,7 @@ module deint_eq_path
   // CARRIER INPUT
 
   logic link_run;
-  logic consume_enable;
-  logic start_enable;
+  logic accept_next;
   logic [1:0] start_mode;
   logic start_three_segment;
   logic [1:0] symbol_mode;
@@ -87,8 +87,7 @@ module deint_eq_path
     .carrier_symbol(carrier_symbol),
     .carrier_segment(carrier_segment),
     .link_run(link_run),
-    .consume_enable(consume_enable),
-    .start_enable(start_enable),
+    .accept_next(accept_next),
     .start_mode(start_mode),
     .start_three_segment(start_three_segment),
     .symbol_mode(symbol_mode),
@@ -117,6 +116,7 @@ module deint_eq_path
   logic applied_valid;
   logic locked;
   logic held;
+  logic held_next;
   logic [3:0] countdown;
   logic report_request;
 
@@ -133,10 +133,12 @@ module deint_eq_path
     .stage_tmcc_slot(stage_tmcc_slot),
     .stage_tag(stage_tag),
     .decode_busy(decode_busy),
+    .decode_busy_next(decode_busy_next),
     .applied_set(applied_set),
     .applied_valid(applied_valid),
     .locked(locked),
     .held(held),
+    .held_next(held_next),
     .countdown(countdown),
     .report_request(report_request)
   );
@@ -187,8 +189,7 @@ module deint_eq_path
     .stage_valid(stage_valid),
     .stage_end(stage_end),
     .link_run(link_run),
-    .consume_enable(consume_enable),
-    .start_enable(start_enable),
+    .accept_next(accept_next),
     .start_mode(start_mode),
     .start_three_segment(start_three_segment),
     .symbol_mode(symbol_mode),
@@ -196,11 +197,12 @@ module deint_eq_path
     .symbol_arrangement(symbol_arrangement),
     .symbol_buffer(symbol_buffer),
     .symbol_pass(symbol_pass),
-    .decode_busy(decode_busy),
+    .decode_busy_next(decode_busy_next),
     .applied_set(applied_set),
     .applied_valid(applied_valid),
     .locked(locked),
     .held(held),
+    .held_next(held_next),
     .countdown(countdown),
     .report_request(report_request)
   );

@@ -51,8 +51,11 @@ module deint_link_core
   logic done_edge;
   logic queue_push;
   logic queue_pop;
+  logic config_request;
+  logic config_wanted;
   logic config_send;
   logic config_toggle_pending;
+  logic [3:0] config_spacing;
   logic enter_run;
   logic tmcc_arrived;
   logic data_gate_open;
@@ -108,7 +111,6 @@ module deint_link_core
       state <= LINK_DOWN;
       core_up <= 1'b0;
       eq_up_seen <= 1'b0;
-      release_toggle <= 2'b00;
     end else begin
       eq_up_seen <= eq_up_sync;
       case (state)
@@ -127,16 +129,23 @@ module deint_link_core
           end
         end
         default: begin
-          // Release toggles return to 0 on the way down, while eq ignores them
           if (!eq_up_sync) begin
             state <= LINK_DOWN;
             core_up <= 1'b0;
-            release_toggle <= 2'b00;
-          end else if (release_request) begin
-            release_toggle[release_buffer] <= ~release_toggle[release_buffer];
           end
         end
       endcase
+    end
+  end
+
+  // RELEASE TOGGLES
+  // They have no reset, so that a core reset never moves them in the instant in which it drops core_up.
+  // They return to 0 while core is in DOWN, where eq is not in RUN or leaves it without taking a buffer.
+  always_ff @(posedge clock) begin
+    if (link_down) begin
+      release_toggle <= 2'b00;
+    end else if (link_run && eq_up_sync && release_request) begin
+      release_toggle[release_buffer] <= ~release_toggle[release_buffer];
     end
   end
 
@@ -200,22 +209,33 @@ module deint_link_core
   end
 
   // CONFIGURATION SENDER
-  // The record is loaded one cycle ahead of its toggle and then held until the next send.
-  assign config_send = config_changed | enter_run;
+  // The record is loaded one cycle ahead of its toggle and then held until the next send. Sends are spaced
+  // by nine cycles, so that each toggle level and its record stand for eight core_clk cycles (91 ns), more
+  // than the four eq_clk edges that eq needs to capture them. A request during the spacing is sent at its
+  // end with the registers as they are then. The record has no reset, so that a core reset never changes
+  // it while eq captures it, and a toggle that the reset returns to 0 gives eq the same record again.
+  assign config_request = config_changed | enter_run;
+  assign config_send = (config_request | config_wanted) & (config_spacing == 4'd0);
 
-  always_ff @(posedge data_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      config_data <= '0;
-    end else if (config_send) begin
+  always_ff @(posedge data_clock) begin
+    if (config_send) begin
       config_data <= config_current;
     end
   end
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      config_wanted <= 1'b0;
+      config_spacing <= 4'd0;
       config_toggle_pending <= 1'b0;
       config_toggle <= 1'b0;
     end else begin
+      config_wanted <= (config_request | config_wanted) & ~config_send;
+      if (config_send) begin
+        config_spacing <= 4'd8;
+      end else if (config_spacing != 4'd0) begin
+        config_spacing <= config_spacing - 4'd1;
+      end
       config_toggle_pending <= config_send;
       if (config_toggle_pending) begin
         config_toggle <= ~config_toggle;

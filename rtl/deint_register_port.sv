@@ -2,6 +2,7 @@
 module deint_register_port (
   input  logic clock,
   input  logic reset_n,
+  input  logic core_running,            // core out of reset, seen in reg_clk
 
   // Host
   input  logic ctl_req,
@@ -39,6 +40,8 @@ module deint_register_port (
   );
 
   // HANDSHAKE
+  // core_running falls with the core reset itself, so an acknowledge that the reset cuts short is never
+  // taken. Core performs the access again after the reset.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= PORT_IDLE;
@@ -53,7 +56,7 @@ module deint_register_port (
           end
         end
         PORT_WAIT: begin
-          if (acknowledge_sync) begin
+          if (acknowledge_sync && core_running) begin
             state <= PORT_HOLD;
             ctl_ack <= 1'b1;
           end
@@ -70,13 +73,10 @@ module deint_register_port (
   end
 
   // REQUEST FIELDS
-  // Held from before the request rises until it falls again.
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      request_write <= 1'b0;
-      request_address <= 8'd0;
-      request_data <= 16'd0;
-    end else if (state == PORT_IDLE && ctl_req && !acknowledge_sync) begin
+  // Held from before the request rises until it falls again. They have no reset, so that a reg reset never
+  // changes them while core may still perform the request.
+  always_ff @(posedge clock) begin
+    if (state == PORT_IDLE && ctl_req && !acknowledge_sync) begin
       request_write <= ctl_write;
       request_address <= ctl_addr;
       request_data <= ctl_wdata;
@@ -88,7 +88,7 @@ module deint_register_port (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       ctl_rdata <= 16'd0;
-    end else if (state == PORT_WAIT && acknowledge_sync) begin
+    end else if (state == PORT_WAIT && acknowledge_sync && core_running) begin
       ctl_rdata <= core_read_data;
     end
   end

@@ -191,11 +191,10 @@ module deint_registers
     endcase
   end
 
-  // Reads return the value; writes return 0. The result stays until the next access.
-  always_ff @(posedge access_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      read_data <= 16'd0;
-    end else if (access) begin
+  // Reads return the value; writes return 0. The result stays until the next access. It has no reset, so
+  // that a core reset never changes it while the front end loads it.
+  always_ff @(posedge access_clock) begin
+    if (access) begin
       if (request_write) begin
         read_data <= 16'd0;
       end else begin

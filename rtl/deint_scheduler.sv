@@ -49,8 +49,6 @@ module deint_scheduler
   output logic tmcc_valid,
 
   // Register file
-  output logic unsupported_a,
-  output logic unsupported_b,
   output logic clearing,
   output logic symbol_active,
   output logic [15:0] symbol_count,
@@ -100,6 +98,8 @@ module deint_scheduler
   logic [2:0] slots_b_next;
   logic unsupported_a_next;
   logic unsupported_b_next;
+  logic unsupported_a;
+  logic unsupported_b;
 
   // History of the processed symbols
   logic tag_valid;
@@ -181,9 +181,10 @@ module deint_scheduler
     endcase
   end
 
-  // Slots 1 and 2 hold half the delay of slot 0, so code 3 is the limit there
-  assign unsupported_a_next = (symbol.set.layer_a.interleave > 3'd3) | ((slots_a_next[2:1] != 2'b00) & (symbol.set.layer_a.interleave > 3'd2));
-  assign unsupported_b_next = (symbol.set.layer_b.interleave > 3'd3) | ((slots_b_next[2:1] != 2'b00) & (symbol.set.layer_b.interleave > 3'd2));
+  // Slots 1 and 2 hold half the delay of slot 0, so code 3 is the limit there. A layer without slots is
+  // never flagged.
+  assign unsupported_a_next = (slots_a_next != 3'b000) & ((symbol.set.layer_a.interleave > 3'd3) | ((slots_a_next[2:1] != 2'b00) & (symbol.set.layer_a.interleave > 3'd2)));
+  assign unsupported_b_next = (slots_b_next != 3'b000) & ((symbol.set.layer_b.interleave > 3'd3) | ((slots_b_next[2:1] != 2'b00) & (symbol.set.layer_b.interleave > 3'd2)));
 
   function automatic logic [15:0] rate_delay(input logic [1:0] mode, input logic [2:0] code);
     logic [2:0] shift;

@@ -16,10 +16,12 @@ module deint_tmcc_decoder
   input  logic [7:0] stage_tag,
 
   output logic decode_busy,
+  output logic decode_busy_next,
   output layer_set_t applied_set,
   output logic applied_valid,
   output logic locked,
   output logic held,
+  output logic held_next,              // held after this cycle's events
   output logic [3:0] countdown,
   output logic report_request
 );
@@ -137,6 +139,7 @@ module deint_tmcc_decoder
   logic [5:0] step;
   logic check_dirty;
   logic frame_clean;
+  logic decode_start;
 
   assign bit_count_next = (bit_count == SEARCH_BITS) ? SEARCH_BITS : bit_count + 5'd1;
   assign position_next = (frame_position == LAST_POSITION) ? 8'd0 : frame_position + 8'd1;
@@ -145,7 +148,21 @@ module deint_tmcc_decoder
   assign frame_failed = end_event & locked & (position_next == SYNC_POSITION) & ~sync_match;
   assign lock_lost = locked & (error_event | tag_gap | (frame_failed & sync_missed));
   assign frame_clean = ~check_dirty;
+  assign decode_start = ~(error_event | tag_gap) & end_event & locked & (position_next == LAST_POSITION) & frame_synced;
   assign decode_busy = decode_state != DECODE_IDLE;
+  assign decode_busy_next = decode_start | (decode_busy & (decode_state != DECODE_APPLY));
+
+  // A symbol takes the flag as left by every carrier before its first one, so the events of the carrier
+  // in the stage count too.
+  always_comb begin
+    held_next = held;
+    if (frame_failed | lock_lost) begin
+      held_next = 1'b1;
+    end
+    if (decode_state == DECODE_APPLY) begin
+      held_next = ~frame_clean;
+    end
+  end
 
   always_ff @(posedge eq_clk or negedge eq_reset_n) begin
     if (!eq_reset_n) begin
@@ -184,18 +201,17 @@ module deint_tmcc_decoder
             frame_synced <= sync_match;
             sync_missed <= ~sync_match;
           end
-          if ((position_next == LAST_POSITION) && frame_synced) begin
+          if (decode_start) begin
             decode_state <= DECODE_LOAD_RECEIVED;
           end
         end
       end
+      held <= held_next;
       if (frame_failed) begin
-        held <= 1'b1;
         report_request <= 1'b1;
       end
       if (lock_lost) begin
         locked <= 1'b0;
-        held <= 1'b1;
         report_request <= 1'b1;
       end
 
@@ -223,7 +239,6 @@ module deint_tmcc_decoder
           end
         end
         DECODE_APPLY: begin
-          held <= ~frame_clean;
           report_request <= 1'b1;
           decode_state <= DECODE_IDLE;
         end

@@ -57,6 +57,7 @@ module deint_top
   logic core_reset_n;
   logic eq_reset_n;
   logic reg_reset_n;
+  logic core_running_reg;
   logic top_clock;                  // gated top datapath
   logic [3:0] part_clock;
 
@@ -99,8 +100,6 @@ module deint_top
   logic [10:0] sent_b;
   logic [10:0] merged_a;
   logic [10:0] merged_b;
-  logic unsupported_a;
-  logic unsupported_b;
   logic clearing;
   logic symbol_active;
   logic [15:0] symbol_count;
@@ -207,6 +206,14 @@ module deint_top
     .reset_in_n(reg_rst_n),
     .scan_mode(scan_mode),
     .reset_out_n(reg_reset_n)
+  );
+
+  // The register port's view of the core reset, asserted with it
+  deint_reset_sync u_reset_sync_core_reg (
+    .clock(reg_clock),
+    .reset_in_n(core_rst_n),
+    .scan_mode(scan_mode),
+    .reset_out_n(core_running_reg)
   );
 
   // REGIONAL GATES
@@ -331,6 +338,7 @@ module deint_top
   deint_register_port u_register_port (
     .clock(reg_clock),
     .reset_n(reg_reset_n),
+    .core_running(core_running_reg),
     .ctl_req(ctl_req),
     .ctl_write(ctl_write),
     .ctl_addr(ctl_addr),
@@ -358,8 +366,8 @@ module deint_top
     .config_current(config_current),
     .config_changed(config_changed),
     .tmcc_current(tmcc_current),
-    .unsupported_a(unsupported_a),
-    .unsupported_b(unsupported_b),
+    .unsupported_a(tmcc_param[30]),
+    .unsupported_b(tmcc_param[31]),
     .link_up(link_run),
     .clearing(clearing),
     .symbol_active(symbol_active),
@@ -405,8 +413,6 @@ module deint_top
     .merged_b(merged_b),
     .tmcc_param(tmcc_param),
     .tmcc_valid(tmcc_valid),
-    .unsupported_a(unsupported_a),
-    .unsupported_b(unsupported_b),
     .clearing(clearing),
     .symbol_active(symbol_active),
     .symbol_count(symbol_count),
