@@ -5,14 +5,16 @@ Brocken-DEINT is delivered as a hard block of 6,576.96 um by 3,288.48 um in IHP 
 hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip of logic. The chip team places it,
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
-edge. The ports and registers are given in the interface specification. Figures below name the run that made
-them. Release 1.3 is built and judged but not cut: it takes release 1.2's metal change (ERRORS bit 8) into the
-RTL and stops more of the clock between symbols. Its figures come from the sign-off of the partition (so13-part) and
-of the top (so13-top, commit 68fe967) and the project's steps on their views (steps13, pw13). The partition says
-SIGNOFF PASS and is the same layout as in releases 1.1 and 1.2. The top is open on its listed mutant row alone.
-Release 1.2 is commit 913b1f8 (release-6), whose hand-off was its changed top with the base partition, and release
-1.1 is commit bddef68 (release-4). Figures marked release-3 are of release 1.1's layouts, which release 1.2 and 1.3
-keep where the section says nothing else (fill, outline, pins). The run records give the history.
+edge. The ports and registers are given in the interface specification. Figures below name the run that made them.
+The block described here is commit f02708f, which mends six defects that release 1.3 had at the carrier port, the
+link crossings and the status flags (run record "Carrier port, link crossings and status flags"), laid out again
+from synthesis. Its figures come from the sign-off of the partition (so14-part) and of the top (so14-top) and the
+project's steps on their views (steps14, pw14). The partition says SIGNOFF PASS and is the same layout as in
+releases 1.1 to 1.3. The top is open on its listed mutant row alone. This block is not cut as a release. Release
+1.3 is commit aa523c8 (release-7), release 1.2 is commit 913b1f8 (release-6), whose hand-off was its changed top
+with the base partition, and release 1.1 is commit bddef68 (release-4). Figures marked release-3 are of release
+1.1's layouts, which later layouts keep where the section says nothing else (fill, outline, pins). The run records
+give the history.
 
 Outline and pins
 ----------------
@@ -70,21 +72,21 @@ arrival for that clock, given below with its spread, or take the difference from
    * - clock
      - frequency
      - enters
-     - inside the block (release 1.3, steps13: flat timing on sign-off's parasitics, slow corner)
+     - inside the block (steps14: flat timing on sign-off's parasitics, slow corner)
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates at 2.518 to 2.591 ns; registers and SRAM pins at 4.193 to 4.433 ns
-       (4.654 ns at the latest with the late derate), at most 5.1 ns
+     - trunk to five regional gates at 2.480 to 2.546 ns; registers and SRAM pins at 4.115 to 4.506 ns
+       (4.731 ns at the latest with the late derate), at most 5.1 ns
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports; sinks at 2.164 to 2.447 ns (2.569 ns at the latest with the
+     - local tree near the ping-pong write ports; sinks at 1.894 to 2.183 ns (2.292 ns at the latest with the
        late derate), at most 2.7 ns
    * - reg_clk
      - 20 MHz
      - north edge
-     - register port front end only; sinks at 1.592 to 1.624 ns (1.706 ns at the latest)
+     - register port front end only; sinks at 1.669 to 1.721 ns (1.807 ns at the latest)
    * - scan_clk
      - 25 MHz
      - south-west corner
@@ -121,7 +123,7 @@ Behaviour at the ports
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
 * A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
-  within the limit of 1,500 (release-3, bench check).
+  within the limit of 1,500 (so14-top, bench check).
 
 Port budgets
 ------------
@@ -208,11 +210,11 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
    * - partition
      - 1.5%
      - 0.060%
-     - so13-part
+     - so14-part
    * - top
      - 1.5%
-     - 0.026%
-     - so13-top
+     - 0.028%
+     - so14-top
 
 Fill
 ----
@@ -287,47 +289,49 @@ figure is its leakage, because its regional gate stops its clock. ``make power-s
    :widths: 40 15 15 15 15
 
    * - standard cells, mW
-     - release 1.2, slow
      - release 1.3, slow
-     - release 1.2, typical
+     - current, slow
      - release 1.3, typical
+     - current, typical
    * - whole block, full load
-     - 28.51
      - 27.10
-     - 35.47
+     - 26.70
      - 33.69
+     - 33.19
    * - whole block, idle
-     - 2.906
      - 1.467
-     - 3.580
+     - 1.399
      - 1.772
+     - 1.689
    * - idle over full load (limit 15% at slow)
-     - 10.19%
      - 5.41%
-     - 10.09%
+     - 5.24%
      - 5.26%
+     - 5.09%
    * - top, full load and idle
-     - 10.06, 2.834
      - 8.65, 1.395
-     - 12.45, 3.519
+     - 8.25, 1.327
      - 10.67, 1.712
+     - 10.17, 1.629
    * - each partition, full load and idle
      - 4.61, 0.018
      - 4.61, 0.018
      - 5.76, 0.015
      - 5.76, 0.015
    * - average over a mode 3 symbol, 1.9% busy
-     - 3.40
      - 1.96
-     - 4.19
+     - 1.88
      - 2.39
+     - 2.29
 
-Release 1.2's figures are release-6's, release 1.3's pw13's (commit 68fe967). The SRAM macros draw 6.60 mW at full
-load and 0.18 mW at idle at slow in both releases, apart from the figures above. The average takes the workload's
-busy time per symbol, 1,297 eq_clk cycles (19.95 us), against a mode 3 symbol of 1,008 us with the shortest guard
-interval (1/32), 1,039.5 us, which gives the highest duty, 1.92%. With the longest guard (1/4, 1,260 us) the duty is
-1.58% and release 1.3's average 1.87 mW at slow. Glitch power is not counted, since the activity comes from a run
-without cell delays.
+Release 1.3's figures are pw13's (commit 68fe967, the same in release-7), the current ones pw14's (commit
+f02708f). Release 1.2 drew 28.51 mW at full load and 2.906 mW at idle at slow (release-6). The current top draws
+0.40 mW less at full load and 0.07 mW less at idle than release 1.3's, with the carrier port's input buffer gone.
+The SRAM macros draw 6.60 mW at full load and 0.18 mW at idle at slow, apart from the figures above. The average
+takes the workload's busy time per symbol, 1,297 eq_clk cycles (19.95 us), against a mode 3 symbol of 1,008 us
+with the shortest guard interval (1/32), 1,039.5 us, which gives the highest duty, 1.92%. With the longest guard
+(1/4, 1,260 us) the duty is 1.58% and the current average 1.80 mW at slow. Glitch power is not counted, since the
+activity comes from a run without cell delays.
 
 Scan
 ----
@@ -520,16 +524,17 @@ database, so their net names agree.
 Open items
 ----------
 
-* The block is not signed off: the top's mutant bar stands at 25 of 30 against 26 with the bench beside the locked
-  one, 24 of 30 with the locked bench alone (tb/pending; so13-top). The partition says SIGNOFF PASS, and the top is
-  open on that row alone.
-* Release 1.3 is not cut: its ``make signoff`` from a clean checkout at the start of a session has not run yet.
+* The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 with the three benches beside
+  the locked one (tb/pending; so14-top), and at 25 of 30 in release-7, where the command proved one survivor
+  equivalent within its time limit. The partition says SIGNOFF PASS, and the top is open on that row alone.
+* The current block is not cut as a release. Release 1.3 (aa523c8, release-7) has the six defects that the
+  current block mends.
 * The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
-  drc-r08), outside the daily sign-off. The stricter antenna deck found no marker on release 1.1's top
-  (antenna-r02, ``make antenna-strict-deint_top``).
-* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill; on release 1.3's layouts
-  fill-timing-r06: top setup +2.267 to +2.153 ns, hold +0.123 ns or better, the trunk 0.27 ns later at the gates),
-  and the partitions' timing models were written without it.
+  drc-r08), outside the daily sign-off, and were not run on later GDS. The stricter antenna deck found no marker
+  on release 1.1's top (antenna-r02, ``make antenna-strict-deint_top``).
+* The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill; on the current layouts
+  fill-timing-r07: top setup +1.319 to +1.136 ns on eq_clk, hold +0.126 ns or better, the trunk 0.26 ns later
+  at the gates), and the partitions' timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.
 * Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).

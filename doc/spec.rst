@@ -4,10 +4,13 @@ Brocken-DEINT specification
 **RTL freeze: declared.** The RTL is frozen as of commit 6666881 (ROB_DEPTH 18), which the first whole sign-off
 runs of both levels used. From then on an RTL change needs a reason from a report, a review or a failing test, and
 coverage runs in CI. Release 1.3 changes the RTL for two such reasons. ERRORS bit 8 (TMCC lock lost), which release
-1.2 made on the spare cells in metal alone, enters the RTL as a full-layer revision takes in a metal fix. Three local
-clock gates stop event-loaded registers of the link and the register file, because the idle power breakdown
-(power-r05) put most of the top's idle power into clocks that never stop (Power). The measured outlines that join the limits as die-area goals are the partition's 3,228.48 um by
-1,338.12 um (4,320,094 um²) and the top's 6,576.96 um by 3,288.48 um (21,628,201 um², 2:1).
+1.2 made on the spare cells in metal alone, enters the RTL as a full-layer revision takes in a metal fix. Three
+local clock gates stop event-loaded registers of the link and the register file, because the idle power breakdown
+(power-r05) put most of the top's idle power into clocks that never stop (Power). After release 1.3, tests written
+from this specification failed on six points of the carrier port, the link crossings and the status flags, and
+their fix changes the RTL again (run record "Carrier port, link crossings and status flags"). The measured outlines
+that join the limits as die-area goals are the partition's 3,228.48 um by 1,338.12 um (4,320,094 um²) and the top's
+6,576.96 um by 3,288.48 um (21,628,201 um², 2:1).
 
 Brocken-DEINT is the layer demultiplexer and deinterleaver of our ISDB-T one- and three-segment receiver, built
 in IHP SG13G2. Equalized carriers arrive from the equalizer in eq_clk. The block quantizes every data carrier to a
@@ -637,56 +640,58 @@ flat, with sign-off's netlists and parasitics of the final layouts, at the slow 
    :header-rows: 1
    :widths: 46 22 16 16
 
-   * - figure (release 1.3)
+   * - figure (current layout)
      - measured
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.654 ns
+     - 4.731 ns
      - 5.1 ns
-     - steps13
-   * - core_clk skew over top, partitions and SRAMs (12,136 sinks)
-     - 0.239 ns (4.193 to 4.433 ns)
+     - steps14
+   * - core_clk skew over top, partitions and SRAMs (12,141 sinks)
+     - 0.391 ns (4.115 to 4.506 ns)
      - 0.6 ns
-     - steps13
+     - steps14
    * - top registers, each partition's registers
-     - 4.259 to 4.433 ns; 4.193 to 4.361 ns
+     - 4.115 to 4.506 ns; 4.150 to 4.360 ns
      - -
-     - steps13
+     - steps14
    * - arrival at the five gates
-     - 2.518 to 2.591 ns, spread 0.073 ns
+     - 2.480 to 2.546 ns, spread 0.066 ns
      - 0.3 ns
-     - steps13
+     - steps14
    * - SRAM clock pin against its registers
-     - 0.020 ns (``u_pingpong0``)
+     - 0.042 ns (``u_pingpong0``)
      - 0.1 ns
-     - steps13
-   * - eq_clk insertion and skew (955 sinks)
-     - 2.569 ns, 0.283 ns
+     - steps14
+   * - eq_clk insertion and skew (878 sinks)
+     - 2.292 ns, 0.289 ns
      - 2.7 ns, 0.5 ns
-     - steps13
-   * - reg_clk insertion and skew (46 sinks)
-     - 1.706 ns, 0.033 ns
+     - steps14
+   * - reg_clk insertion and skew (48 sinks)
+     - 1.807 ns, 0.052 ns
      - -
-     - steps13
+     - steps14
    * - worst regional gate enable, from its scheduler flop
-     - 8.286 ns (``u_gate_part0``), the others up to 8.553 ns
+     - 8.279 ns (``u_gate_part1``), the others up to 8.606 ns
      - 0 ns
-     - steps13
+     - steps14
    * - local gate enables, eq_clk gate enable
-     - 3.438 ns (``u_link_core.u_gate_data``) to 12.674 ns; 3.681 ns from ``carrier_valid``
+     - 3.578 ns (``u_link_core.u_gate_data``) to 12.745 ns; 3.376 ns from ``carrier_valid``
      - 0 ns
-     - steps13
+     - steps14
 
 Release-3's figures, before release 1.3's trunk, trees and local gates, were 4.288 ns of insertion, 0.169 ns of skew
-over 12,132 sinks, gates at 2.222 to 2.252 ns and eq_clk at 2.143 ns and 0.114 ns. steps13 is the project's steps
-on so13-top's and so13-part's views (commit 68fe967).
+over 12,132 sinks, gates at 2.222 to 2.252 ns and eq_clk at 2.143 ns and 0.114 ns. Release 1.3's were 4.654 ns and
+0.239 ns over 12,136 sinks, gates at 2.518 to 2.591 ns and eq_clk at 2.569 ns and 0.283 ns (steps13, commit 68fe967,
+the same in release-7). steps14 is the project's steps on so14-top's and so14-part's views (commit f02708f). The
+top's own registers now spread from 4.115 to 4.506 ns, which widens the skew to 0.391 ns, within its limit.
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
 the plan. The flop launches at leaf latency (about 4.3 ns) into a gate that the trunk reaches at about 2.5 ns, so
 the enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 8.2 ns
-of slack (steps13). Hold on this path is safe because launch is later than capture.
+of slack (steps14). Hold on this path is safe because launch is later than capture.
 
 Power
 -----
@@ -806,8 +811,9 @@ did not judge worth the saving.
 With these changes the top's standard cells draw 1.37 mW at idle and 8.60 mW at full load on the flow's final
 layout (power-r09, the ping-pong SRAMs' 1.31 mW taken out), so the block's standard cells would draw about 1.44 mW at
 idle and 27.05 mW at full load. With eq_clk's chain back on sg13g2_buf_16 (power-r11), ``make power-signoff`` on
-sign-off's views gives 1.467 mW at idle and 27.10 mW at full load, 5.41% (pw13, commit 68fe967). The before-and-after
-figures by group are in runs/power_idle.rst.
+sign-off's views gives 1.467 mW at idle and 27.10 mW at full load, 5.41% (pw13, commit 68fe967). The block after
+release 1.3, without the carrier port's input buffer, draws 1.399 mW at idle and 26.70 mW at full load, 5.24%
+(pw14, commit f02708f). The before-and-after figures by group are in runs/power_idle.rst.
 
 Resets
 ------
@@ -859,7 +865,8 @@ Clock-domain crossings
        acknowledge
    * - register acknowledge and read data
      - core to reg
-     - acknowledge through ``deint_sync_set``, read data held by core until the request drops
+     - acknowledge through ``deint_sync_set``, taken only while the front end's ``deint_reset_sync`` of
+       ``core_rst_n`` is released, read data held by core until the request drops
    * - ``core_rst_n``, ``eq_rst_n``, ``reg_rst_n``
      - into each domain
      - ``deint_reset_sync``, and ``core_rst_n`` a second time on reg_clk for the front end
@@ -1204,7 +1211,7 @@ pins. The TopMetal2 straps run east-west across the whole die, 10 um wide, VDD a
 centred 24.24 um above each multiple of 40 um, so that each partition sees them at the same height (Fill).
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. Sign-off measures 0.060% on the partition and 0.026% at the top (so13-part, so13-top), each
+drop 1.5% and the top 1.5%. Sign-off measures 0.060% on the partition and 0.028% at the top (so14-part, so14-top), each
 with ideal supplies at its own supply pins and the partitions' power at their own full-rate figure.
 
 Timing budgets
@@ -1295,7 +1302,9 @@ driven by an sg13g2_buf_4 and loaded with 20 fF.
      - about 23.5 ns
 
 Port paths are kept short so that the inside budget is mostly wire. Outputs come straight from flops, and inputs
-reach a register through little logic.
+reach a register through little logic. The carrier inputs are the exception: they pass the port's order check (a
+compare with the expected carrier) on their way to ``carrier_ready``, the stage registers and the symbol record,
+so that a symbol starts in the cycle in which its first carrier is accepted.
 
 Throughput
 ----------
@@ -1318,7 +1327,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
 
    * - case
      - estimate
-     - measured (release-2 and release-3)
+     - measured (release-2, release-3 and so14)
      - limit
    * - split, back-to-back symbols
      - about 810
@@ -1334,7 +1343,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
      - 1,500
 
 Because eq takes no carrier in the cycle after a symbol's last one, a back-to-back symbol takes 1,297 eq_clk cycles
-at the input, one more than its carriers.
+at the input, one more than its carriers (counted in the workload run, xbench-r04).
 
 The target applies to symbols without a clear. A full clear adds 2,048 cycles to that symbol. With back-to-back
 input it delays the release of the buffer, so ``carrier_ready`` is low for part of the symbol after next.

@@ -10,10 +10,11 @@ after detailed routing. A dash means that the stage did not produce the figure.
 Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the working tree that became the back-end
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
-of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and come
-from so13-part, so13-top and the project's steps after them (steps13, pw13, commit 68fe967), with the top's power
-breakdown beside them. Release-6's excerpts stand in the tree of commit 3c5f1d6, release-5's in that of 913b1f8,
-and release-4's in that of f0eb2b2.
+of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and come from
+so14-part, so14-top and the project's steps after them (steps14, pw14, commit f02708f's design), with the top's
+power breakdown of pw14 (``make power-breakdown``) beside them. Release-7's excerpts, equal to so13's, stand in the
+tree of commit aa523c8, release-6's in that of 3c5f1d6, release-5's in that of 913b1f8, and release-4's in that of
+f0eb2b2.
 
 .. list-table::
    :header-rows: 1
@@ -1617,3 +1618,168 @@ and release-4's in that of f0eb2b2.
      - -
      - 845fb47
      - -
+   * - release-7
+     - both
+     - ``make signoff`` from a clean checkout at the start of a session, 1 h 13 min: part PASS, top OPEN on mutants alone (25 of 30, mutant 0 proved equivalent; drc with density and record 22 of 22 PASS); every project step passed; figures and excerpts equal so13's, steps13's and pw13's; release 1.3 cut
+     - +1.146 (part), +2.364 (top), +1.146 (flat)
+     - 0
+     - +0.130
+     - -
+     - 0
+     - 21.63e6 die
+     - aa523c8 (68fe967's design)
+     - ``release.rst``
+   * - xbench-r02
+     - top
+     - sign-off coverage check with tests/link_reset_tb.sv on the RTL of aa523c8: all four runs BENCH FAIL on the rules they aim at
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - aa523c8 with the bench of d24aa68
+     - ``crossings.rst``
+   * - xbench-r03
+     - top
+     - the same with tests/symbol_start_tb.sv: all six runs BENCH FAIL
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - aa523c8 with the bench of d24aa68
+     - ``crossings.rst``
+   * - xbench-r04
+     - top
+     - locked bench 18 of 18 (latency 805, 1,187, 801) and the three benches beside it, 23 runs of 23 BENCH PASS, on the mended RTL; a first try without the two cycles on the done toggle failed the register run (803, 1,186, 800); a scratch monitor counted 1,297 eq_clk cycles per back-to-back symbol
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f02708f
+     - ``crossings.rst``
+   * - model-r01
+     - link
+     - ``make model``: the link model with the done toggle, its record and the release toggles without a reset; a stale record until the third timing fact was added, then no error in 29,544 states and all three negative runs fail as set
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f02708f
+     - ``model/link.rst``
+   * - be-r27
+     - both
+     - synthesis to final on the working tree of f02708f, four threads, no fill: new eq_clk path from carrier_symbol through the tag compare
+     - +2.348 (top), +1.523 (eq_clk)
+     - 0
+     - +0.14
+     - 55 tracks on 38 edges, free tracks
+     - 0
+     - 18.20e6 top
+     - f02708f (working tree)
+     - ``crossings.rst``
+   * - so14-mut-a
+     - top
+     - sign-off mutants with the bench of release 1.3 beside the locked one, on the mended RTL: 24 of 30 (mutant 0 not proved under load), survivors 0, 1, 3, 10, 28, 29; control 17 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f02708f (working tree)
+     - ``crossings.rst``
+   * - so14-mut
+     - top
+     - sign-off mutants with the three benches beside the locked one: 24 of 30, the same survivors; control 17 of 20
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f02708f
+     - ``crossings.rst``
+   * - ci-r20
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 07:01 to 07:11
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f02708f
+     - -
+   * - so14
+     - both
+     - ``make signoff`` from a clean clone: layout (DEF equal to be-r27's), partition PASS; the top's sign-off stopped by hand for the record file and resumed from there on 7b544d8, then every project step passed; ends not met on the top's mutant row
+     - +1.146 (part), +1.399 (top), +1.146 (flat)
+     - 0
+     - +0.124
+     - -
+     - 0
+     - 21.63e6 die
+     - f02708f, top resumed on 7b544d8
+     - ``crossings.rst``
+   * - so14-rec
+     - top
+     - sign-off with --record, the figure checks alone, on so14's layout: 20 figures written to runs/signoff.csv
+     - +1.399
+     - 0
+     - +0.124
+     - -
+     - -
+     - -
+     - f02708f
+     - ``crossings.rst``
+   * - so14-part
+     - part
+     - sign-off, whole: SIGNOFF PASS, 30 passed, release-7's figures and files
+     - +1.146
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 4.32e6 die
+     - f02708f
+     - ``crossings.rst``
+   * - so14-top
+     - top
+     - sign-off, whole: OPEN on the mutant row alone (24 of 30), 30 passed, drc with density and record 22 of 22 among them
+     - +1.399
+     - 0
+     - +0.124
+     - -
+     - 0
+     - 21.63e6 die
+     - 7b544d8 (f02708f's design)
+     - ``crossings.rst``
+   * - steps14, pw14
+     - both
+     - the project's steps after so14: scan shift, four-state reset, flat timing (eq_clk +1.399), clock report (4.731 ns, 0.391 ns), sign-off power (1.399 and 26.70 mW, 5.24%), estimate, hand-off 21 of 21
+     - +1.146 (flat)
+     - 0
+     - +0.124
+     - -
+     - -
+     - -
+     - 7b544d8 (f02708f's design)
+     - ``crossings.rst``
+   * - fill-timing-r07
+     - both
+     - make fill-timing on so14's layouts with their fill tied to ground: every slack positive, gates 0.26 ns later
+     - +1.136 (top, eq_clk)
+     - 0
+     - +0.126
+     - -
+     - -
+     - -
+     - f02708f
+     - ``crossings.rst``

@@ -19,14 +19,14 @@ density = true
 extra_rules = false
 
 # A bench of its own beside the locked one: every writable register after a core reset alone. It catches a lost
-# reset on CONTROL's three-segment flag, which the locked bench's random starts can miss (tb/README.rst).
+# reset on CONTROL's three-segment flag, which the locked bench's random starts can miss (testbench notes).
 [[extra_bench]]
 top = "reset_registers_tb"
 files = ["tests/reset_registers_tb.sv"]
 plusargs = ["+seed=1"]
 
 # Resets of one domain against the crossings: a configuration write aimed at the entry to RUN after an eq or a
-# core reset, a read cut by a core reset, and an eq reset just after a symbol (tb/README.rst).
+# core reset, a read cut by a core reset, and an eq reset just after a symbol (testbench notes).
 [[extra_bench]]
 top = "link_reset_tb"
 files = ["tests/link_reset_tb.sv"]
@@ -34,7 +34,7 @@ plusargs = ["+test=config_eq_reset", "+test=config_core_reset", "+test=read_core
 
 # The carrier port and the status flags: the low cycle after a symbol's last carrier, the configuration a symbol
 # starts with, a core reset against a symbol's first carriers, the held flag after an order error at a boundary,
-# an absent layer B, and TMCC_STATUS[8:7] against tmcc_param (tb/README.rst).
+# an absent layer B, and TMCC_STATUS[8:7] against tmcc_param (testbench notes).
 [[extra_bench]]
 top = "symbol_start_tb"
 files = ["model/deint_model_pkg.sv", "tests/symbol_start_tb.sv"]
