@@ -1783,3 +1783,25 @@ f0eb2b2.
      - -
      - f02708f
      - ``crossings.rst``
+   * - ci-r21
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 08:41 to 08:51; the later commits change documents and records only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - edfac41
+     - -
+   * - drc-r09
+     - part
+     - ``make extra-rules-deint_part`` (four threads) on so14's partition GDS (82f5154b0638, release 1.2's and 1.3's): the kit's extra rules with the main deck and density, 3 of 3, no marker, 594 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 7b544d8 (so14's build)
+     - ``crossings.rst``
