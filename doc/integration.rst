@@ -529,9 +529,9 @@ Open items
   equivalent within its time limit. The partition says SIGNOFF PASS, and the top is open on that row alone.
 * The current block is not cut as a release. Release 1.3 (aa523c8, release-7) has the six defects that the
   current block mends.
-* The kit's extra DRC rules ran to their end with no marker on release 1.1's GDS of both levels (drc-r07,
-  drc-r08), outside the daily sign-off, and were not run on later GDS. The stricter antenna deck found no marker
-  on release 1.1's top (antenna-r02, ``make antenna-strict-deint_top``).
+* The kit's extra DRC rules are outside the daily sign-off. With the main deck and density they ran to their end
+  with no marker on the current GDS of both levels (drc-r09, drc-r10), and the stricter antenna deck found no
+  marker on the current top (antenna-r04, ``make antenna-strict-deint_top``).
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill; on the current layouts
   fill-timing-r07: top setup +1.319 to +1.136 ns on eq_clk, hold +0.126 ns or better, the trunk 0.26 ns later
   at the gates), and the partitions' timing models were written without it.

@@ -56,6 +56,12 @@ Runs
      - Both benches and ``tests/reset_registers_tb.sv`` on the mended RTL (f02708f): 23 runs of 23 pass, and the
        locked bench passes 18 of 18 with latencies of 805, 1,187 and 801 cycles. Its first try, without the two
        cycles on the done toggle and the reports, gave 803, 1,186 and 800 and failed the register run.
+   * - xbench-r05
+     - A second bench of the same cases, written separately from the documents and kept out of the tree (seven
+       runs: the low cycle, the configuration of a waiting symbol, a core reset in lock, the held flag after a
+       stray carrier and after a wrong last carrier, an absent layer B, TMCC_STATUS[8:7] against
+       ``tmcc_param``), run by the coverage check of a scratch configuration: 7 of 7 BENCH FAIL on aa523c8, 7 of 7
+       BENCH PASS on f02708f.
    * - model-r01
      - The link model with the done toggle, its record and the release toggles without a reset. It found a stale
        record taken after an eq reset until the model was given the RTL's third timing fact (core enters RUN only
@@ -163,6 +169,13 @@ Before and after, both from ``make signoff`` runs of the same command:
      - 25 of 30
      - 24 of 30
 
-What was not run on the mended layouts: the kit's extra DRC rule decks and the stricter antenna deck, as on
-release 1.3. The mutant bar stays open (tb/pending). The gate-level simulation of sign-off runs the locked bench
-only, not the benches beside it.
+Outside sign-off, ``make extra-rules-deint_part`` and ``make extra-rules-deint_top`` ran the kit's extra rules with
+the main deck and density on so14's GDS of both levels: 3 of 3 with no marker, 594 s (drc-r09, four threads) and
+2145 s (drc-r10, eight threads). ``make antenna-strict-deint_top`` found no marker in 31 categories on so14's top
+(antenna-r04, two threads, 15 minutes). Its first start (antenna-r03) ran the deck to its end but could not write
+the marker database: with build/ a link, KLayout took the relative report path from the GDS's own folder. The
+target now passes absolute paths, and antenna-r05 repeats the run with the link. The mutant bar stays open
+(tb/pending). The gate-level simulation of sign-off runs the locked bench only, not the benches beside it. The
+three benches beside the locked one each carry their own clocks, instance of the block and register handshake,
+much as the locked bench does (``duplicates`` lists these pairs). They were left as separate files, since each is
+its own top level of the sign-off command.

@@ -1805,3 +1805,58 @@ f0eb2b2.
      - -
      - 7b544d8 (so14's build)
      - ``crossings.rst``
+   * - xbench-r05
+     - top
+     - a second bench of the same cases, kept out of the tree, by the coverage check of a scratch configuration: 7 of 7 runs BENCH FAIL on aa523c8, 7 of 7 BENCH PASS on f02708f
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - aa523c8, f02708f
+     - ``crossings.rst``
+   * - drc-r10
+     - top
+     - ``make extra-rules-deint_top`` (eight threads) on so14's filled top GDS (80e8dfc66816): the kit's extra rules with the main deck and density, 3 of 3, no marker, 2145 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 7b544d8 (so14's build)
+     - ``crossings.rst``
+   * - antenna-r03
+     - top
+     - ``make antenna-strict-deint_top`` (two threads) on so14's top: the deck ran to its end (15 min) but could not write its marker database, since KLayout took the relative report path from the GDS's folder behind the build link; failed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7b544d8 (so14's build)
+     - ``crossings.rst``
+   * - antenna-r04
+     - top
+     - the same with an absolute BUILD: 0 markers in 31 categories, 09:24 to 09:40
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - 7b544d8 (so14's build)
+     - ``crossings.rst``
+   * - antenna-r05
+     - top
+     - ``make antenna-strict-deint_top`` with the target's absolute paths, the build folder a link and BUILD relative (two threads, 09:41 to 09:57): 0 markers in 31 categories
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - working tree of the next commit on so14's build
+     - ``crossings.rst``

@@ -345,7 +345,7 @@ excerpts:
 # The kit's antenna deck counts a driver that only a higher metal joins as a diode. This probe writes a copy
 # of the installed deck without that credit into the build folder and runs it on the level's filled GDS
 # (ANTENNA_STRICT_GDS to take another). It stands beside sign-off, outside make signoff, and passes only when
-# its marker database holds no marker in any category. The top takes over an hour on one thread.
+# its marker database holds no marker in any category. The top takes about half an hour on one thread.
 ANTENNA_STRICT_DIR ?= $(BUILD)/antenna_strict
 ANTENNA_STRICT_THREADS ?= 1
 ANTENNA_STRICT_GDS ?=
@@ -357,7 +357,7 @@ antenna_strict_edits := "put('has_diode', 0)" '{ "d" => diode, var =>' 'area(d) 
   "script_dir = '$(ANTENNA_DECKS)'"
 
 antenna-strict-%:
-	@gds=$(or $(ANTENNA_STRICT_GDS),$(BUILD)/$*/6_filled.gds); dir=$(ANTENNA_STRICT_DIR)/$*; \
+	@gds=$(abspath $(or $(ANTENNA_STRICT_GDS),$(BUILD)/$*/6_filled.gds)); dir=$(abspath $(ANTENNA_STRICT_DIR)/$*); \
 	[ -s $$gds ] || { echo "antenna-strict $*: no GDS $$gds"; exit 1; }; \
 	mkdir -p $$dir && rm -f $$dir/strict.drc $$dir/antenna.lyrdb $$dir/antenna.log || exit 1; \
 	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
