@@ -1860,3 +1860,14 @@ f0eb2b2.
      - -
      - working tree of the next commit on so14's build
      - ``crossings.rst``
+   * - ci-r22
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 10:03 to 10:12; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - e63d476
+     - -
