@@ -1,4 +1,4 @@
-// Configuration sends at the link's entry to RUN, and resets of one domain that cut a crossing.
+// Configuration at the link's entry to RUN and after ctl_ack, and resets of one domain that cut a crossing.
 `timescale 1ns/1ps
 module link_reset_tb;
 
@@ -6,6 +6,8 @@ module link_reset_tb;
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
   localparam logic [7:0] REG_OVERRIDE_A = 8'h02;
+  localparam logic [7:0] REG_OVERRIDE_B = 8'h03;
+  localparam logic [7:0] REG_OVERRIDE_FLAGS = 8'h04;
   localparam logic [7:0] REG_STATUS = 8'h0C;
   localparam logic [7:0] REG_SYMBOLS = 8'h0D;
   localparam logic [7:0] REG_ERRORS = 8'h0E;
@@ -20,7 +22,7 @@ module link_reset_tb;
   localparam real REG_PERIOD_NS = 50.0;
   localparam int HANDSHAKE_LIMIT_CYCLES = 40;     // reg_clk cycles for one handshake phase
   localparam int CARRIER_LIMIT_CYCLES = 2000;     // eq_clk cycles for one carrier
-  localparam real WATCHDOG_NS = 3000000.0;
+  localparam real WATCHDOG_NS = 12000000.0;
 
   // The link comes up after a drain and the 2,048-cycle clear, or at worst after the 4,096-cycle UP_WAIT
   // time-out and a second clear
@@ -35,6 +37,22 @@ module link_reset_tb;
   localparam int PHASE_STEPS = 4;                 // eq_clk phases, a quarter period apart
   localparam int WRITE_FIRST_OFFSET = -11;        // core_clk edges from the last one before carrier_ready rises
   localparam int WRITE_LAST_OFFSET = -3;
+
+  // Configuration of the symbols after ctl_ack. Each change between these sets moves layer A's interleave code,
+  // which resets its modulation queue, so tmcc_param shows every set's own modulation and code rate at once.
+  localparam logic [12:0] SET_BEFORE = 13'h0892;                // 16QAM, 2/3, code 1, two segments
+  localparam logic [12:0] SET_WRITTEN = 13'h0401;               // QPSK, 1/2, code 0, one segment
+  localparam logic [12:0] SPACED_SETS [3] = '{13'h0401, 13'h0892, 13'h0D21};
+  localparam logic [12:0] OVERRIDE_A_RESET = 13'h0401;
+  localparam logic [12:0] OVERRIDE_B_RESET = 13'h0D02;
+  localparam logic OVERRIDE_FLAGS_RESET = 1'b1;
+  localparam int ENTRY_FIRST_OFFSET = -15;        // core_clk edges from the first access that reads the link up
+  localparam int ENTRY_LAST_OFFSET = 14;
+  localparam int ENTRY_SEARCH_EDGES = 64;         // before the calibrated rise of carrier_ready
+  localparam int SPACED_FIRST_EDGE = 80;
+  localparam int SPACED_STEPS = 9;
+  localparam int ACKNOWLEDGE_LIMIT_CYCLES = 160;  // eq_clk cycles for the equalizer's wait on ctl_ack
+  localparam real PARAM_LIMIT_NS = 60000.0;       // for the symbols to leave, two clears included
 
   // Mode 1, one segment
   localparam int SEGMENT_CARRIERS = 108;
@@ -289,7 +307,12 @@ module link_reset_tb;
     repeat (4) begin
       @(posedge reg_clk);
     end
-    if (take_ns < $realtime + 2.0 * REG_PERIOD_NS) begin
+    place_request(take_ns, write, address, data);
+  endtask
+
+  // Called just after a reg_clk edge, which completes its period before the moved edge
+  task automatic place_request(realtime take_ns, bit write, logic [7:0] address, logic [15:0] data);
+    if (take_ns < $realtime + REG_PERIOD_NS - 0.001) begin
       fail($sformatf("aim: request edge at %0.3f ns is too close to %0.3f ns", take_ns, $realtime));
     end
     reg_rise_at_ns = take_ns;
@@ -564,10 +587,12 @@ module link_reset_tb;
 
   // EQ RESET JUST AFTER A SYMBOL
   int tmcc_pulses = 0;
+  logic [31:0] params_seen [$];
 
   always @(posedge core_clk) begin
     if (tmcc_valid === 1'b1) begin
       tmcc_pulses++;
+      params_seen.push_back(tmcc_param);
     end
   end
 
@@ -620,6 +645,285 @@ module link_reset_tb;
     end
   endtask
 
+  // CONFIGURATION AFTER CTL_ACK
+  int trials = 0;
+  int failed_trials = 0;
+  logic [7:0] next_tag = 8'd0;
+  longint closest_gap = 0;
+  longint farthest_gap = 0;
+
+  // Layer B has no cells in one-segment reception and is never flagged, and the override set carries no held flag
+  function automatic logic [31:0] one_segment_param(logic [12:0] set_a, logic [12:0] set_b, logic partial);
+    return {3'b000, partial, set_b[3:0], set_b[6:4], set_b[9:7], set_b[12:10], set_a[3:0], set_a[6:4], set_a[9:7],
+            set_a[12:10], 2'd1};
+  endfunction
+
+  // The equalizer holds its carriers until it sees ctl_ack high at an eq_clk edge, and presents k = 0 in the
+  // next cycle
+  task automatic send_after_acknowledge(int symbols, string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge eq_clk);
+      waited++;
+      if (waited > ACKNOWLEDGE_LIMIT_CYCLES) begin
+        fail($sformatf("handshake: ctl_ack not seen high within %0d eq_clk cycles (%s), expected a rise",
+                       ACKNOWLEDGE_LIMIT_CYCLES, what));
+      end
+    end while (ctl_ack !== 1'b1);
+    #(DRIVE_DELAY_NS);
+    repeat (symbols) begin
+      send_symbol(next_tag);
+      next_tag++;
+    end
+  endtask
+
+  task automatic wait_idle(string what);
+    logic [15:0] status;
+    realtime limit;
+    limit = $realtime + LINK_LIMIT_NS;
+    forever begin
+      register_read(REG_STATUS, status);
+      if (status[2:1] === 2'b00) begin
+        return;
+      end
+      if ($realtime > limit) begin
+        fail($sformatf("idle: STATUS reads %04h %0.0f ns later (%s), expected bits 2:1 clear", status,
+                       LINK_LIMIT_NS, what));
+      end
+    end
+  endtask
+
+  // Every symbol sent after the acknowledge must carry the written set
+  task automatic judge_symbols(int count, logic [31:0] expected, string what);
+    realtime limit;
+    bit wrong;
+    limit = $realtime + PARAM_LIMIT_NS;
+    while (params_seen.size() < count && $realtime < limit) begin
+      @(posedge core_clk);
+    end
+    wait_idle(what);
+
+    trials++;
+    wrong = 1'b0;
+    if (params_seen.size() != count) begin
+      $display("TRIAL FAIL symbols after ctl_ack: %0d tmcc_valid pulses (%s), expected %0d", params_seen.size(),
+               what, count);
+      wrong = 1'b1;
+    end
+    foreach (params_seen[symbol]) begin
+      if (params_seen[symbol] !== expected) begin
+        $display("TRIAL FAIL symbol %0d after ctl_ack: tmcc_param %08h (%s), expected %08h (interface specification, Meeting requests)",
+                 symbol + 1, params_seen[symbol], what, expected);
+        wrong = 1'b1;
+      end
+    end
+    if (wrong) begin
+      failed_trials++;
+    end
+  endtask
+
+  task automatic finish_trials(string what);
+    $display("%0.1f ns: %0d of %0d trials failed (%s)", $realtime, failed_trials, trials, what);
+    if (failed_trials > 0) begin
+      fail($sformatf("%0d of %0d trials failed (%s)", failed_trials, trials, what));
+    end
+  endtask
+
+  // Reads STATUS on a chosen core_clk edge of a trial that repeats the aimed ones
+  task automatic probe_link(int phase, bit core_side, longint access_edge, output bit link_up);
+    logic [15:0] status;
+    string what;
+    what = $sformatf("read of STATUS on core_clk edge %0d, eq_clk phase %0d", access_edge, phase);
+    start_trial(phase);
+    reset_link(core_side);
+    launch_request(take_time_for(access_edge), 1'b0, REG_STATUS, 16'h0000);
+    finish_request(what, status);
+    link_up = status[0];
+    wait_carrier_ready(what);
+    if (core_side) begin
+      register_write(REG_CONTROL, CONTROL_MODE1_OVERRIDE);
+    end
+  endtask
+
+  // The first access edge whose read of STATUS shows the link up, found by halving a window that ends at the
+  // calibrated rise of carrier_ready
+  task automatic find_entry(int phase, bit core_side, output longint entry_edge);
+    longint rise_edge;
+    longint low;
+    longint high;
+    longint middle;
+    bit link_up;
+
+    calibrate(phase, core_side, rise_edge);
+    low = rise_edge - ENTRY_SEARCH_EDGES;
+    high = rise_edge;
+    probe_link(phase, core_side, low, link_up);
+    if (link_up) begin
+      fail($sformatf("aim: STATUS shows the link up on core_clk edge %0d, eq_clk phase %0d, expected down", low, phase));
+    end
+    probe_link(phase, core_side, high, link_up);
+    if (!link_up) begin
+      fail($sformatf("aim: STATUS shows the link down on core_clk edge %0d, eq_clk phase %0d, expected up", high,
+                     phase));
+    end
+
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      probe_link(phase, core_side, middle, link_up);
+      if (link_up) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    entry_edge = high;
+    $display("%0.1f ns: eq_clk phase %0d, STATUS first shows the link up on core_clk edge %0d of the trial",
+             $realtime, phase, entry_edge);
+  endtask
+
+  task automatic entry_ack_trial(int phase, bit core_side, longint entry_edge, int offset);
+    longint access_edge;
+    logic [7:0] address;
+    logic [15:0] data;
+    logic [31:0] expected;
+    logic [15:0] unused;
+    string what;
+
+    // After a core reset the write is the host's rewrite of CONTROL over the reset values of the override set
+    if (core_side) begin
+      address = REG_CONTROL;
+      data = CONTROL_MODE1_OVERRIDE;
+      expected = one_segment_param(OVERRIDE_A_RESET, OVERRIDE_B_RESET, OVERRIDE_FLAGS_RESET);
+    end else begin
+      register_write(REG_OVERRIDE_A, 16'(SET_BEFORE));
+      address = REG_OVERRIDE_A;
+      data = 16'(SET_WRITTEN);
+      expected = one_segment_param(SET_WRITTEN, 13'h0000, 1'b0);
+    end
+
+    start_trial(phase);
+    access_edge = entry_edge + offset;
+    what = $sformatf("%s reset, write of %04h to %02h performed on core_clk edge %0d, %0d from the link's entry, eq_clk phase %0d",
+                     core_side ? "core" : "eq", data, address, access_edge, offset, phase);
+    reset_link(core_side);
+    params_seen.delete();
+
+    launch_request(take_time_for(access_edge), 1'b1, address, data);
+    fork
+      finish_request(what, unused);
+      send_after_acknowledge(2, what);
+    join
+    judge_symbols(2, expected, what);
+  endtask
+
+  task automatic run_entry_ack_trials(bit core_side);
+    longint entry_edge;
+    register_write(REG_CONTROL, CONTROL_MODE1_OVERRIDE);
+    register_write(REG_OVERRIDE_B, 16'h0000);
+    register_write(REG_OVERRIDE_FLAGS, 16'h0000);
+    register_write(REG_OVERRIDE_A, 16'(SET_BEFORE));
+    wait_carrier_ready("after power-on reset");
+    if (core_side) begin
+      $display("tmcc_param %08h expected for the reset override set", one_segment_param(OVERRIDE_A_RESET,
+               OVERRIDE_B_RESET, OVERRIDE_FLAGS_RESET));
+    end else begin
+      $display("tmcc_param %08h expected for OVERRIDE_A %04h, %08h for %04h", one_segment_param(SET_WRITTEN, 13'h0000,
+               1'b0), SET_WRITTEN, one_segment_param(SET_BEFORE, 13'h0000, 1'b0), SET_BEFORE);
+    end
+
+    for (int phase = 0; phase < PHASE_STEPS; phase++) begin
+      find_entry(phase, core_side, entry_edge);
+      for (int offset = ENTRY_FIRST_OFFSET; offset <= ENTRY_LAST_OFFSET; offset++) begin
+        entry_ack_trial(phase, core_side, entry_edge, offset);
+      end
+    end
+    finish_trials(core_side ? "write at the entry to RUN after a core reset" :
+                  "write at the entry to RUN after an eq reset");
+  endtask
+
+  // The host drops ctl_req just after the edge that raises ctl_ack, which then falls on the next edge
+  task automatic answer_acknowledge(string what);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge reg_clk);
+      #(0.1);
+      waited++;
+      if (waited > HANDSHAKE_LIMIT_CYCLES) begin
+        fail($sformatf("handshake: ctl_ack not 1 within %0d reg_clk cycles (%s)", HANDSHAKE_LIMIT_CYCLES, what));
+      end
+    end while (ctl_ack !== 1'b1);
+    #(DRIVE_DELAY_NS - 0.1);
+    ctl_req = 1'b0;
+    ctl_write = 1'b0;
+    ctl_addr = '0;
+    ctl_wdata = '0;
+    @(posedge reg_clk);
+    #(0.1);
+    if (ctl_ack !== 1'b0) begin
+      fail($sformatf("handshake: ctl_ack is %b after the first reg_clk edge with ctl_req low (%s), expected 0 (interface specification, Transfer rules)",
+                     ctl_ack, what));
+    end
+  endtask
+
+  // Two accesses through the four-phase port are about 30 core_clk edges apart at the least, so the second
+  // write takes the nine closest edges that the handshake allows. Its request is taken on the third reg_clk
+  // edge after ctl_ack of the first has fallen, or later, by which time the front end sees core's acknowledge low.
+  task automatic spaced_trial(int phase, int step, ref int current);
+    logic [12:0] first_set;
+    logic [12:0] second_set;
+    longint second_edge;
+    logic [15:0] unused;
+    string what;
+
+    first_set = SPACED_SETS[(current + 1) % 3];
+    second_set = SPACED_SETS[(current + 2) % 3];
+    start_trial(phase);
+    what = $sformatf("first write of %04h to %02h performed on core_clk edge %0d", first_set, REG_OVERRIDE_A,
+                     SPACED_FIRST_EDGE);
+    launch_request(take_time_for(SPACED_FIRST_EDGE), 1'b1, REG_OVERRIDE_A, 16'(first_set));
+    answer_acknowledge(what);
+
+    repeat (2) begin
+      @(posedge reg_clk);
+    end
+    second_edge = edge_at($realtime + REG_PERIOD_NS + 2.5 * core_period_ns) + 1 + step;
+    what = $sformatf("second write of %04h performed on core_clk edge %0d, %0d edges after the first of %04h, eq_clk phase %0d",
+                     second_set, second_edge, second_edge - SPACED_FIRST_EDGE, first_set, phase);
+    if (closest_gap == 0 || second_edge - SPACED_FIRST_EDGE < closest_gap) begin
+      closest_gap = second_edge - SPACED_FIRST_EDGE;
+    end
+    if (second_edge - SPACED_FIRST_EDGE > farthest_gap) begin
+      farthest_gap = second_edge - SPACED_FIRST_EDGE;
+    end
+    params_seen.delete();
+    place_request(take_time_for(second_edge), 1'b1, REG_OVERRIDE_A, 16'(second_set));
+    fork
+      finish_request(what, unused);
+      send_after_acknowledge(1, what);
+    join
+    judge_symbols(1, one_segment_param(second_set, 13'h0000, 1'b0), what);
+    current = (current + 2) % 3;
+  endtask
+
+  task automatic run_spaced_trials();
+    int current;
+    register_write(REG_CONTROL, CONTROL_MODE1_OVERRIDE);
+    register_write(REG_OVERRIDE_B, 16'h0000);
+    register_write(REG_OVERRIDE_FLAGS, 16'h0000);
+    register_write(REG_OVERRIDE_A, 16'(SPACED_SETS[0]));
+    wait_carrier_ready("after power-on reset");
+    current = 0;
+    for (int phase = 0; phase < PHASE_STEPS; phase++) begin
+      for (int step = 0; step < SPACED_STEPS; step++) begin
+        spaced_trial(phase, step, current);
+      end
+    end
+    $display("%0.1f ns: second access %0d to %0d core_clk edges after the first", $realtime, closest_gap, farthest_gap);
+    finish_trials("two writes in a row");
+  endtask
+
   // SEQUENCE
   string test_name = "config_eq_reset";
 
@@ -632,6 +936,9 @@ module link_reset_tb;
       "config_core_reset": run_config_trials(1'b1);
       "read_core_reset": run_read_trials();
       "done_eq_reset": run_done_trials();
+      "config_entry_ack": run_entry_ack_trials(1'b0);
+      "config_core_entry_ack": run_entry_ack_trials(1'b1);
+      "config_spaced_ack": run_spaced_trials();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
