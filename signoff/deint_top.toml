@@ -26,12 +26,14 @@ files = ["tests/reset_registers_tb.sv"]
 plusargs = ["+seed=1"]
 
 # Resets of one domain against the crossings: a configuration write aimed at the entry to RUN after an eq or a
-# core reset, a read cut by a core reset, an eq reset just after a symbol, and the set carried by symbols sent
-# right after ctl_ack of a write at the entry to RUN or of the second of two writes in a row (testbench notes).
+# core reset, a read cut by a core reset, an eq reset just after a symbol, the reg_clk edge of ctl_ack of a write
+# at the entry to RUN, and the set carried by symbols sent right after that ctl_ack (by an equalizer that waits
+# for an eq_clk edge, or a prompt one that answers the rise) or after the second of two writes in a row
+# (testbench notes).
 [[extra_bench]]
 top = "link_reset_tb"
 files = ["tests/link_reset_tb.sv"]
-plusargs = ["+test=config_eq_reset", "+test=config_core_reset", "+test=read_core_reset", "+test=done_eq_reset", "+test=config_entry_ack", "+test=config_core_entry_ack", "+test=config_spaced_ack"]
+plusargs = ["+test=config_eq_reset", "+test=config_core_reset", "+test=read_core_reset", "+test=done_eq_reset", "+test=config_entry_ack", "+test=config_core_entry_ack", "+test=config_spaced_ack", "+test=config_entry_ack_prompt", "+test=config_core_entry_ack_prompt"]
 
 # The carrier port and the status flags: the low cycle after a symbol's last carrier, the configuration a symbol
 # starts with, a core reset against a symbol's first carriers, the held flag after an order error at a boundary,

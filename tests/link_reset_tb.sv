@@ -46,12 +46,14 @@ module link_reset_tb;
   localparam logic [12:0] OVERRIDE_A_RESET = 13'h0401;
   localparam logic [12:0] OVERRIDE_B_RESET = 13'h0D02;
   localparam logic OVERRIDE_FLAGS_RESET = 1'b1;
-  localparam int ENTRY_FIRST_OFFSET = -15;        // core_clk edges from the first access that reads the link up
-  localparam int ENTRY_LAST_OFFSET = 14;
+  localparam int ENTRY_FIRST_OFFSET = -16;        // core_clk edges from the link's entry to RUN
+  localparam int ENTRY_LAST_OFFSET = 13;
   localparam int ENTRY_SEARCH_EDGES = 64;         // before the calibrated rise of carrier_ready
   localparam int SPACED_FIRST_EDGE = 80;
   localparam int SPACED_STEPS = 9;
   localparam int ACKNOWLEDGE_LIMIT_CYCLES = 160;  // eq_clk cycles for the equalizer's wait on ctl_ack
+  localparam int SEND_SPACING_EDGES = 9;          // between two configuration sends
+  localparam real EDGE_MARGIN_NS = 0.5;           // least gap between a core_clk edge and a reg_clk edge
   localparam real PARAM_LIMIT_NS = 60000.0;       // for the symbols to leave, two clears included
 
   // Mode 1, one segment
@@ -248,6 +250,12 @@ module link_reset_tb;
 
   // REGISTER PORT
   // Inputs change shortly after a reg_clk edge, and ctl_ack and ctl_rdata are sampled at the edge
+  realtime acknowledge_rise_ns = 0.0;
+
+  always @(posedge ctl_ack) begin
+    acknowledge_rise_ns = $realtime;
+  end
+
   task automatic wait_acknowledge(logic level, string what);
     int waited;
     waited = 0;
@@ -322,12 +330,41 @@ module link_reset_tb;
     if ($realtime < take_ns - 0.001 || $realtime > take_ns + 0.001) begin
       fail($sformatf("aim: reg_clk rose at %0.3f ns, expected %0.3f ns", $realtime, take_ns));
     end
+    acknowledge_rise_ns = 0.0;
   endtask
 
   // Core sees a request taken at reg edge R on its second edge after R and performs it on the third
   function automatic realtime take_time_for(longint access_edge);
     return edge_time(access_edge) - 2.5 * core_period_ns;
   endfunction
+
+  // reg_clk runs on from the edge that took the request, so its edges after a core_clk edge are known
+  function automatic realtime reg_edge_after(realtime take_ns, longint core_edge, int count);
+    return take_ns + ($floor((edge_time(core_edge) - take_ns) / REG_PERIOD_NS) + real'(count)) * REG_PERIOD_NS;
+  endfunction
+
+  // ctl_ack rises on the third reg_clk edge after the core_clk edge that raises core's acknowledge. A core
+  // edge too close to a reg_clk edge would leave the synchronizer's first sample to the order of events in
+  // the simulator, so such an aim is refused.
+  task automatic judge_acknowledge(realtime take_ns, longint acknowledge_edge, string what, output bit wrong);
+    realtime phase_ns;
+    realtime expected_ns;
+    phase_ns = edge_time(acknowledge_edge) - take_ns;
+    phase_ns -= $floor(phase_ns / REG_PERIOD_NS) * REG_PERIOD_NS;
+    if (phase_ns < EDGE_MARGIN_NS || phase_ns > REG_PERIOD_NS - EDGE_MARGIN_NS) begin
+      fail($sformatf("aim: core_clk edge %0d is %0.3f ns from a reg_clk edge (%s), expected at least %0.1f ns",
+                     acknowledge_edge, phase_ns < EDGE_MARGIN_NS ? phase_ns : REG_PERIOD_NS - phase_ns, what,
+                     EDGE_MARGIN_NS));
+    end
+
+    expected_ns = reg_edge_after(take_ns, acknowledge_edge, 3);
+    wrong = acknowledge_rise_ns < expected_ns - 0.001 || acknowledge_rise_ns > expected_ns + 0.001;
+    if (wrong) begin
+      $display("TRIAL FAIL ctl_ack rose at %0.3f ns, %0d reg_clk edges off (%s), expected %0.3f ns, the third reg_clk edge after core_clk edge %0d (interface specification, Transfer rules)",
+               acknowledge_rise_ns, longint'((acknowledge_rise_ns - expected_ns) / REG_PERIOD_NS), what,
+               expected_ns, acknowledge_edge);
+    end
+  endtask
 
   task automatic wait_link_run(string what);
     logic [15:0] status;
@@ -648,6 +685,10 @@ module link_reset_tb;
   // CONFIGURATION AFTER CTL_ACK
   int trials = 0;
   int failed_trials = 0;
+  int acknowledge_failures = 0;
+  int symbol_failures = 0;
+  int split_trials = 0;                           // with a reg_clk edge between the eighth and ninth after the entry
+  bit prompt_equalizer = 1'b0;
   logic [7:0] next_tag = 8'd0;
   longint closest_gap = 0;
   longint farthest_gap = 0;
@@ -659,14 +700,18 @@ module link_reset_tb;
   endfunction
 
   // The equalizer holds its carriers until it sees ctl_ack high at an eq_clk edge, and presents k = 0 in the
-  // next cycle
+  // next cycle. The prompt one presents it 1 ns after ctl_ack rises, so that the first eq_clk edge after the
+  // rise can take it.
   task automatic send_after_acknowledge(int symbols, string what);
-    int waited;
-    waited = 0;
+    realtime limit;
+    limit = $realtime + real'(ACKNOWLEDGE_LIMIT_CYCLES) * EQ_PERIOD_NS;
     do begin
-      @(posedge eq_clk);
-      waited++;
-      if (waited > ACKNOWLEDGE_LIMIT_CYCLES) begin
+      if (prompt_equalizer) begin
+        @(posedge eq_clk or posedge ctl_ack);
+      end else begin
+        @(posedge eq_clk);
+      end
+      if ($realtime > limit) begin
         fail($sformatf("handshake: ctl_ack not seen high within %0d eq_clk cycles (%s), expected a rise",
                        ACKNOWLEDGE_LIMIT_CYCLES, what));
       end
@@ -695,16 +740,14 @@ module link_reset_tb;
   endtask
 
   // Every symbol sent after the acknowledge must carry the written set
-  task automatic judge_symbols(int count, logic [31:0] expected, string what);
+  task automatic judge_symbols(int count, logic [31:0] expected, string what, output bit wrong);
     realtime limit;
-    bit wrong;
     limit = $realtime + PARAM_LIMIT_NS;
     while (params_seen.size() < count && $realtime < limit) begin
       @(posedge core_clk);
     end
     wait_idle(what);
 
-    trials++;
     wrong = 1'b0;
     if (params_seen.size() != count) begin
       $display("TRIAL FAIL symbols after ctl_ack: %0d tmcc_valid pulses (%s), expected %0d", params_seen.size(),
@@ -718,13 +761,24 @@ module link_reset_tb;
         wrong = 1'b1;
       end
     end
-    if (wrong) begin
+  endtask
+
+  task automatic count_trial(bit symbols_wrong, bit acknowledge_wrong);
+    trials++;
+    symbol_failures += symbols_wrong;
+    acknowledge_failures += acknowledge_wrong;
+    if (symbols_wrong || acknowledge_wrong) begin
       failed_trials++;
     end
   endtask
 
-  task automatic finish_trials(string what);
-    $display("%0.1f ns: %0d of %0d trials failed (%s)", $realtime, failed_trials, trials, what);
+  task automatic finish_trials(string what, bit acknowledge_checked);
+    if (acknowledge_checked) begin
+      $display("%0.1f ns: %0d of %0d trials failed (%s), %0d with ctl_ack off its edge, %0d with a symbol off the written set",
+               $realtime, failed_trials, trials, what, acknowledge_failures, symbol_failures);
+    end else begin
+      $display("%0.1f ns: %0d of %0d trials failed (%s)", $realtime, failed_trials, trials, what);
+    end
     if (failed_trials > 0) begin
       fail($sformatf("%0d of %0d trials failed (%s)", failed_trials, trials, what));
     end
@@ -733,21 +787,30 @@ module link_reset_tb;
   // Reads STATUS on a chosen core_clk edge of a trial that repeats the aimed ones
   task automatic probe_link(int phase, bit core_side, longint access_edge, output bit link_up);
     logic [15:0] status;
+    realtime take_ns;
+    bit off_edge;
     string what;
     what = $sformatf("read of STATUS on core_clk edge %0d, eq_clk phase %0d", access_edge, phase);
     start_trial(phase);
     reset_link(core_side);
-    launch_request(take_time_for(access_edge), 1'b0, REG_STATUS, 16'h0000);
+    take_ns = take_time_for(access_edge);
+    launch_request(take_ns, 1'b0, REG_STATUS, 16'h0000);
     finish_request(what, status);
     link_up = status[0];
+
+    // The read's own ctl_ack confirms its access edge
+    judge_acknowledge(take_ns, access_edge, what, off_edge);
+    if (off_edge) begin
+      fail($sformatf("aim: ctl_ack of the read of STATUS off its edge (%s)", what));
+    end
     wait_carrier_ready(what);
     if (core_side) begin
       register_write(REG_CONTROL, CONTROL_MODE1_OVERRIDE);
     end
   endtask
 
-  // The first access edge whose read of STATUS shows the link up, found by halving a window that ends at the
-  // calibrated rise of carrier_ready
+  // The edge on which the link enters RUN. Reads of STATUS aimed at chosen edges find the first one that shows
+  // the link up, by halving a window that ends at the calibrated rise of carrier_ready.
   task automatic find_entry(int phase, bit core_side, output longint entry_edge);
     longint rise_edge;
     longint low;
@@ -777,17 +840,34 @@ module link_reset_tb;
         low = middle;
       end
     end
-    entry_edge = high;
-    $display("%0.1f ns: eq_clk phase %0d, STATUS first shows the link up on core_clk edge %0d of the trial",
-             $realtime, phase, entry_edge);
+
+    // A read performed on edge E returns the value of the cycle that ends at E, which shows RUN only if the link
+    // entered it on edge E - 1 or earlier. The first edge that reads the link up is one after the entry.
+    entry_edge = high - 1;
+    $display("%0.1f ns: eq_clk phase %0d, STATUS first shows the link up on core_clk edge %0d of the trial, entry to RUN on edge %0d",
+             $realtime, phase, high, entry_edge);
   endtask
+
+  // Core's acknowledge of the aimed write. The only send near it is the one on the entry edge, so a write
+  // performed on that edge or on one of the seven after it waits for the next send, nine edges after the entry.
+  function automatic longint acknowledge_edge_for(longint access_edge, longint entry_edge);
+    if (access_edge >= entry_edge && access_edge < entry_edge + SEND_SPACING_EDGES - 1) begin
+      return entry_edge + SEND_SPACING_EDGES;
+    end
+    return access_edge;
+  endfunction
 
   task automatic entry_ack_trial(int phase, bit core_side, longint entry_edge, int offset);
     longint access_edge;
+    longint acknowledge_edge;
+    realtime take_ns;
+    realtime split_ns;
     logic [7:0] address;
     logic [15:0] data;
     logic [31:0] expected;
     logic [15:0] unused;
+    bit acknowledge_wrong;
+    bit symbols_wrong;
     string what;
 
     // After a core reset the write is the host's rewrite of CONTROL over the reset values of the override set
@@ -804,17 +884,31 @@ module link_reset_tb;
 
     start_trial(phase);
     access_edge = entry_edge + offset;
+    acknowledge_edge = acknowledge_edge_for(access_edge, entry_edge);
     what = $sformatf("%s reset, write of %04h to %02h performed on core_clk edge %0d, %0d from the link's entry, eq_clk phase %0d",
                      core_side ? "core" : "eq", data, address, access_edge, offset, phase);
     reset_link(core_side);
     params_seen.delete();
 
-    launch_request(take_time_for(access_edge), 1'b1, address, data);
+    take_ns = take_time_for(access_edge);
+    launch_request(take_ns, 1'b1, address, data);
     fork
       finish_request(what, unused);
       send_after_acknowledge(2, what);
     join
-    judge_symbols(2, expected, what);
+    judge_acknowledge(take_ns, acknowledge_edge, what, acknowledge_wrong);
+
+    // A reg_clk edge between the eighth and ninth edge after the entry moves ctl_ack when core acknowledges a
+    // deferred write one edge early
+    split_ns = reg_edge_after(take_ns, entry_edge + SEND_SPACING_EDGES - 1, 1);
+    if (acknowledge_edge != access_edge && split_ns < edge_time(entry_edge + SEND_SPACING_EDGES)) begin
+      split_trials++;
+      $display("%0.1f ns: reg_clk edge at %0.3f ns between core_clk edges %0d and %0d (%s)", $realtime, split_ns,
+               entry_edge + SEND_SPACING_EDGES - 1, entry_edge + SEND_SPACING_EDGES, what);
+    end
+
+    judge_symbols(2, expected, what, symbols_wrong);
+    count_trial(symbols_wrong, acknowledge_wrong);
   endtask
 
   task automatic run_entry_ack_trials(bit core_side);
@@ -838,8 +932,13 @@ module link_reset_tb;
         entry_ack_trial(phase, core_side, entry_edge, offset);
       end
     end
-    finish_trials(core_side ? "write at the entry to RUN after a core reset" :
-                  "write at the entry to RUN after an eq reset");
+    $display("%0.1f ns: %0d trials with a reg_clk edge between the eighth and ninth core_clk edge after the entry",
+             $realtime, split_trials);
+    if (split_trials == 0) begin
+      fail("aim: no trial has a reg_clk edge between the eighth and ninth core_clk edge after the entry, expected some");
+    end
+    finish_trials($sformatf("write at the entry to RUN after %s reset%s", core_side ? "a core" : "an eq",
+                            prompt_equalizer ? ", prompt equalizer" : ""), 1'b1);
   endtask
 
   // The host drops ctl_req just after the edge that raises ctl_ack, which then falls on the next edge
@@ -875,6 +974,7 @@ module link_reset_tb;
     logic [12:0] second_set;
     longint second_edge;
     logic [15:0] unused;
+    bit symbols_wrong;
     string what;
 
     first_set = SPACED_SETS[(current + 1) % 3];
@@ -903,7 +1003,8 @@ module link_reset_tb;
       finish_request(what, unused);
       send_after_acknowledge(1, what);
     join
-    judge_symbols(1, one_segment_param(second_set, 13'h0000, 1'b0), what);
+    judge_symbols(1, one_segment_param(second_set, 13'h0000, 1'b0), what, symbols_wrong);
+    count_trial(symbols_wrong, 1'b0);
     current = (current + 2) % 3;
   endtask
 
@@ -921,7 +1022,7 @@ module link_reset_tb;
       end
     end
     $display("%0.1f ns: second access %0d to %0d core_clk edges after the first", $realtime, closest_gap, farthest_gap);
-    finish_trials("two writes in a row");
+    finish_trials("two writes in a row", 1'b0);
   endtask
 
   // SEQUENCE
@@ -939,6 +1040,14 @@ module link_reset_tb;
       "config_entry_ack": run_entry_ack_trials(1'b0);
       "config_core_entry_ack": run_entry_ack_trials(1'b1);
       "config_spaced_ack": run_spaced_trials();
+      "config_entry_ack_prompt": begin
+        prompt_equalizer = 1'b1;
+        run_entry_ack_trials(1'b0);
+      end
+      "config_core_entry_ack_prompt": begin
+        prompt_equalizer = 1'b1;
+        run_entry_ack_trials(1'b1);
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
