@@ -258,7 +258,7 @@ two-flop synchronizer, which gives this timing in rising clock edges:
 * The front end takes a request on the first reg_clk edge at which ``ctl_req`` is high, ``ctl_ack`` is low and
   core's acknowledge of the previous request is seen low.
 * Core sees the request on the second core_clk edge after that, and it performs the access and raises its
-  acknowledge on the third.
+  acknowledge on the third. The exception is a configuration write whose send is deferred, below.
 * The front end sees the acknowledge on the second reg_clk edge after that, and it raises ``ctl_ack`` and loads
   ``ctl_rdata`` on the third.
 * ``ctl_ack`` falls on the first reg_clk edge at which ``ctl_req`` is low. Core drops its acknowledge on the third
@@ -266,6 +266,14 @@ two-flop synchronizer, which gives this timing in rising clock edges:
 
 At the nominal clocks the three core_clk edges fit into one reg_clk cycle, so ``ctl_ack`` rises on the third
 reg_clk edge after the request is taken.
+
+Core sends its configuration to eq on the core_clk edge on which the link enters RUN and on the edge after each
+write to CONTROL or OVERRIDE_*, but never two sends less than nine edges apart. A send that would come sooner is
+made on the ninth edge after the previous one. A configuration write performed on the edge of a send or on one of
+the seven edges after it is therefore acknowledged on the ninth edge after that send, together with the send that
+carries it. Its acknowledge comes up to nine core_clk edges after the access, and ``ctl_ack`` up to three reg_clk
+cycles later than the timing above. At the nominal clocks two accesses through the port are at least 30 edges
+apart, so only the send on entering RUN can defer a write.
 
 TMCC parameter sideband
 -----------------------

@@ -344,7 +344,11 @@ reset cuts short is never taken, and core performs the request again after the r
 
 Configuration sends are spaced by nine core_clk cycles. Each toggle level and its record then stand for eight
 cycles (91 ns), longer than the four eq_clk edges (62 ns) that eq needs to capture them. A write or the entry to
-RUN during the spacing is sent at its end with the registers as they are then. TMCC reports are spaced by eight
+RUN during the spacing is sent at its end with the registers as they are then. Core acknowledges a configuration
+write only once the send that carries it is loaded, so a write that the spacing defers waits up to nine core_clk
+cycles for its acknowledge (interface specification, Register port). eq then holds the record at most 85 ns after
+core's acknowledge (two core_clk cycles to the toggle and four eq_clk edges), and ``ctl_ack`` rises at least two
+reg_clk cycles (100 ns) after it. TMCC reports are spaced by eight
 eq_clk cycles (123 ns) in the same way, and the done and release toggles move at most once a symbol.
 
 Symbol processing

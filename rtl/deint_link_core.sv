@@ -20,6 +20,8 @@ module deint_link_core
   // Register file
   input  config_t config_current,
   input  logic config_changed,
+  output logic config_deferred,
+  output logic config_sending,
   output tmcc_report_t tmcc_current,
 
   // Scheduler
@@ -216,6 +218,12 @@ module deint_link_core
   // it while eq captures it, and a toggle that the reset returns to 0 gives eq the same record again.
   assign config_request = config_changed | enter_run;
   assign config_send = (config_request | config_wanted) & (config_spacing == 4'd0);
+  assign config_sending = config_send;
+
+  // A write is sent in the cycle after its access only when no send loads at the access edge and the
+  // spacing ends there. Otherwise the register file holds the write's acknowledge until its send loads,
+  // so that ctl_ack never rises before eq has the record.
+  assign config_deferred = config_send | (config_spacing > 4'd1);
 
   always_ff @(posedge data_clock) begin
     if (config_send) begin

@@ -19,6 +19,8 @@ module deint_registers
   // Configuration
   output config_t config_current,
   output logic config_changed,
+  input  logic config_deferred,
+  input  logic config_sending,
 
   // Status
   input  tmcc_report_t tmcc_current,
@@ -51,6 +53,8 @@ module deint_registers
   logic request_sync;
   logic access;
   logic write_access;
+  logic config_write;
+  logic acknowledge_wait;   // configuration write performed, its send deferred
   logic [15:0] read_value;
   logic [1:0] control_mode;
   logic control_three_segment;
@@ -71,18 +75,27 @@ module deint_registers
   );
 
   // The request fields come straight from reg_clk flops. They are used only while the synchronized
-  // request is high and the acknowledge is still low, when they have been stable for two cycles.
-  assign access = request_sync & ~acknowledge;
+  // request is high and the access is not yet performed, when they have been stable for two cycles.
+  assign access = request_sync & ~acknowledge & ~acknowledge_wait;
   assign write_access = access & request_write;
+  assign config_write = write_access & (request_address >= ADDRESS_CONTROL) & (request_address <= ADDRESS_OVERRIDE_FLAGS);
 
   // HANDSHAKE
+  // A configuration write whose send the link defers is acknowledged on the edge that loads the send's
+  // record, up to nine cycles after the access, so that eq holds the record before ctl_ack rises.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       acknowledge <= 1'b0;
-    end else if (access) begin
-      acknowledge <= 1'b1;
+      acknowledge_wait <= 1'b0;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
+      acknowledge_wait <= 1'b0;
+    end else if (access) begin
+      acknowledge <= ~(config_write & config_deferred);
+      acknowledge_wait <= config_write & config_deferred;
+    end else if (acknowledge_wait && config_sending) begin
+      acknowledge <= 1'b1;
+      acknowledge_wait <= 1'b0;
     end
   end
 
@@ -144,7 +157,7 @@ module deint_registers
       config_changed <= 1'b0;
       errors_clear <= 1'b0;
     end else begin
-      config_changed <= write_access & (request_address >= ADDRESS_CONTROL) & (request_address <= ADDRESS_OVERRIDE_FLAGS);
+      config_changed <= config_write;
       errors_clear <= write_access & (request_address == ADDRESS_ERRORS);
     end
   end

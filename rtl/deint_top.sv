@@ -79,6 +79,8 @@ module deint_top
   // Core control
   config_t config_current;
   logic config_changed;
+  logic config_deferred;
+  logic config_sending;
   tmcc_report_t tmcc_current;
   logic link_run;
   logic link_down;
@@ -324,6 +326,8 @@ module deint_top
     .config_data(config_data),
     .config_current(config_current),
     .config_changed(config_changed),
+    .config_deferred(config_deferred),
+    .config_sending(config_sending),
     .tmcc_current(tmcc_current),
     .link_run(link_run),
     .link_down(link_down),
@@ -365,6 +369,8 @@ module deint_top
     .read_data(register_read_data),
     .config_current(config_current),
     .config_changed(config_changed),
+    .config_deferred(config_deferred),
+    .config_sending(config_sending),
     .tmcc_current(tmcc_current),
     .unsupported_a(tmcc_param[30]),
     .unsupported_b(tmcc_param[31]),

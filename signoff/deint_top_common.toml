@@ -87,4 +87,4 @@ reason = "read data is held by core while its acknowledge is high; the front end
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n", "eq_rst_n", "reg_rst_n"]
-reason = "each domain's asynchronous reset reaches only its reset synchronizer, which releases on the domain's own clock"
+reason = "each asynchronous reset reaches only reset synchronizers, which release on their own clock: eq_rst_n and reg_rst_n their domain's, core_rst_n core_clk's and a second one on reg_clk (u_reset_sync_core_reg) that lets the register port take core's acknowledge only while core is out of reset (specification, Symbol hand-over)"
