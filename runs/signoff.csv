@@ -21,16 +21,16 @@ deint_top,bench_load_end_ns,284631
 deint_top,bench_load_start_ns,75739
 deint_top,bench_one_layer_latency_cycles,1187
 deint_top,bench_symbol_latency_cycles,805
-deint_top,cell_area_um2,395015
+deint_top,cell_area_um2,393237
 deint_top,core_area_um2,2.15355e+07
 deint_top,die_area_um2,2.16282e+07
-deint_top,excepted_endpoints,478
+deint_top,excepted_endpoints,482
 deint_top,exceptions,42
-deint_top,hold_slack_ns,0.123958
+deint_top,hold_slack_ns,0.107019
 deint_top,max_delays_ns,116.808
 deint_top,period_ns,11.428
-deint_top,power_mw,113.057
-deint_top,setup_slack_ns,1.39929
-deint_top,synth_cells,15507
-deint_top,timed_endpoints,14660
-deint_top,wire_length_um,2.08096e+06
+deint_top,power_mw,113.125
+deint_top,setup_slack_ns,1.19902
+deint_top,synth_cells,15548
+deint_top,timed_endpoints,14665
+deint_top,wire_length_um,2.07658e+06
