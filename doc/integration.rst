@@ -6,10 +6,11 @@ hardened partition ``deint_part`` and two ping-pong SRAMs around a central strip
 brings its four clocks and three resets, feeds its supply on TopMetal2, and connects the equalizer on the west
 edge, the Viterbi decoder on the east edge, the host bridge on the north edge and the scan controller on the south
 edge. The ports and registers are given in the interface specification. Figures below name the run that made them.
-The block described here is commit f02708f, which mends six defects that release 1.3 had at the carrier port, the
-link crossings and the status flags (run record "Carrier port, link crossings and status flags"), laid out again
-from synthesis. Its figures come from the sign-off of the partition (so14-part) and of the top (so14-top) and the
-project's steps on their views (steps14, pw14). The partition says SIGNOFF PASS and is the same layout as in
+The block described here is commit f922e03 (the design of b180754), which mends six defects that release 1.3 had
+at the carrier port, the link crossings and the status flags (run record "Carrier port, link crossings and status
+flags") and holds the acknowledge of a configuration write until eq can have it (run record "Configuration write at
+the entry to RUN"), laid out again from synthesis. Its figures come from the sign-off of the partition (so15-part)
+and of the top (so15-top) and the project's steps on their views (steps15, pw15). The partition says SIGNOFF PASS and is the same layout as in
 releases 1.1 to 1.3. The top is open on its listed mutant row alone. This block is not cut as a release. Release
 1.3 is commit aa523c8 (release-7), release 1.2 is commit 913b1f8 (release-6), whose hand-off was its changed top
 with the base partition, and release 1.1 is commit bddef68 (release-4). Figures marked release-3 are of release
@@ -72,21 +73,21 @@ arrival for that clock, given below with its spread, or take the difference from
    * - clock
      - frequency
      - enters
-     - inside the block (steps14: flat timing on sign-off's parasitics, slow corner)
+     - inside the block (steps15: flat timing on sign-off's parasitics, slow corner)
    * - core_clk
      - 87.5 MHz
      - south-west corner
-     - trunk to five regional gates at 2.480 to 2.546 ns; registers and SRAM pins at 4.115 to 4.506 ns
-       (4.731 ns at the latest with the late derate), at most 5.1 ns
+     - trunk to five regional gates at 2.540 to 2.611 ns; registers and SRAM pins at 4.210 to 4.509 ns
+       (4.735 ns at the latest with the late derate), at most 5.1 ns
    * - eq_clk
      - 65.016 MHz
      - west edge
-     - local tree near the ping-pong write ports; sinks at 1.894 to 2.183 ns (2.292 ns at the latest with the
+     - local tree near the ping-pong write ports; sinks at 1.983 to 2.211 ns (2.321 ns at the latest with the
        late derate), at most 2.7 ns
    * - reg_clk
      - 20 MHz
      - north edge
-     - register port front end only; sinks at 1.669 to 1.721 ns (1.807 ns at the latest)
+     - register port front end only; sinks at 1.409 to 1.430 ns (1.502 ns at the latest)
    * - scan_clk
      - 25 MHz
      - south-west corner
@@ -123,7 +124,7 @@ Behaviour at the ports
   each layer, the first with ``layer_x_start`` high. The decoder may hold either ready for any time. The other
   layer finishes its current symbol, and the input stalls once both ping-pong buffers are waiting.
 * A symbol's output ends 805 core_clk cycles after its last carrier (1,187 with all three segments in one layer),
-  within the limit of 1,500 (so14-top, bench check).
+  within the limit of 1,500 (so15-top, bench check).
 
 Port budgets
 ------------
@@ -210,11 +211,11 @@ ideal supplies at its own pins. The chip's own drop to the block's TopMetal2 pin
    * - partition
      - 1.5%
      - 0.060%
-     - so14-part
+     - so15-part
    * - top
      - 1.5%
-     - 0.028%
-     - so14-top
+     - 0.062%
+     - so15-top
 
 Fill
 ----
@@ -295,24 +296,24 @@ figure is its leakage, because its regional gate stops its clock. ``make power-s
      - current, typical
    * - whole block, full load
      - 27.10
-     - 26.70
+     - 26.77
      - 33.69
-     - 33.19
+     - 33.28
    * - whole block, idle
      - 1.467
-     - 1.399
+     - 1.423
      - 1.772
-     - 1.689
+     - 1.718
    * - idle over full load (limit 15% at slow)
      - 5.41%
-     - 5.24%
+     - 5.32%
      - 5.26%
-     - 5.09%
+     - 5.16%
    * - top, full load and idle
      - 8.65, 1.395
-     - 8.25, 1.327
+     - 8.31, 1.351
      - 10.67, 1.712
-     - 10.17, 1.629
+     - 10.26, 1.658
    * - each partition, full load and idle
      - 4.61, 0.018
      - 4.61, 0.018
@@ -320,17 +321,17 @@ figure is its leakage, because its regional gate stops its clock. ``make power-s
      - 5.76, 0.015
    * - average over a mode 3 symbol, 1.9% busy
      - 1.96
-     - 1.88
+     - 1.91
      - 2.39
-     - 2.29
+     - 2.32
 
-Release 1.3's figures are pw13's (commit 68fe967, the same in release-7), the current ones pw14's (commit
-f02708f). Release 1.2 drew 28.51 mW at full load and 2.906 mW at idle at slow (release-6). The current top draws
-0.40 mW less at full load and 0.07 mW less at idle than release 1.3's, with the carrier port's input buffer gone.
+Release 1.3's figures are pw13's (commit 68fe967, the same in release-7), the current ones pw15's (commit
+f922e03). Release 1.2 drew 28.51 mW at full load and 2.906 mW at idle at slow (release-6). The current top draws
+0.34 mW less at full load and 0.04 mW less at idle than release 1.3's, with the carrier port's input buffer gone.
 The SRAM macros draw 6.60 mW at full load and 0.18 mW at idle at slow, apart from the figures above. The average
 takes the workload's busy time per symbol, 1,297 eq_clk cycles (19.95 us), against a mode 3 symbol of 1,008 us
 with the shortest guard interval (1/32), 1,039.5 us, which gives the highest duty, 1.92%. With the longest guard
-(1/4, 1,260 us) the duty is 1.58% and the current average 1.80 mW at slow. Glitch power is not counted, since the
+(1/4, 1,260 us) the duty is 1.58% and the current average 1.82 mW at slow. Glitch power is not counted, since the
 activity comes from a run without cell delays.
 
 Scan
@@ -525,16 +526,16 @@ Open items
 ----------
 
 * The block is not signed off: the top's mutant bar stands at 24 of 30 against 26 with the three benches beside
-  the locked one (tb/pending; so14-top), and at 25 of 30 in release-7, where the command proved one survivor
+  the locked one (tb/pending; so15-top), and at 25 of 30 in release-7, where the command proved one survivor
   equivalent within its time limit. The partition says SIGNOFF PASS, and the top is open on that row alone.
 * The current block is not cut as a release. Release 1.3 (aa523c8, release-7) has the six defects that the
-  current block mends.
+  current block mends, and acknowledges a configuration write before eq may hold it.
 * The kit's extra DRC rules are outside the daily sign-off. With the main deck and density they ran to their end
-  with no marker on the current GDS of both levels (drc-r09, drc-r10), and the stricter antenna deck found no
-  marker on the current top (antenna-r04, ``make antenna-strict-deint_top``).
+  with no marker on the current GDS of both levels (drc-r09, drc-r11), and the stricter antenna deck found no
+  marker on the current top (antenna-r06, ``make antenna-strict-deint_top``).
 * The fill's coupling is not in sign-off's parasitics. It was bounded apart (see Fill; on the current layouts
-  fill-timing-r07: top setup +1.319 to +1.136 ns on eq_clk, hold +0.126 ns or better, the trunk 0.26 ns later
-  at the gates), and the partitions' timing models were written without it.
+  fill-timing-r08: top setup +1.018 to +0.801 ns on the register read path, hold +0.116 ns or better, the trunk
+  0.26 ns later at the gates), and the partitions' timing models were written without it.
 * The corners' SPEF files differ only in their capacitance scale (see Hand-off views), since the kit has one
   extraction rule set.
 * Glitch power is not counted, and the idle figure of a partition is its leakage (see Power).

@@ -346,7 +346,7 @@ Configuration sends are spaced by nine core_clk cycles. Each toggle level and it
 cycles (91 ns), longer than the four eq_clk edges (62 ns) that eq needs to capture them. A write or the entry to
 RUN during the spacing is sent at its end with the registers as they are then. Core acknowledges a configuration
 write only once the send that carries it is loaded, so a write that the spacing defers waits up to nine core_clk
-cycles for its acknowledge (interface specification, Register port). eq then holds the record at most 85 ns after
+cycles for its acknowledge (interface specification, Transfer rules). eq then holds the record at most 85 ns after
 core's acknowledge (two core_clk cycles to the toggle and four eq_clk edges), and ``ctl_ack`` rises at least two
 reg_clk cycles (100 ns) after it. TMCC reports are spaced by eight
 eq_clk cycles (123 ns) in the same way, and the done and release toggles move at most once a symbol.
@@ -649,53 +649,53 @@ flat, with sign-off's netlists and parasitics of the final layouts, at the slow 
      - limit
      - run
    * - core_clk insertion, latest sink
-     - 4.731 ns
+     - 4.735 ns
      - 5.1 ns
-     - steps14
-   * - core_clk skew over top, partitions and SRAMs (12,141 sinks)
-     - 0.391 ns (4.115 to 4.506 ns)
+     - steps15
+   * - core_clk skew over top, partitions and SRAMs (12,142 sinks)
+     - 0.300 ns (4.210 to 4.509 ns)
      - 0.6 ns
-     - steps14
+     - steps15
    * - top registers, each partition's registers
-     - 4.115 to 4.506 ns; 4.150 to 4.360 ns
+     - 4.286 to 4.509 ns; 4.210 to 4.370 ns
      - -
-     - steps14
+     - steps15
    * - arrival at the five gates
-     - 2.480 to 2.546 ns, spread 0.066 ns
+     - 2.540 to 2.611 ns, spread 0.071 ns
      - 0.3 ns
-     - steps14
+     - steps15
    * - SRAM clock pin against its registers
-     - 0.042 ns (``u_pingpong0``)
+     - 0.046 ns (``u_pingpong0``)
      - 0.1 ns
-     - steps14
+     - steps15
    * - eq_clk insertion and skew (878 sinks)
-     - 2.292 ns, 0.289 ns
+     - 2.321 ns, 0.228 ns
      - 2.7 ns, 0.5 ns
-     - steps14
+     - steps15
    * - reg_clk insertion and skew (48 sinks)
-     - 1.807 ns, 0.052 ns
+     - 1.502 ns, 0.021 ns
      - -
-     - steps14
+     - steps15
    * - worst regional gate enable, from its scheduler flop
-     - 8.279 ns (``u_gate_part1``), the others up to 8.606 ns
+     - 8.213 ns (``u_gate_part2``), the others up to 8.506 ns
      - 0 ns
-     - steps14
+     - steps15
    * - local gate enables, eq_clk gate enable
-     - 3.578 ns (``u_link_core.u_gate_data``) to 12.745 ns; 3.376 ns from ``carrier_valid``
+     - 4.491 ns (``u_link_core.u_gate_data``) to 11.817 ns; 4.210 ns from ``carrier_valid``
      - 0 ns
-     - steps14
+     - steps15
 
 Release-3's figures, before release 1.3's trunk, trees and local gates, were 4.288 ns of insertion, 0.169 ns of skew
 over 12,132 sinks, gates at 2.222 to 2.252 ns and eq_clk at 2.143 ns and 0.114 ns. Release 1.3's were 4.654 ns and
 0.239 ns over 12,136 sinks, gates at 2.518 to 2.591 ns and eq_clk at 2.569 ns and 0.283 ns (steps13, commit 68fe967,
-the same in release-7). steps14 is the project's steps on so14-top's and so14-part's views (commit f02708f). The
-top's own registers now spread from 4.115 to 4.506 ns, which widens the skew to 0.391 ns, within its limit.
+the same in release-7). steps15 is the project's steps on so15-top's and so15-part's views (commit f922e03). The
+top's own registers spread from 4.286 to 4.509 ns, which sets the skew of 0.300 ns, within its limit.
 
 Each gate enable comes from its own scheduler flop, placed beside the gate. Synthesis stores each enable flop, which
 resets to 1, as its complement with an inverter before the gate, so one inverter stands after the flop, against
 the plan. The flop launches at leaf latency (about 4.3 ns) into a gate that the trunk reaches at about 2.5 ns, so
 the enable path loses about 1.8 ns of its cycle (2.2 ns in the plan). With a wire under 100 um it keeps over 8.2 ns
-of slack (steps14). Hold on this path is safe because launch is later than capture.
+of slack (steps15). Hold on this path is safe because launch is later than capture.
 
 Power
 -----
@@ -816,8 +816,8 @@ With these changes the top's standard cells draw 1.37 mW at idle and 8.60 mW at 
 layout (power-r09, the ping-pong SRAMs' 1.31 mW taken out), so the block's standard cells would draw about 1.44 mW at
 idle and 27.05 mW at full load. With eq_clk's chain back on sg13g2_buf_16 (power-r11), ``make power-signoff`` on
 sign-off's views gives 1.467 mW at idle and 27.10 mW at full load, 5.41% (pw13, commit 68fe967). The block after
-release 1.3, without the carrier port's input buffer, draws 1.399 mW at idle and 26.70 mW at full load, 5.24%
-(pw14, commit f02708f). The before-and-after figures by group are in runs/power_idle.rst.
+release 1.3, without the carrier port's input buffer, draws 1.423 mW at idle and 26.77 mW at full load, 5.32%
+(pw15, commit f922e03). The before-and-after figures by group are in runs/power_idle.rst.
 
 Resets
 ------
@@ -1215,7 +1215,7 @@ pins. The TopMetal2 straps run east-west across the whole die, 10 um wide, VDD a
 centred 24.24 um above each multiple of 40 um, so that each partition sees them at the same height (Fill).
 
 The static IR drop limit of 3% per rail is shared between the levels because their drops add. The partition may
-drop 1.5% and the top 1.5%. Sign-off measures 0.060% on the partition and 0.028% at the top (so14-part, so14-top), each
+drop 1.5% and the top 1.5%. Sign-off measures 0.060% on the partition and 0.062% at the top (so15-part, so15-top), each
 with ideal supplies at its own supply pins and the partitions' power at their own full-rate figure.
 
 Timing budgets
@@ -1331,7 +1331,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
 
    * - case
      - estimate
-     - measured (release-2, release-3 and so14)
+     - measured (release-2, release-3 and so15)
      - limit
    * - split, back-to-back symbols
      - about 810
@@ -1347,7 +1347,7 @@ carrier to its last output transfer on either layer, in its workload run (split)
      - 1,500
 
 Because eq takes no carrier in the cycle after a symbol's last one, a back-to-back symbol takes 1,297 eq_clk cycles
-at the input, one more than its carriers (counted in the workload run, xbench-r04).
+at the input, one more than its carriers (counted in the workload run, xbench-r11).
 
 The target applies to symbols without a clear. A full clear adds 2,048 cycles to that symbol. With back-to-back
 input it delays the release of the buffer, so ``carrier_ready`` is low for part of the symbol after next.

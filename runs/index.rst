@@ -11,8 +11,8 @@ Runs be-r01 to be-r17 are the back-end runs of both levels. They ran on the work
 commit, and be-r17 also took the RTL with ROB_DEPTH 18. Figures that rest on an estimated partition view or on RTL
 activity are marked as estimates in their records. The verdict lines of the final sign-off runs and the summaries
 of the flat timing and clock report are kept in ``excerpts/``. They are written by ``make excerpts``, and come from
-so14-part, so14-top and the project's steps after them (steps14, pw14, commit f02708f's design), with the top's
-power breakdown of pw14 (``make power-breakdown``) beside them. Release-7's excerpts, equal to so13's, stand in the
+so15-part, so15-top and the project's steps after them (steps15, pw15, commit f922e03), with the top's power
+breakdown of pw15 (``make power-breakdown``) beside them. Release-7's excerpts, equal to so13's, stand in the
 tree of commit aa523c8, release-6's in that of 3c5f1d6, release-5's in that of 913b1f8, and release-4's in that of
 f0eb2b2.
 
@@ -1871,3 +1871,212 @@ f0eb2b2.
      - -
      - e63d476
      - -
+   * - ci-r23
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 11:49 to 11:58 of the previous session; the commits after e63d476 change the README and the run table only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99f36bb
+     - -
+   * - xbench-r06
+     - top
+     - tests/link_reset_tb.sv with its first three configuration runs on the RTL of 99f36bb, in the simulator: config_entry_ack 6 and config_core_entry_ack 9 of 120 trials with the old set, config_spaced_ack and the four earlier runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99f36bb with the bench of 7a52c8e
+     - ``config_ack.rst``
+   * - xbench-r07
+     - top
+     - the same seven runs on the mended RTL: all pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - working tree of b180754
+     - ``config_ack.rst``
+   * - so15-mut-a
+     - top
+     - ``signoff run --only mutants`` (four threads) on the mended RTL with the earlier bench list: 23 of 30, mutant 4 (``acknowledge_wait`` in the access branch inverted) a new survivor
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - working tree of b180754
+     - ``config_ack.rst``
+   * - xbench-r08
+     - top
+     - tests/link_reset_tb.sv with the ``ctl_ack`` edge check and the prompt equalizer on the RTL of 99f36bb: the four entry runs fail 32 of 120 trials each (6, 9, 13 and 13 with the old set), the other five runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 99f36bb with the bench of dea60f4
+     - ``config_ack.rst``
+   * - xbench-r09
+     - top
+     - the same on mutant 4: the four entry runs fail 8 of 120 trials each, on the ``ctl_ack`` edge alone
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b180754 with mutant 4
+     - ``config_ack.rst``
+   * - xbench-r10
+     - top
+     - the same on the mended RTL: all nine runs pass
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b180754
+     - ``config_ack.rst``
+   * - so15-bench
+     - top
+     - ``signoff run --only design,bench`` (four threads) on the mended RTL: locked bench 18 of 18, latency 805, 1,187, 801
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - working tree of b180754
+     - ``config_ack.rst``
+   * - so15-mut-b
+     - top
+     - ``signoff run --only mutants`` (four threads) with every run of the benches: 24 of 30, mutant 4 caught, survivors 0, 1, 3, 10, 28, 29
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b180754
+     - ``config_ack.rst``
+   * - xbench-r11
+     - top
+     - a scratch monitor in the locked bench's workload run (not in the tree): 10 back-to-back mode 3 symbols, each 1,297 eq_clk cycles; bench 18 of 18
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b180754
+     - ``config_ack.rst``
+   * - so15-rec
+     - top
+     - sign-off with --record, the figure checks alone, on the layout of b180754 after the partition's sign-off in the same build: 20 figures written to runs/signoff.csv (a first try without the partition's report took its power as 0 and was discarded)
+     - +1.199
+     - 0
+     - +0.107
+     - -
+     - -
+     - -
+     - b180754
+     - ``config_ack.rst``
+   * - so15
+     - both
+     - ``make signoff`` of a clean clone, 16:07:44 to 17:13:51, eight threads: partition PASS, top OPEN on its mutant row alone, every project step passed
+     - +1.199
+     - 0
+     - +0.107
+     - -
+     - 0
+     - 21.63e6 die
+     - f922e03
+     - ``config_ack.rst``
+   * - so15-part
+     - part
+     - sign-off, whole: SIGNOFF PASS, 30 passed, DEF and GDS equal so14's
+     - +1.146
+     - 0
+     - +0.131
+     - -
+     - 0
+     - 4.32e6 die
+     - f922e03
+     - ``config_ack.rst``
+   * - so15-top
+     - top
+     - sign-off, whole: SIGNOFF OPEN on mutants alone (24 of 30), 30 passed, drc with density 2952 s, record 22 of 22
+     - +1.199
+     - 0
+     - +0.107
+     - -
+     - 0
+     - 21.63e6 die
+     - f922e03
+     - ``config_ack.rst``
+   * - steps15
+     - both
+     - the project's steps after so15: scan shift, four-state reset, flat timing (core +1.146, eq +1.579, hold +0.107), clock report (4.735 ns, 0.300 ns), estimate 5.70%, hand-off 21 of 21
+     - +1.146
+     - 0
+     - +0.107
+     - -
+     - -
+     - -
+     - f922e03
+     - ``config_ack.rst``
+   * - pw15
+     - both
+     - ``make power-signoff`` in so15: block standard cells 1.423 mW idle, 26.77 mW full load, 5.32% (typical 1.718, 33.28, 5.16%)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - f922e03
+     - ``config_ack.rst``
+   * - drc-r11
+     - top
+     - ``make extra-rules-deint_top`` (four threads) on so15's filled top GDS (4f3e25ea15e2): the kit's extra rules with the main deck and density, 3 of 3, no marker, 2267 s
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - f922e03 (so15's build)
+     - ``config_ack.rst``
+   * - antenna-r06
+     - top
+     - ``make antenna-strict-deint_top`` (two threads, 16:35 to 16:52) on the same GDS: 0 markers in 31 categories
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - f922e03 (so15's build)
+     - ``config_ack.rst``
+   * - fill-timing-r08
+     - both
+     - ``make fill-timing`` (four threads) on so15's layouts with the fill tied to ground: RESULT PASS, top setup +0.801 ns (register read path), hold +0.116 ns; a first start stopped on GDS files older than a rebuilt, equal DEF
+     - +0.801
+     - 0
+     - +0.116
+     - -
+     - -
+     - -
+     - f922e03 (so15's build)
+     - ``config_ack.rst``
