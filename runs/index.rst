@@ -2080,3 +2080,14 @@ f0eb2b2.
      - -
      - f922e03 (so15's build)
      - ``config_ack.rst``
+   * - ci-r24
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 17:46 to 18:01; a first start in a stripped environment (no FLOW_HOME) failed in its first steps and was stopped; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 40bf85b
+     - -
