@@ -193,3 +193,18 @@ The top's IR drop doubled but stays far under its limit of 1.5%: the worst VDD p
 die's west edge (``hold7123``, 0.666 mV). Not run here: the extra rules of the partition, whose GDS is unchanged
 (drc-r09 stands), and the gate-level simulation of the benches beside the locked one, which sign-off runs with the
 locked bench alone. The mutant bar stays open (tb/pending).
+
+Weaknesses
+----------
+
+* The margin between eq holding the record and ``ctl_ack`` (about 15 ns at the worst alignment) is derived for the
+  nominal clocks. The benches run only those, so another ratio of core_clk, eq_clk and reg_clk is not simulated.
+* The ``ctl_ack`` edge check sees an acknowledge one core_clk edge early only for writes two and seven edges after
+  the entry, and one edge late only for writes three edges after it. At other offsets a one-edge error stays
+  inside the same reg_clk cycle.
+* The expected edge assumes that the send on entering RUN is the only send near the aimed write, which holds for
+  these trials. Two writes through the port cannot land within the spacing at the nominal clocks, so
+  config_spaced_ack checks only the set of the second of two close writes, not a deferred acknowledge.
+* With the prompt equalizer the first carrier is taken on the first eq_clk edge after the rise of ``ctl_ack`` in
+  79 and 78 of 120 trials; in the others an eq_clk edge falls within the 1 ns delay or the link is not yet
+  configured.
