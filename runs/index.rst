@@ -2091,3 +2091,14 @@ f0eb2b2.
      - -
      - 40bf85b
      - -
+   * - ci-r25
+     - both
+     - ``.ci/run`` on a clean clone with an empty home, 17 of 17 passed, 18:13 to 18:26; the later commit changes this record and the README only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 7eee1ce
+     - -
